@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed by readers who had only the requirements and the plan.
+They worked concrete cases through it and reported faults that they could
+show. A second review of the plan followed with five further cases (S1 to
+S5). Bench runs are named by their plusargs (``test=NAME``) and are defined
+in tb/ and design.json. The status column says what has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covering test or run
+   * - R1
+     - serious
+     - A kill of pair P reaches issue after pair Q's first reads went out.
+       Loading "the next pair" restarts Q (blocks counted twice) or skips Q.
+     - A kill carries the killed pair's tag. Issue restarts only while still
+       issuing that pair, and E7 drops blocks by tag.
+     - ``test=kills`` (late kills, bit-exact ranking); assertion in
+       ``cost_accumulate`` that every completed pair summed 16 blocks once
+   * - R2
+     - serious
+     - A CU whose header gives zero words lets the next CU's words in at
+       once, over columns still being read.
+     - After a release a list accepts exactly the next CU's count, then
+       refuses writes until that CU releases it.
+     - ``test=window_rules`` (zero-count CUs, eager writer)
+   * - R3
+     - serious
+     - Interleaved L0 and L1 words block the in-order link until L1 is
+       released, and the CU period grows to about 1,940 cycles.
+     - Interface rule: a CU's L0 words precede its L1 words. Other orders
+       lose time but no data.
+     - ``test=workload`` prints cycles_per_cu; ``test=window_rules`` sends
+       reversed order and checks data
+   * - R4
+     - serious
+     - Slots named by killed pairs are never freed, the last refinement
+       block never gets a slot, L1 is never released.
+     - A pair releases its claim when it completes, is killed or is skipped.
+     - ``test=workload`` with the bench watchdog; slot-leak assertion in
+       ``cu_control``
+   * - R5
+     - serious
+     - A CU with no costable pair waits for a winner forever; a CU with one
+       pair has nothing for beats 2 and 3.
+     - No winner means no refinement and both lists released after L1.
+       Every CU sends three beats with a valid flag.
+     - ``test=sparse`` (zero, one and two costable pairs, all neighbours
+       outside)
+   * - R6
+     - serious
+     - A core reset after 7 of 16 original blocks misaligns every later CU;
+       ``res_valid`` falls under a stalled beat.
+     - ``rst_n`` is the reset of the domain shared with the link partners.
+       Links restart at CU 0 and a CU in flight is discarded.
+     - ``test=core_reset`` (partners reset too, transfer in the first cycle
+       after)
+   * - R7
+     - medium
+     - A register behind a gate disabled in reset keeps X through a
+       synchronous reset.
+     - Every clock gate is enabled while its domain is in reset.
+     - four-state reset simulation (scripts, ``make xcheck``)
+   * - R8
+     - medium
+     - The pairwise average equals a combination and is costed once with
+       the other rate.
+     - The pairwise candidate is always costed as its own pair.
+     - ``test=corner_values``
+   * - R9
+     - serious
+     - Half-sample phases over a 1023/0 texture give 33,247, which wraps in
+       16 bits and clips to 0.
+     - Samples are stored minus 8,192 and averaged as
+       ``(a0 + a1 + 16400) >> 5``.
+     - model known-answer test; ``test=corner_values``
+   * - R10
+     - medium
+     - Five lanes take 92 cycles like four; six take 69, not 62.
+     - LANES is 4 or 6, with ``23 x ceil(16 / LANES)`` stated.
+     - ``test=workload`` at the chosen LANES; synthesis cell counts in runs/
+   * - R11
+     - serious
+     - Macros facing the same way leave pins against a neighbour's back with
+       no room for capture and hold buffers.
+     - Macros stand in facing pairs around channels of about 10 um.
+     - trial placement picture; floorplan check in CI
+   * - R12
+     - serious
+     - At 5:1 and 54% the core is 87 to 89 um high, too low for the 84 um
+       window macros with rows and halo.
+     - Core height about 92 um, length from the area.
+     - floorplan record in runs/
+   * - R13
+     - medium
+     - The scan swap and taps raise a core sized on the synthesized netlist
+       to about 55.5%; hold buffers add thousands of cells.
+     - Utilization measured after the swap and taps; LANES chosen from the
+       trial placement's cell count.
+     - utilization check in CI; trial placement record in runs/
+   * - S1
+     - serious
+     - A refined pairwise winner inherits the merge rate, so a refined pair
+       ranks first with the wrong cost.
+     - The pairwise descriptor carries an AMVP rate for refinement pairs of
+       a pairwise winner; a combination winner's refinement pairs take its
+       L0 plus L1 rates.
+     - ``test=corner_values``
+   * - S2
+     - serious
+     - The vectors that form the pairwise average are not identified, and
+       the block averages the wrong ones.
+     - The pairwise descriptor names, for each list, the two vectors to
+       average; equal indices select one vector.
+     - ``test=corner_values``, ``test=sparse`` (indices naming missing
+       vectors)
+   * - S3
+     - serious
+     - An asynchronous reset assertion reaches synchronous reset inputs at an
+       arbitrary time and leaves a partly reset state that crosses to the
+       other domain.
+     - Both edges of each reset pass a plain two-flop synchronizer.
+     - ``test=ring_reset``, ``test=core_reset``; crossings check at sign-off
+   * - S4
+     - medium
+     - After a core reset alone the core evaluates with reset limits while
+       the ring reads back the programmed ones.
+     - After a core reset the core takes a fresh copy from the ring before
+       the first header.
+     - ``test=core_reset`` with non-default limits
+   * - S5
+     - serious
+     - The header does not say which columns are valid after a slide, and an
+       aligned word destroys live columns.
+     - The window's extent around the collocated block is fixed (40 columns
+       and 24 rows each side), and words that span old and new columns carry
+       both.
+     - ``test=workload`` and ``test=stalls`` (sliding windows with mixed
+       words)

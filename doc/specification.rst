@@ -1,0 +1,409 @@
+bipred_eval specification
+=========================
+
+bipred_eval evaluates bi-prediction candidate pairs for one wavefront row of
+a VVC encoder. The encoder core carries four instances, one per wavefront
+row, for 4K60 10-bit video. For each 16x16 coding unit (CU) the
+motion-estimation block sends up to four distinct motion vectors per
+reference list. The block interpolates one 16x16 prediction block for each
+distinct vector, forms every L0/L1 combination and the pairwise-average
+candidate, and costs each pair as the 4x4 Hadamard SATD of the bi-average
+against the original plus the pair's rate term. The best three pairs are kept
+in order. The winner's L1 vector is then searched at its eight quarter-sample
+neighbours with its L0 vector held, and the three best pairs of all are sent
+to mode decision.
+
+The block is one flat hard macro on ASAP7 with nine SRAM macros and about
+50,000 placed cells. Its ports, formats, registers and the outcome of
+requests that meet are specified in *bipred_eval interface*. This document
+is the plan: throughput, units, memories, clocks, floorplan and budgets.
+
+Throughput
+----------
+
+The core clock is 1.0 GHz. At 4K60 the luma rate is 3840 x 2160 x 60 =
+498 Msample/s. At two clocks per sample and with four instances, each
+instance has 256 x 2 x 4 = 2,048 cycles per CU. The target is 1,800 cycles
+per CU in sustained operation.
+
+A 16x16 block at a fractional position needs 23 rows of 16 horizontal filter
+outputs. With LANES horizontal outputs per cycle a block takes
+``23 x ceil(16 / LANES)`` cycles: 92 at four lanes and 69 at six. A segment
+never spans two rows, because each bank is read once per cycle, so five lanes
+take 92 cycles like four, and six lanes take 69 rather than 368 / 6 = 62.
+LANES is 4 or 6. At four lanes the requirement's 368 / LANES holds exactly.
+The six-lane figure is a departure from it.
+
+.. list-table:: Work per CU, worst case, four lanes
+   :header-rows: 1
+
+   * - work
+     - blocks
+     - cycles
+   * - L0 vectors and the pairwise-average L0 vector
+     - 5
+     - 460
+   * - L1 vectors and the pairwise-average L1 vector
+     - 5
+     - 460
+   * - refinement neighbours of the winner's L1 vector
+     - 8
+     - 736
+   * - wait for the winner after the last L1 block
+     -
+     - about 30
+   * - total
+     - 18
+     - about 1,690
+
+The interpolator is the bottleneck and runs blocks back to back. It waits for
+the evaluator only for the first-phase winner. The pairwise-average L1 block
+is interpolated last in the L1 phase, so only its single pair remains to be
+costed when the last block is written. Pair costing (25 pairs of at most 16
+cycles, plus one stall cycle for each prediction write) overlaps
+interpolation. The next CU's L0 blocks start right after the current CU's
+refinement blocks, while its refinement pairs are still costed.
+
+A vector that repeats an earlier one in the same list reuses its block. A
+refinement pair whose vectors equal a pair already costed is skipped. A CU
+with no costed pair skips refinement and releases both lists at the end of
+its L1 phase.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``bipred_eval``
+     - top level, instances only
+   * - ``link_skid``
+     - two-entry valid/ready buffer on each link, so that every port is
+       registered
+   * - ``cu_control``
+     - descriptor intake, vector table for two CUs, pairwise average,
+       refinement neighbours, deduplication, block and pair schedules,
+       prediction slot scoreboard, window grants and releases
+   * - ``window_store``
+     - four window macros, window write path, list lock, bank read ports
+   * - ``interp_fetch``
+     - window address generation, both banks read each cycle, sample
+       alignment
+   * - ``interp_filter``
+     - LANES horizontal and vertical 8-tap filters, VVC shifts for 10-bit
+       video
+   * - ``interp_pack``
+     - 4x4 word assembly and prediction buffer writes
+   * - ``pred_store``
+     - four prediction macros, issue registers, operand capture, write
+       priority
+   * - ``orig_store``
+     - original macro with two CU buffers
+   * - ``pair_issue``
+     - read sequence of the current pair, response to a kill
+   * - ``bi_average``
+     - 16 samples a cycle, ``(a0 + a1 + 16400) >> 5``, clip to 0..1023
+   * - ``satd_4x4``
+     - residual, two-dimensional Hadamard, sum of magnitudes
+   * - ``cost_accumulate``
+     - three-operand add, compare with the third-best cost, hold mux, kill
+       register
+   * - ``rank_three``
+     - ordered top three, ties to the lower pair index
+   * - ``result_out``
+     - three ranked beats per CU
+   * - ``ring_node``
+     - register ring protocol and registers, on ``ring_clk``
+   * - ``ring_sync``
+     - limit and snapshot handshakes between ``ring_clk`` and ``clk``,
+       status counters
+   * - ``sram_256x128``, ``sram_64x256``, ``clock_gate``, ``sync_bit``
+     - wrappers of the macros, the ICG cell and the two-flop synchronizer
+
+The tap multiplies use adder-based distributed arithmetic with shared terms,
+as described in *A Novel Reconfigurable Low Power Distributed Arithmetic
+Architecture for Multimedia Applications* (section "adder-based DA", common
+terms sharing). The phase selects which taps enter each coefficient bit
+plane, sums of tap pairs are shared between planes, and phases p and 16 - p
+share one coefficient set with the taps reversed.
+
+At four lanes the interpolator works in column strips four samples wide. The
+horizontal stage produces one row of the strip per cycle from 11 window
+samples. The vertical stage keeps the last eight rows of the strip (512 bits),
+and every four vertical output rows form one 4x4 word.
+
+Evaluation pipeline
+-------------------
+
+The evaluator costs one 4x4 block of one pair per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - E0
+     - issue registers beside each prediction macro and the original macro
+       present address and enable
+   * - E1
+     - SRAM read (218 ps typical, 240 ps with the 10% derate of a
+       typical-only view), captured at the operand muxes beside the macros
+   * - E2
+     - bi-average
+   * - E3
+     - residual against the original, horizontal Hadamard
+   * - E4
+     - vertical Hadamard
+   * - E5
+     - magnitudes and first adder levels
+   * - E6
+     - last adder levels, SATD normalization
+   * - E7
+     - running cost plus SATD (plus the rate on the first block), compare
+       with the threshold, hold, kill register
+
+Read issue to the accumulator takes seven cycles, and the requirement allows
+ten. The E7 add, compare and hold mux stay in one cycle with no multicycle
+exception. The threshold is the third-best ranked cost when three pairs are
+ranked, and ``COST_LIMIT`` otherwise.
+
+A kill is registered at E7 with the tag of the killed pair. If
+``pair_issue`` is still issuing that pair, then in the next cycle all five
+issue registers load the first read of the following pair. If it has moved
+on, the kill stops nothing. Blocks that carry a killed pair's tag are dropped
+at E7, so a pair is never restarted or cut short by another pair's kill.
+Costs only grow, so a killed pair can never enter the top three, and ranked
+results do not depend on when kills happen. The reference model therefore
+costs every pair in full.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - contents
+   * - ``u_win_l0_even``, ``u_win_l0_odd``, ``u_win_l1_even``,
+       ``u_win_l1_odd``
+     - fakeram_256x128
+     - L0 and L1 windows, 96 x 64 samples each, 12 samples of 10 bits per
+       word, 8 words per row, even words in the even bank
+   * - ``u_pred_0`` to ``u_pred_3``
+     - fakeram7_64x256
+     - 16 prediction slots of 16 words, one 4x4 block of 16-bit samples per
+       word, slot s in macro s / 4
+   * - ``u_orig``
+     - fakeram7_64x256
+     - original 4x4 blocks (160 bits per word) of two CUs
+
+A row segment of 13 samples or fewer spans two neighbouring words, one in
+each bank, so each bank is read once per cycle. L0 blocks live in
+``u_pred_0`` and ``u_pred_1`` and L1 blocks in ``u_pred_2`` and ``u_pred_3``.
+The two blocks of a pair are therefore in different macros and are read in
+the same cycle, and each operand mux is 2:1. The eight L1 slots hold the
+eight refinement blocks, because the CU's first-phase L1 blocks are free once
+its first-phase pairs are done. The next CU's L0 blocks fit beside the held
+winner's L0 block.
+
+All macros are single-port. The outcome of every request that meets another
+is given in *bipred_eval interface*, section "Requests that meet". The
+window is written only where the motion-estimation block changes it, one
+strip of words per CU in sliding operation. The next CU's L0 writes have the
+whole L1 and refinement phases (about 1,200 cycles), and its L1 writes have
+its L0 phase (460 cycles). A full 512-word reload of the L1 window costs
+about 50 cycles.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - ``clk``
+     - clk
+     - 1.000 ns
+     - 5.000 ns
+   * - ``ring_clk``
+     - ring_clk
+     - 10.000 ns, asynchronous to clk
+     - 5.000 ns
+
+Uncertainty is 3% of each period for setup and 8 ps for hold. Setup is
+closed at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF. Every
+crossing between ``clk`` and ``ring_clk`` passes through ``ring_sync`` and is
+bounded by set_max_delay with hold cut, not by clock groups.
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring domain. Each is
+synchronized on both edges by a plain two-flop synchronizer without
+asynchronous clear, and every register's synchronous reset and every clock
+gate's enable are driven from its output. An asynchronous assertion would
+reach the synchronous reset inputs at an arbitrary point of the clock cycle
+and could leave some bits reset and others loaded, so it is not used. ASAP7's
+scan flops have no asynchronous reset, so no register uses one. Every clock
+gate is enabled while its domain is in reset. What each reset alone does is
+specified in *bipred_eval interface*, section "Resets".
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraints
+     - case analysis
+   * - ``func``
+     - constraints/func.sdc
+     - scan_en = 0
+   * - ``shift``
+     - constraints/shift.sdc, scan shift at 200 MHz
+     - scan_en = 1
+
+Full scan uses 16 chains. Chains 0 to 14 are on ``clk`` and chain 15 on
+``ring_clk``, so no chain crosses a clock and no lockup latch is needed.
+Flops become scan flops (SDFH) by an odb script after the floorplan and are
+stitched by location after global placement. No chain ends on a
+synchronizer's first stage. Clock gates are ICG cells behind
+``clock_gate``, with SE driven by ``scan_en``.
+
+Interfaces
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - budget (func)
+   * - window writes
+     - north, above the window macros
+     - 400 ps in and out
+   * - candidate descriptors
+     - north, above ``cu_control``
+     - 400 ps in and out
+   * - original blocks
+     - north, above ``u_orig``
+     - 400 ps in and out
+   * - ranked results
+     - south, under ``result_out``
+     - 450 ps in and out
+   * - register ring
+     - west
+     - 4 ns in and out, on ring_clk
+   * - clocks and resets
+     - west
+     - resets bounded by set_max_delay
+   * - scan
+     - west
+     - 40% of the shift period
+
+Port budgets count from the mean clock arrival at the registers. Every input
+is captured by a flop in ``link_skid`` and every output leaves a flop, so no
+path runs from an input port to an output port. Drivers are
+BUFx4_ASAP7_75t_L and loads are 5 fF.
+
+Timing budget
+-------------
+
+The E7 loop at SS with LVT cells: clock to Q of a scan flop about 80 ps, one
+full-adder level of 3:2 compression about 95 ps, a 24-bit prefix adder about
+275 ps with the compare in parallel, an AO22 hold mux, setup, 30 ps of
+uncertainty and the 5% derate come to about 575 ps of 1,000. The kill
+register reaches the five issue registers through at most 135 um of buffered
+wire, a 4-bit tag compare and one 2:1 mux, about 340 ps. Window and
+prediction reads are 240 ps plus the operand mux and setup, about 375 ps. The
+256-bit prediction write bus runs about 200 um and needs about 330 ps, so it
+leaves ``interp_pack`` from a register.
+
+Each of the 1,744 driven SRAM inputs needs about 50 ps of hold at every
+corner, and scan adds hold buffers on shift paths. These buffers add
+several thousand cells, which are counted in the cell estimate before LANES
+is chosen.
+
+Floorplan
+---------
+
+The window macros (16.72 x 84 um) set the core height at about 92 um, which
+leaves rows and grid halo above and below them. The length follows from 54%
+starting utilization, counted with scan flops (SDFH is 0.073 um2 larger than
+the plain flop) and tap cells in place, so it is measured after the flop swap
+and tap insertion rather than on the synthesized netlist. The prediction and
+original macros (33.25 x 46.8 um) stand on the north edge, and the evaluator
+band lies below them.
+
+Macros keep R0 or MY, so their M4 pins stay on a vertical face. Every signal
+pin of a macro is on one face, so macros stand in facing pairs around a
+channel about 10 um wide. The channel holds that pair's issue registers, read
+capture, operand or list mux and SRAM hold buffers, and no macro's pins face
+another macro's back. From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (approx. um)
+     - contents
+   * - 0 to 12
+     - ring node, synchronizers, reset synchronizers, scan and clock pins
+   * - 12 to 56
+     - ``u_win_l0_even`` (pins east), channel with the even-bank list mux,
+       ``u_win_l1_even`` (pins west)
+   * - 56 to 100
+     - ``interp_fetch`` and horizontal filters
+   * - 100 to 144
+     - ``u_win_l1_odd`` (pins east), channel with the odd-bank list mux,
+       ``u_win_l0_odd`` (pins west)
+   * - 144 to 200
+     - vertical filters, ``interp_pack``, ``cu_control``
+   * - 200 to 370
+     - ``u_pred_0`` and ``u_pred_1`` facing one channel, ``u_pred_2`` and
+       ``u_pred_3`` facing another, on the north edge; the evaluator and
+       ``rank_three`` in the band below them
+   * - 370 to east edge
+     - ``u_orig`` on the north edge, pins toward the evaluator band,
+       original intake, result queue on the south edge
+
+Signals route on M1 to M7. The grid has rails on M1 and M2, sparse straps on
+M5 and M6 with M5 straps over every macro to reach its M4 supply pins, and a
+mesh on M8 and M9, where the block's supply pins stand. Static IR drop is at
+most 3% of the supply on each rail at the typical corner (21 mV at 0.7 V),
+with 4 mW per 256x128 macro and 3 mW per 64x256 macro added.
+
+``clk`` enters on the west edge and drives a spine along the long axis on
+M6 and M7 with non-default width and spacing, and local trees below it. The
+macros' clock pins join the register tree after it is built. Registers on
+port paths lie within 30 ps of the mean arrival, the sign-off bound for
+ASAP7.
+
+Vt use: LVT for synthesis, SLVT only by repair and capped at 32% of cells.
+
+Sign-off names
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - level and top module
+     - ``bipred_eval``
+   * - limits
+     - signoff/bipred_eval.limits.toml
+   * - modes
+     - ``func``, ``shift``
+   * - clocks
+     - ``clk``, ``ring_clk``
+   * - throughput figure
+     - bench line ``FIGURE cycles_per_cu N``, the longest interval in
+       ``clk`` cycles between the last result beats of successive CUs after
+       the first, in the workload run
+   * - size parameter
+     - LANES, 4 planned, 4 or 6 used
+
+The project's own scripts measure starting utilization, the SLVT share
+(whole block and the E7 loop), the E7 loop's worst setup slack at SS,
+port-register skew against the mean, and scan chain continuity.
