@@ -52,8 +52,10 @@ in tb/ and design.json. The status column says what has been run.
        pair has nothing for beats 2 and 3.
      - No winner means no refinement and both lists released after L1.
        Every CU sends three beats with a valid flag.
-     - ``test=sparse`` (zero, one and two costable pairs, all neighbours
-       outside)
+     - ``test=sparse`` (zero, one and two costable pairs; a winner whose
+       eight neighbours are all skipped, five outside and three equal to
+       costed pairs, since a winner inside the window keeps at least three
+       neighbours inside)
    * - R6
      - serious
      - A core reset after 7 of 16 original blocks misaligns every later CU;

@@ -167,9 +167,11 @@ zero.
 
 Vectors of a list are numbered 0 to 3 in the order received. A header opens
 a CU. A vector descriptor after the fourth of its list is dropped and counted
-in ``DESCRIPTOR_DROPS``. A pairwise descriptor closes the CU. The block holds
-the descriptors of two CUs, the one being evaluated and the next, and
-``cand_ready`` is low while both are held.
+in ``DESCRIPTOR_DROPS`` only. A pairwise descriptor closes the CU. The
+sender keeps this order. A stream that breaks it (a vector before a header,
+two headers, a missing pairwise descriptor) is outside this specification.
+The block holds the descriptors of two CUs, the one being evaluated and the
+next, and further descriptors wait in the link while both are held.
 
 Window writes
 -------------
@@ -261,8 +263,10 @@ Pair indices within a CU:
 
 A vector is *inside* the window when its whole 23 x 23 reference footprint
 is. With ``ix = mv_x >> 4`` and ``iy = mv_y >> 4`` (arithmetic shift), this
-holds when ``-37 <= ix <= 36`` and ``-21 <= iy <= 20``. A vector descriptor
-whose vector is outside is counted in ``VECTORS_OUTSIDE``.
+holds when ``-37 <= ix <= 36`` and ``-21 <= iy <= 20``. A received vector
+descriptor whose vector is outside is counted in ``VECTORS_OUTSIDE``. It
+keeps its index, and it can still be one of the two vectors of a pairwise
+average.
 
 The first phase costs pair ``4 i + j`` for every received L0 vector ``i`` and
 L1 vector ``j`` that are both inside, and the pairwise pair when the
@@ -338,11 +342,12 @@ samples is
   eight rows ``y`` from ``-3`` to ``+4`` around the sample, and
 * ``p = (sum over t of f[fy][t] * h[t - 3]) >> shift2``,
 
-with ``ref`` read at the block position plus ``(ix, iy)``. This single
+with ``ref[y][x]`` read at window column ``(col_x + ix + x) mod 96`` and
+window row ``(col_y + iy + y) mod 64`` for block sample ``(x, y)``. This single
 two-stage form gives exactly the results of the standard's four cases
 (integer, horizontal only, vertical only, both), because phase 0 is
 ``64, 0, 0, ...`` centred and the shifts compose without loss. ``p`` lies in
--16,896 to 33,247. Prediction blocks are stored as ``p - 8192``.
+-16,880 to 33,247. Prediction blocks are stored as ``p - 8192``.
 
 The bi-average follows the default weighted sample prediction process of
 H.266 with equal weights: ``b = clip(0, 1023, (p0 + p1 + 16) >> 5)``, which
@@ -418,7 +423,7 @@ unmapped address is ignored. The byte after byte 5 may be the next header.
      - ``PAIRS_COMPLETED``
      - RO
      - 0
-     - pairs costed over all sixteen blocks
+     - costed pairs that ran over all sixteen blocks
    * - 0x12
      - ``PAIRS_KILLED``
      - RO
@@ -445,8 +450,11 @@ values of the last snapshot, which are consistent with each other: all five
 are copied from the core in one ``clk`` cycle. The copy is complete 8
 ``ring_clk`` cycles after byte 5 of the ``SNAPSHOT`` write arrives. Whether
 ``PAIRS_COMPLETED`` and ``PAIRS_KILLED`` split a pair one way or the other
-depends on timing; their sum, and ``CU_COUNT``, ``VECTORS_OUTSIDE`` and
-``DESCRIPTOR_DROPS``, do not.
+depends on timing. Their sum counts every costed pair (first-phase pairs
+with both vectors inside, the pairwise pair when costed, and refinement pairs
+not skipped), including pairs over ``COST_LIMIT``. That sum, and
+``CU_COUNT``, ``VECTORS_OUTSIDE`` and ``DESCRIPTOR_DROPS``, do not depend on
+timing.
 
 Resets
 ------
