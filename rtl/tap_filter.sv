@@ -1,0 +1,158 @@
+module tap_filter #(
+  parameter int SAMPLE_WIDTH = 10,
+  parameter bit SAMPLE_SIGNED = 1'b0,
+  parameter int SUM_WIDTH = 18,
+  parameter int SHIFT = 2,
+  parameter int OFFSET = 0
+) (
+  input  logic                      clk,
+  input  logic [8*SAMPLE_WIDTH-1:0] taps,
+  input  logic [3:0]                phase,
+  output logic [15:0]               result
+);
+
+  localparam int PAIR_WIDTH = SAMPLE_WIDTH + 1;
+  localparam int OPERANDS = 16;
+
+  // coefficient magnitudes of phases 0 to 8, taps 0 to 7; taps 0, 2, 5 and 7
+  // are never positive and taps 1, 3, 4 and 6 never negative
+  localparam logic [6:0] MAGNITUDE [9][8] = '{
+    '{7'd0, 7'd0, 7'd0,  7'd64, 7'd0,  7'd0,  7'd0, 7'd0},
+    '{7'd0, 7'd1, 7'd3,  7'd63, 7'd4,  7'd2,  7'd1, 7'd0},
+    '{7'd1, 7'd2, 7'd5,  7'd62, 7'd8,  7'd3,  7'd1, 7'd0},
+    '{7'd1, 7'd3, 7'd8,  7'd60, 7'd13, 7'd4,  7'd1, 7'd0},
+    '{7'd1, 7'd4, 7'd10, 7'd58, 7'd17, 7'd5,  7'd1, 7'd0},
+    '{7'd1, 7'd4, 7'd11, 7'd52, 7'd26, 7'd8,  7'd3, 7'd1},
+    '{7'd1, 7'd3, 7'd9,  7'd47, 7'd31, 7'd10, 7'd4, 7'd1},
+    '{7'd1, 7'd4, 7'd11, 7'd45, 7'd34, 7'd10, 7'd4, 7'd1},
+    '{7'd1, 7'd4, 7'd11, 7'd40, 7'd40, 7'd11, 7'd4, 7'd1}
+  };
+
+  // pair q holds taps q and 7 - q; planes used by each pair
+  localparam int PLANES [4] = '{1, 3, 4, 7};
+  localparam int FIRST_OPERAND [4] = '{0, 1, 4, 8};
+
+  // inverted planes of negative pairs need 2^plane each, 16 in all
+  localparam logic [SUM_WIDTH-1:0] CONSTANT = SUM_WIDTH'(16 + OFFSET);
+
+  // phases above 8 use the mirrored set with the taps of each pair swapped
+  logic [3:0] set;
+  logic       mirrored;
+
+  assign mirrored = phase > 4'd8;
+  assign set = mirrored ? 4'd0 - phase : phase;
+
+  function automatic logic [SUM_WIDTH-1:0] extend(input logic [PAIR_WIDTH-1:0] value);
+    if (SAMPLE_SIGNED) begin
+      return SUM_WIDTH'(signed'(value));
+    end else begin
+      return SUM_WIDTH'(value);
+    end
+  endfunction
+
+  // bit planes from shared pair sums
+  logic [SUM_WIDTH-1:0] operand [OPERANDS];
+
+  for (genvar q = 0; q < 4; q++) begin : g_pair
+    logic [PAIR_WIDTH-1:0] tap_a;
+    logic [PAIR_WIDTH-1:0] tap_b;
+    logic [PAIR_WIDTH-1:0] pair_sum;
+    logic [6:0]            magnitude_a;
+    logic [6:0]            magnitude_b;
+
+    if (SAMPLE_SIGNED) begin : g_signed
+      assign tap_a = PAIR_WIDTH'(signed'(taps[q*SAMPLE_WIDTH +: SAMPLE_WIDTH]));
+      assign tap_b = PAIR_WIDTH'(signed'(taps[(7-q)*SAMPLE_WIDTH +: SAMPLE_WIDTH]));
+    end else begin : g_unsigned
+      assign tap_a = PAIR_WIDTH'(taps[q*SAMPLE_WIDTH +: SAMPLE_WIDTH]);
+      assign tap_b = PAIR_WIDTH'(taps[(7-q)*SAMPLE_WIDTH +: SAMPLE_WIDTH]);
+    end
+
+    assign pair_sum = tap_a + tap_b;
+    assign magnitude_a = mirrored ? MAGNITUDE[set][7-q] : MAGNITUDE[set][q];
+    assign magnitude_b = mirrored ? MAGNITUDE[set][q] : MAGNITUDE[set][7-q];
+
+    for (genvar j = 0; j < PLANES[q]; j++) begin : g_plane
+      logic [PAIR_WIDTH-1:0] term;
+
+      always_comb begin
+        case ({magnitude_a[j], magnitude_b[j]})
+          2'b11:   term = pair_sum;
+          2'b10:   term = tap_a;
+          2'b01:   term = tap_b;
+          default: term = '0;
+        endcase
+      end
+
+      if (q == 0 || q == 2) begin : g_negative
+        assign operand[FIRST_OPERAND[q] + j] = ~extend(term) << j;
+      end else begin : g_positive
+        assign operand[FIRST_OPERAND[q] + j] = extend(term) << j;
+      end
+    end
+  end
+
+  assign operand[15] = CONSTANT;
+
+  function automatic logic [2*SUM_WIDTH-1:0] compress(
+    input logic [SUM_WIDTH-1:0] a,
+    input logic [SUM_WIDTH-1:0] b,
+    input logic [SUM_WIDTH-1:0] c
+  );
+    logic [SUM_WIDTH-1:0] sum;
+    logic [SUM_WIDTH-1:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // carry-save levels 16, 11, 8, 6 to 4
+  logic [SUM_WIDTH-1:0] level1 [11];
+  logic [SUM_WIDTH-1:0] level2 [8];
+  logic [SUM_WIDTH-1:0] level3 [6];
+  logic [SUM_WIDTH-1:0] level4 [4];
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      {level1[2*i+1], level1[2*i]} = compress(operand[3*i], operand[3*i+1], operand[3*i+2]);
+    end
+    level1[10] = operand[15];
+
+    for (int i = 0; i < 3; i++) begin
+      {level2[2*i+1], level2[2*i]} = compress(level1[3*i], level1[3*i+1], level1[3*i+2]);
+    end
+    level2[6] = level1[9];
+    level2[7] = level1[10];
+
+    for (int i = 0; i < 2; i++) begin
+      {level3[2*i+1], level3[2*i]} = compress(level2[3*i], level2[3*i+1], level2[3*i+2]);
+    end
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+
+    for (int i = 0; i < 2; i++) begin
+      {level4[2*i+1], level4[2*i]} = compress(level3[3*i], level3[3*i+1], level3[3*i+2]);
+    end
+  end
+
+  logic [SUM_WIDTH-1:0] partial [4];
+
+  always_ff @(posedge clk) begin
+    partial <= level4;
+  end
+
+  // levels 4, 3 to 2 and the final add
+  logic [SUM_WIDTH-1:0] level5 [3];
+  logic [SUM_WIDTH-1:0] level6 [2];
+  logic [SUM_WIDTH-1:0] total;
+
+  always_comb begin
+    {level5[1], level5[0]} = compress(partial[0], partial[1], partial[2]);
+    level5[2] = partial[3];
+    {level6[1], level6[0]} = compress(level5[0], level5[1], level5[2]);
+  end
+
+  assign total = level6[0] + level6[1];
+  assign result = total[SHIFT +: 16];
+
+endmodule
