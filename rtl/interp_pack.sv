@@ -60,8 +60,8 @@ module interp_pack #(
       end
     end
   end else begin : g_six
-    // strips 6, 6 and 4 wide; word column 1 takes columns 4 and 5 from
-    // strip 0 and columns 6 and 7 from strip 1, so strip 0 parks them
+    // Word column 1 takes columns 4 and 5 from strip 0 and columns 6 and 7
+    // from strip 1, so strip 0 parks its last two lanes for all 16 rows.
     logic [31:0]  parked [16];
     logic [63:0]  first_row;
     logic [63:0]  second_row;

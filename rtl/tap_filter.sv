@@ -14,8 +14,8 @@ module tap_filter #(
   localparam int PAIR_WIDTH = SAMPLE_WIDTH + 1;
   localparam int OPERANDS = 16;
 
-  // coefficient magnitudes of phases 0 to 8, taps 0 to 7; taps 0, 2, 5 and 7
-  // are never positive and taps 1, 3, 4 and 6 never negative
+  // coefficient magnitudes of phases 0 to 8. Taps 0, 2, 5 and 7 are never
+  // positive, and taps 1, 3, 4 and 6 are never negative.
   localparam logic [6:0] MAGNITUDE [9][8] = '{
     '{7'd0, 7'd0, 7'd0,  7'd64, 7'd0,  7'd0,  7'd0, 7'd0},
     '{7'd0, 7'd1, 7'd3,  7'd63, 7'd4,  7'd2,  7'd1, 7'd0},
@@ -28,7 +28,7 @@ module tap_filter #(
     '{7'd1, 7'd4, 7'd11, 7'd40, 7'd40, 7'd11, 7'd4, 7'd1}
   };
 
-  // pair q holds taps q and 7 - q; planes used by each pair
+  // pair q holds taps q and 7 - q
   localparam int PLANES [4] = '{1, 3, 4, 7};
   localparam int FIRST_OPERAND [4] = '{0, 1, 4, 8};
 
@@ -57,8 +57,8 @@ module tap_filter #(
     logic [PAIR_WIDTH-1:0] tap_a;
     logic [PAIR_WIDTH-1:0] tap_b;
     logic [PAIR_WIDTH-1:0] pair_sum;
-    logic [6:0]            magnitude_a;
-    logic [6:0]            magnitude_b;
+    logic [PLANES[q]-1:0]  select_a;
+    logic [PLANES[q]-1:0]  select_b;
 
     if (SAMPLE_SIGNED) begin : g_signed
       assign tap_a = PAIR_WIDTH'(signed'(taps[q*SAMPLE_WIDTH +: SAMPLE_WIDTH]));
@@ -69,14 +69,14 @@ module tap_filter #(
     end
 
     assign pair_sum = tap_a + tap_b;
-    assign magnitude_a = mirrored ? MAGNITUDE[set][7-q] : MAGNITUDE[set][q];
-    assign magnitude_b = mirrored ? MAGNITUDE[set][q] : MAGNITUDE[set][7-q];
+    assign select_a = PLANES[q]'(mirrored ? MAGNITUDE[set][7-q] : MAGNITUDE[set][q]);
+    assign select_b = PLANES[q]'(mirrored ? MAGNITUDE[set][q] : MAGNITUDE[set][7-q]);
 
     for (genvar j = 0; j < PLANES[q]; j++) begin : g_plane
       logic [PAIR_WIDTH-1:0] term;
 
       always_comb begin
-        case ({magnitude_a[j], magnitude_b[j]})
+        case ({select_a[j], select_b[j]})
           2'b11:   term = pair_sum;
           2'b10:   term = tap_a;
           2'b01:   term = tap_b;
@@ -144,7 +144,10 @@ module tap_filter #(
   // levels 4, 3 to 2 and the final add
   logic [SUM_WIDTH-1:0] level5 [3];
   logic [SUM_WIDTH-1:0] level6 [2];
+  // bits below SHIFT only carry into the result
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [SUM_WIDTH-1:0] total;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     {level5[1], level5[0]} = compress(partial[0], partial[1], partial[2]);
