@@ -102,15 +102,15 @@ module cost_accumulate (
 
     assign done_cost = cost;
 
-    a_no_interleave: assert property (@(posedge clk) disable iff (rst)
+    a_no_interleave: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         satd_valid && !satd_first |-> satd_tag == live_tag)
         else $error("sub-block of another pair inside a pair");
 
-    a_pair_whole: assert property (@(posedge clk) disable iff (rst)
+    a_pair_whole: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         satd_valid && satd_first |-> !live)
         else $error("pair started before the previous one ended");
 
-    a_sixteen_once: assert property (@(posedge clk) disable iff (rst)
+    a_sixteen_once: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         accept && !satd_first |-> satd_index == count)
         else $error("sub-block missing or repeated");
 

@@ -38,8 +38,16 @@ module interp_pack #(
       .gclk    (pack_clk)
     );
 
+    // Written row by row with constant slices, because a part-select
+    // with a variable base on the left-hand side was read differently by
+    // two of the tools.
     always_ff @(posedge pack_clk) begin
-      pw_data[64*in_row[1:0] +: 64] <= in_samples;
+      case (in_row[1:0])
+        2'd0:    pw_data[63:0] <= in_samples;
+        2'd1:    pw_data[127:64] <= in_samples;
+        2'd2:    pw_data[191:128] <= in_samples;
+        default: pw_data[255:192] <= in_samples;
+      endcase
     end
 
     always_ff @(posedge clk) begin
@@ -112,10 +120,23 @@ module interp_pack #(
     end
 
     always_ff @(posedge pack_clk) begin
-      if (in_row[1:0] != 2'd3) begin
-        first_word[64*in_row[1:0] +: 64] <= first_row;
-      end
-      second_word[64*in_row[1:0] +: 64] <= second_row;
+      case (in_row[1:0])
+        2'd0: begin
+          first_word[63:0] <= first_row;
+          second_word[63:0] <= second_row;
+        end
+        2'd1: begin
+          first_word[127:64] <= first_row;
+          second_word[127:64] <= second_row;
+        end
+        2'd2: begin
+          first_word[191:128] <= first_row;
+          second_word[191:128] <= second_row;
+        end
+        default: begin
+          second_word[255:192] <= second_row;
+        end
+      endcase
     end
 
     // the second word of strip 1 follows one cycle later

@@ -106,7 +106,7 @@ module orig_store (
 
     assign unused_rdata = macro_rdata[255:160];
 
-    a_release_full: assert property (@(posedge clk) disable iff (rst)
+    a_release_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (orig_release & ~full) == 2'b00)
         else $error("release of a buffer that is not full");
 

@@ -94,11 +94,11 @@ module pair_issue (
         op_index <= read_index;
     end
 
-    a_slot_lists: assert property (@(posedge clk) disable iff (rst)
+    a_slot_lists: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         pair_valid && pair_ready |-> !pair_slot0[3] && pair_slot1[3])
         else $error("pair slots outside their lists");
 
-    a_restart_on_tag: assert property (@(posedge clk) disable iff (rst)
+    a_restart_on_tag: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         issue_load && issue_valid && issue_index != 4'd15 |-> kill_valid && kill_tag == issue_tag)
         else $error("pair cut short without a kill of its own tag");
 

@@ -134,11 +134,11 @@ module pred_store (
         op_l1 <= l1_from_3 ? macro_rdata[3] : macro_rdata[2];
     end
 
-    a_write_holds_reads: assert property (@(posedge clk) disable iff (rst)
+    a_write_holds_reads: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         pw_valid |-> issue_hold)
         else $error("prediction write without an issue hold");
 
-    a_one_read_per_list: assert property (@(posedge clk) disable iff (rst)
+    a_one_read_per_list: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(read_enable[0] && read_enable[1]) && !(read_enable[2] && read_enable[3]))
         else $error("two macros of one list read together");
 

@@ -55,11 +55,11 @@ module rank_three (
         end
     end
 
-    a_clear_idle: assert property (@(posedge clk) disable iff (rst)
+    a_clear_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         rank_clear |-> !insert)
         else $error("rank clear meets a completed pair");
 
-    a_ordered: assert property (@(posedge clk) disable iff (rst)
+    a_ordered: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (!rank_valid[1] || rank_cost_0 < rank_cost_1 || (rank_cost_0 == rank_cost_1 && rank_index_0 < rank_index_1))
         && (!rank_valid[2] || rank_cost_1 < rank_cost_2 || (rank_cost_1 == rank_cost_2 && rank_index_1 < rank_index_2)))
         else $error("ranked entries out of order");

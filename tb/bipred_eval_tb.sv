@@ -71,7 +71,6 @@ module bipred_eval_tb;
   int orig_sent;
   int beats;
   int longest_interval;
-  int result_failures;
   int packets_returned;
 
   string test_name = "";
@@ -122,7 +121,7 @@ module bipred_eval_tb;
   result_check #(.DEPTH(EXPECT_DEPTH)) u_result (
     .clk(clk), .flush(flush), .hold(result_hold), .expected_beats(expect_count),
     .ready_percent(ready_percent), .seed(seed ^ 32'h4444), .res_valid(res_valid), .res_ready(res_ready),
-    .res_data(res_data), .beats(beats), .longest_interval(longest_interval), .failures(result_failures)
+    .res_data(res_data), .beats(beats), .longest_interval(longest_interval)
   );
 
   ring_master u_ring (

@@ -11,8 +11,7 @@ module result_check #(
   output logic        res_ready,
   input  logic [63:0] res_data,
   output int          beats,
-  output int          longest_interval,
-  output int          failures
+  output int          longest_interval
 );
 
   timeunit 1ns;
@@ -30,7 +29,6 @@ module result_check #(
     res_ready = 1'b0;
     beats = 0;
     longest_interval = 0;
-    failures = 0;
   end
 
   task automatic load(input string path);
@@ -52,7 +50,6 @@ module result_check #(
   endfunction
 
   task automatic fail(input string message);
-    failures = failures + 1;
     $display("result link at %0t, cycle %0d: %s", $time, cycle, message);
     $display("BENCH FAIL");
     $error("bench failed");
