@@ -237,23 +237,18 @@ module cu_control #(
   logic [9:0]  ent_equal_l0 [2];
   logic [3:0]  ent_step_l1 [2][10];
 
-  logic [15:0] vec_x [2][2][5];
-  logic [15:0] vec_y [2][2][5];
+  logic [15:0] vec_x [2][5];
+  logic [15:0] vec_y [2][5];
   logic [15:0] vec_rate [2][2][4];
   logic [20:0] vec_job [2][2][5];
   logic [4:0]  vec_inside [2][2];
   logic [2:0]  vec_x_ok [2][5];
   logic [2:0]  vec_y_ok [2][5];
 
-  // intake stages
-  logic        rx_valid;
-  logic        rx_keep;
-  logic        rx_entry;
-  logic        rx_list;
-  logic [2:0]  rx_index;
-  logic [15:0] rx_x;
-  logic [15:0] rx_y;
-  logic        rx_inside;
+  // intake and prepare
+  logic [2:0]  in_x_ok;
+  logic [2:0]  in_y_ok;
+  logic        in_inside;
 
   logic        prep_busy;
   logic [3:0]  prep_step;
@@ -365,6 +360,7 @@ module cu_control #(
   logic        pairs_idle;
   logic        first_complete;
   logic        all_complete;
+  logic        cu_end_start;
   logic        cu_end_fire;
 
   // winner and refinement neighbours
@@ -419,7 +415,9 @@ module cu_control #(
   assign pairwise_fire = in_fire && open && in_kind == 2'd3;
   assign unused_in_data = ^in_data[61:48];
 
-  assign rx_inside = x_range(rx_x)[1] && y_range(rx_y)[1];
+  assign in_x_ok = x_range(in_data[15:0]);
+  assign in_y_ok = y_range(in_data[31:16]);
+  assign in_inside = in_x_ok[1] && in_y_ok[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -434,8 +432,6 @@ module cu_control #(
         ent_assigned[e][0] <= '0;
         ent_assigned[e][1] <= '0;
       end
-      rx_valid <= 1'b0;
-      rx_keep <= 1'b0;
       prep_busy <= 1'b0;
       prep_step <= '0;
       prep_entry <= 1'b0;
@@ -443,9 +439,7 @@ module cu_control #(
       ev_vector_outside <= 1'b0;
     end else begin
       ev_descriptor_drop <= vector_fire && !vector_keep;
-      ev_vector_outside <= rx_valid && !rx_inside;
-      rx_valid <= vector_fire;
-      rx_keep <= vector_keep;
+      ev_vector_outside <= vector_keep && !in_inside;
 
       if (header_fire) begin
         open <= 1'b1;
@@ -504,10 +498,10 @@ module cu_control #(
     for (int l = 0; l < 2; l++) begin
       pick_first[l] = ent_pick[prep_entry][4*l +: 2];
       pick_second[l] = ent_pick[prep_entry][4*l+2 +: 2];
-      sum_x[l] = {vec_x[prep_entry][l][{1'b0, pick_first[l]}][15], vec_x[prep_entry][l][{1'b0, pick_first[l]}]}
-               + {vec_x[prep_entry][l][{1'b0, pick_second[l]}][15], vec_x[prep_entry][l][{1'b0, pick_second[l]}]};
-      sum_y[l] = {vec_y[prep_entry][l][{1'b0, pick_first[l]}][15], vec_y[prep_entry][l][{1'b0, pick_first[l]}]}
-               + {vec_y[prep_entry][l][{1'b0, pick_second[l]}][15], vec_y[prep_entry][l][{1'b0, pick_second[l]}]};
+      sum_x[l] = {vec_x[l][{1'b0, pick_first[l]}][15], vec_x[l][{1'b0, pick_first[l]}]}
+               + {vec_x[l][{1'b0, pick_second[l]}][15], vec_x[l][{1'b0, pick_second[l]}]};
+      sum_y[l] = {vec_y[l][{1'b0, pick_first[l]}][15], vec_y[l][{1'b0, pick_first[l]}]}
+               + {vec_y[l][{1'b0, pick_second[l]}][15], vec_y[l][{1'b0, pick_second[l]}]};
       sum_defined[l] = {1'b0, pick_first[l]} < ent_received[prep_entry][l]
                     && {1'b0, pick_second[l]} < ent_received[prep_entry][l];
 
@@ -517,8 +511,8 @@ module cu_control #(
       average_x[l] = round_x[l][16:1];
       average_y[l] = round_y[l][16:1];
 
-      average_inside[l] = x_range(vec_x[prep_entry][l][4])[1] && y_range(vec_y[prep_entry][l][4])[1];
-      average_job[l] = job_fields(vec_x[prep_entry][l][4][13:0], vec_y[prep_entry][l][4][9:0],
+      average_inside[l] = x_range(vec_x[l][4])[1] && y_range(vec_y[l][4])[1];
+      average_job[l] = job_fields(vec_x[l][4][13:0], vec_y[l][4][9:0],
                                   ent_col_x[prep_entry], ent_col_y[prep_entry]);
     end
 
@@ -526,8 +520,8 @@ module cu_control #(
     {compare_a, compare_b} = pair_members(compare_q);
     for (int l = 0; l < 2; l++) begin
       for (int v = 0; v < 8; v++) begin
-        compare_x[l][v] = vec_x[prep_entry][l][v < 5 ? v : 4];
-        compare_y[l][v] = vec_y[prep_entry][l][v < 5 ? v : 4];
+        compare_x[l][v] = vec_x[l][v < 5 ? v : 4];
+        compare_y[l][v] = vec_y[l][v < 5 ? v : 4];
       end
     end
     compare_equal_l0 = compare_x[0][compare_a] == compare_x[0][compare_b]
@@ -572,26 +566,17 @@ module cu_control #(
       ent_refine[in_entry] <= limit_refine;
     end
 
-    if (vector_fire) begin
-      rx_entry <= in_entry;
-      rx_list <= in_list;
-      rx_index <= in_index;
-      rx_x <= in_data[15:0];
-      rx_y <= in_data[31:16];
-    end
-
+    // raw vectors are kept for the CU being received only
     if (vector_keep) begin
-      vec_x[in_entry][in_list][in_index] <= in_data[15:0];
-      vec_y[in_entry][in_list][in_index] <= in_data[31:16];
+      vec_x[in_list][in_index] <= in_data[15:0];
+      vec_y[in_list][in_index] <= in_data[31:16];
       vec_rate[in_entry][in_list][in_index[1:0]] <= in_data[47:32];
-    end
-
-    if (rx_valid && rx_keep) begin
-      vec_inside[rx_entry][rx_list][rx_index] <= rx_inside;
-      vec_job[rx_entry][rx_list][rx_index] <= job_fields(rx_x[13:0], rx_y[9:0], ent_col_x[rx_entry], ent_col_y[rx_entry]);
-      if (rx_list) begin
-        vec_x_ok[rx_entry][rx_index] <= x_range(rx_x);
-        vec_y_ok[rx_entry][rx_index] <= y_range(rx_y);
+      vec_inside[in_entry][in_list][in_index] <= in_inside;
+      vec_job[in_entry][in_list][in_index] <= job_fields(in_data[13:0], in_data[25:16],
+                                                         ent_col_x[in_entry], ent_col_y[in_entry]);
+      if (in_list) begin
+        vec_x_ok[in_entry][in_index] <= in_x_ok;
+        vec_y_ok[in_entry][in_index] <= in_y_ok;
       end
     end
 
@@ -611,8 +596,8 @@ module cu_control #(
 
       if (prep_step == PREP_AVERAGE) begin
         for (int l = 0; l < 2; l++) begin
-          vec_x[prep_entry][l][4] <= average_x[l];
-          vec_y[prep_entry][l][4] <= average_y[l];
+          vec_x[l][4] <= average_x[l];
+          vec_y[l][4] <= average_y[l];
         end
         ent_defined[prep_entry] <= prep_defined;
       end
@@ -622,8 +607,8 @@ module cu_control #(
           vec_inside[prep_entry][l][4] <= average_inside[l];
           vec_job[prep_entry][l][4] <= average_job[l];
         end
-        vec_x_ok[prep_entry][4] <= x_range(vec_x[prep_entry][1][4]);
-        vec_y_ok[prep_entry][4] <= y_range(vec_y[prep_entry][1][4]);
+        vec_x_ok[prep_entry][4] <= x_range(vec_x[1][4]);
+        vec_y_ok[prep_entry][4] <= y_range(vec_y[1][4]);
         ent_pairwise[prep_entry] <= &ent_defined[prep_entry] && &average_inside;
       end
 
@@ -941,6 +926,8 @@ module cu_control #(
   assign first_complete = ev_state == EV_RUN && scan_p >= 5'd17 && pairs_idle && win_stage == 3'd0;
   assign all_complete = ev_state == EV_RUN && win_stage == 3'd3 && scan_p == 5'd25 && pairs_idle;
   assign win_free = all_complete && win_hold;
+  assign cu_end_start = all_complete && !win_hold && ip_count != ev_count
+                     && &ent_released[ev_entry] && orig_full[ev_entry];
   assign cu_end_fire = ev_state == EV_END && cu_end_ready;
 
   always_ff @(posedge clk) begin
@@ -986,6 +973,7 @@ module cu_control #(
         pairs_issued <= pairs_issued + 5'd1;
       end
 
+      // ranks are read RANK_LATENCY cycles after the last done_valid
       if (done_valid) begin
         pairs_done <= pairs_done + 5'd1;
         rank_settle <= RANK_DONE_WAIT;
@@ -993,7 +981,7 @@ module cu_control #(
         rank_settle <= rank_settle - 3'd1;
       end
 
-      // winner, decode, neighbour mask, first-phase slot release
+      // winner, neighbour mask, first-phase slot release
       if (first_complete) begin
         win_stage <= 3'd1;
       end else if (win_stage == 3'd1 || win_stage == 3'd2) begin
@@ -1018,21 +1006,21 @@ module cu_control #(
             pairs_issued <= '0;
             pairs_done <= '0;
             rank_settle <= RANK_WAIT;
-            win_stage <= '0;
-            refine_known <= 1'b0;
           end
         end
         EV_RUN: begin
-          if (all_complete && !win_hold && ip_count != ev_count
-              && &ent_released[ev_entry] && orig_full[ev_entry]) begin
+          if (cu_end_start) begin
             ev_state <= EV_END;
             cu_end_valid <= 1'b1;
           end
         end
         default: begin
+          // the block schedule compares ev_count, so the winner flags must clear with it
           if (cu_end_ready) begin
             ev_state <= EV_WAIT;
             cu_end_valid <= 1'b0;
+            win_stage <= '0;
+            refine_known <= 1'b0;
             orig_release[ev_entry] <= 1'b1;
             ev_cu_done <= 1'b1;
             ev_count <= ev_count + 8'd1;
@@ -1073,7 +1061,6 @@ module cu_control #(
         win_l0_match <= |(ent_ok[ev_entry][0] & {ent_equal_l0[ev_entry][9], ent_equal_l0[ev_entry][8],
                                                  ent_equal_l0[ev_entry][6], ent_equal_l0[ev_entry][3]});
         win_average_match <= 1'b1;
-        refine_rate <= {1'b0, ent_amvp_rate[ev_entry]};
       end else begin
         win_l0_match <= 1'b1;
         case (rank_best_index[3:2])
@@ -1082,17 +1069,20 @@ module cu_control #(
           2'd2: win_average_match <= ent_pairwise[ev_entry] && ent_equal_l0[ev_entry][8];
           default: win_average_match <= ent_pairwise[ev_entry] && ent_equal_l0[ev_entry][9];
         endcase
-        refine_rate <= {1'b0, vec_rate[ev_entry][0][rank_best_index[3:2]]}
-                     + {1'b0, vec_rate[ev_entry][1][rank_best_index[1:0]]};
       end
     end
 
     if (win_stage == 3'd1) begin
+      if (win_index[4]) begin
+        refine_rate <= {1'b0, ent_amvp_rate[ev_entry]};
+      end else begin
+        refine_rate <= {1'b0, vec_rate[ev_entry][0][win_index[3:2]]} + {1'b0, vec_rate[ev_entry][1][win_index[1:0]]};
+      end
       win_slot0 <= win_slots[win_l0];
       win_job <= win_jobs[win_l1];
     end
 
-    if (ev_state == EV_RUN) begin
+    if (cu_end_start) begin
       cu_end_base <= win_valid ? win_index : 5'd0;
       cu_end_number <= ev_count;
     end
@@ -1197,19 +1187,19 @@ module cu_control #(
   );
 
   // slot leak and list lock checks
-  slot_leak: assert property (@(posedge clk) disable iff (rst)
+  slot_leak: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     cu_end_fire |-> (slot_busy & (ev_entry ? slot_owner : ~slot_owner)) == 16'd0);
 
-  grant_in_use: assert property (@(posedge clk) disable iff (rst)
+  grant_in_use: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     grant_fire[0] |-> list_pending[0] == 4'd0 && !list_jobs_done[0]);
 
-  grant_in_use_l1: assert property (@(posedge clk) disable iff (rst)
+  grant_in_use_l1: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     grant_fire[1] |-> list_pending[1] == 4'd0 && !list_jobs_done[1]);
 
-  job_without_lock: assert property (@(posedge clk) disable iff (rst)
+  job_without_lock: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     job_load |-> list_state[ip_list] == LIST_READY && list_holder[ip_list] == ip_count);
 
-  pair_slot_empty: assert property (@(posedge clk) disable iff (rst)
+  pair_slot_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     cand_go |-> slot_busy[cand_slot0] && slot_busy[cand_slot1]);
 
 endmodule

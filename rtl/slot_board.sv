@@ -67,13 +67,13 @@ module slot_board (
   assign free_l1 = lowest_clear(busy[15:8]);
 
   // scoreboard checks
-  alloc_while_busy: assert property (@(posedge clk) disable iff (rst)
+  alloc_while_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     alloc_valid |-> !busy[alloc_slot]);
 
-  release_while_free: assert property (@(posedge clk) disable iff (rst)
+  release_while_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (release_mask & ~busy) == 16'd0);
 
-  write_while_free: assert property (@(posedge clk) disable iff (rst)
+  write_while_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     written_valid |-> busy[written_slot] && !written[written_slot]);
 
 endmodule
