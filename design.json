@@ -73,7 +73,9 @@
       "+test=kills",
       "+test=window_rules",
       "+test=sparse",
-      "+test=corner_values"
+      "+test=corner_values",
+      "+test=backpressure",
+      "+test=limit_timing +ring_period_ns=20"
     ],
     "timescale": "1ns/1ps"
   },

@@ -35,7 +35,7 @@ Ports
      - in
      - 1
      -
-     - ring clock, 100 MHz, asynchronous to ``clk``
+     - ring clock, 100 MHz at most, asynchronous to ``clk``
    * - ``ring_rst_n``
      - in
      - 1

@@ -555,7 +555,19 @@ def corner_values():
     return [run]
 
 
-RUNS = [workload, stalls, core_reset, ring_reset, ring_regs, kills, window_rules, sparse, corner_values]
+def limit_timing():
+    # one CU whose rank 1 and rank 2 fall to the case's limit, so the results
+    # show whether the core holds the last limit written or the reset value
+    run = row_run("limit_timing", 0x5EED000A, 1)
+    outcomes, _ = model.run_stream(run.cand, run.win, run.orig)
+    ranked = outcomes[0].ranked
+    assert len(ranked) == 3 and ranked[0][0] < ranked[1][0]
+    run.cost_limit = ranked[0][0]
+    return [run]
+
+
+RUNS = [workload, stalls, core_reset, ring_reset, ring_regs, kills, window_rules, sparse, corner_values,
+        limit_timing]
 
 
 def generate(root, verbose=False):

@@ -12,6 +12,9 @@ module bipred_eval_tb;
   localparam int ORIG_DEPTH = 16384;
   localparam int EXPECT_DEPTH = 8192;
   localparam int WATCHDOG_CYCLES = 20000;
+  localparam int HOLD_CYCLES = 6000;
+  localparam int LIMIT_TRIALS = 12;
+  localparam int LIMIT_WRITES = 4;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_COST_LIMIT = 8'h01;
@@ -54,6 +57,7 @@ module bipred_eval_tb;
   int ready_percent = 100;
   logic [31:0] seed = 32'd1;
   logic random_idle = 1'b1;
+  int cand_open = 0;
 
   // case contents
   logic [31:0] info [10];
@@ -72,10 +76,13 @@ module bipred_eval_tb;
   int beats;
   int longest_interval;
   int packets_returned;
+  int writes_landed;
+  realtime landed_time;
 
   string test_name = "";
   string case_name = "";
   real period_ns = 1.0;
+  real ring_period_ns = 10.0;
   longint cycle = 0;
 
   // clocks
@@ -92,7 +99,7 @@ module bipred_eval_tb;
   initial begin
     #3.7;
     forever begin
-      #5.0 ring_clk = ~ring_clk;
+      #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
     end
   end
 
@@ -104,7 +111,7 @@ module bipred_eval_tb;
   assign win_limit = win_gate[cand_sent];
 
   link_source #(.WIDTH(64), .DEPTH(CAND_DEPTH)) u_cand (
-    .clk(clk), .flush(flush), .active(active), .limit(cand_count), .gap_percent(gap_percent),
+    .clk(clk), .flush(flush), .active(active), .limit(cand_open), .gap_percent(gap_percent),
     .seed(seed ^ 32'h1111), .valid(cand_valid), .ready(cand_ready), .data(cand_data), .sent(cand_sent)
   );
 
@@ -126,7 +133,8 @@ module bipred_eval_tb;
 
   ring_master u_ring (
     .ring_clk(ring_clk), .ring_rst_n(ring_rst_n), .random_idle(random_idle), .seed(seed ^ 32'h5555),
-    .ring_in(ring_in), .ring_out(ring_out), .packets_returned(packets_returned)
+    .ring_in(ring_in), .ring_out(ring_out), .packets_returned(packets_returned),
+    .writes_landed(writes_landed), .landed_time(landed_time)
   );
 
   bipred_eval dut (
@@ -248,6 +256,7 @@ module bipred_eval_tb;
     end
     $readmemh(path, info);
     cand_count = int'(info[0]);
+    cand_open = cand_count;
     win_count = int'(info[1]);
     orig_count = int'(info[2]);
     expect_count = int'(info[3]);
@@ -485,6 +494,168 @@ module bipred_eval_tb;
     u_ring.expect_register(ADDRESS_CU_COUNT, 32'h0, "CU_COUNT after ring reset");
   endtask
 
+  // descriptors sent before the header of CU n
+  function automatic int descriptors_before(input int n);
+    int headers;
+    headers = 0;
+    for (int k = 0; k < cand_count; k++) begin
+      if (u_cand.items[k][63:62] == 2'd0) begin
+        if (headers == n) begin
+          return k;
+        end
+        headers = headers + 1;
+      end
+    end
+    return cand_count;
+  endfunction
+
+  // results held for several CU periods, once at a CU boundary and once mid-CU
+  task automatic backpressure_step(input int start_beats, input logic mid_cu);
+    int held_beats;
+    int done;
+    int waited;
+    int still;
+    int cand_last;
+    int win_last;
+    int orig_last;
+    wait_for_beats(start_beats);
+    @(posedge clk);
+    result_hold = 1'b1;
+    while (res_valid !== 1'b1) begin
+      @(posedge clk);
+    end
+    repeat (2) @(posedge clk);
+
+    // one beat of the waiting CU only
+    if (mid_cu && beats % 3 == 0) begin
+      result_hold = 1'b0;
+      @(posedge clk);
+      result_hold = 1'b1;
+      repeat (2) @(posedge clk);
+    end
+    held_beats = beats;
+    if (res_valid !== 1'b1 || held_beats >= expect_count) begin
+      fail($sformatf("result hold after %0d beats: expected a beat waiting at the port, res_valid %b", held_beats, res_valid));
+    end
+
+    // the block must fill up and stop every input link
+    still = 0;
+    waited = 0;
+    cand_last = cand_sent;
+    win_last = win_sent;
+    orig_last = orig_sent;
+    while (waited < HOLD_CYCLES || still < HOLD_CYCLES / 3) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (cand_sent != cand_last || win_sent != win_last || orig_sent != orig_last) begin
+        still = 0;
+        cand_last = cand_sent;
+        win_last = win_sent;
+        orig_last = orig_sent;
+      end else begin
+        still = still + 1;
+      end
+      if (waited > 3 * HOLD_CYCLES) begin
+        fail($sformatf("inputs still accepted after %0d cycles of result hold: descriptors %0d/%0d, window %0d/%0d, original %0d/%0d",
+                       waited, cand_sent, cand_count, win_sent, win_count, orig_sent, orig_count));
+      end
+    end
+
+    done = held_beats / 3;
+    $display("result hold for %0d cycles: %0d beats taken, descriptors %0d/%0d, window %0d/%0d, original %0d/%0d",
+             waited, held_beats, cand_sent, cand_count, win_sent, win_count, orig_sent, orig_count);
+    if (beats != held_beats) begin
+      fail($sformatf("beats taken while res_ready was low: %0d before, %0d after", held_beats, beats));
+    end
+    if (cand_sent >= cand_count || orig_sent >= orig_count) begin
+      fail($sformatf("result hold: the block took every descriptor (%0d) or original block (%0d) with %0d beats waiting",
+                     cand_sent, orig_sent, expect_count - held_beats));
+    end
+    if (orig_sent > 16 * (done + 4) + 2) begin
+      fail($sformatf("result hold with %0d CUs out: expected at most %0d original blocks accepted, seen %0d",
+                     done, 16 * (done + 4) + 2, orig_sent));
+    end
+    if (cand_sent > descriptors_before(done + 4) + 2) begin
+      fail($sformatf("result hold with %0d CUs out: expected at most %0d descriptors accepted, seen %0d",
+                     done, descriptors_before(done + 4) + 2, cand_sent));
+    end
+
+    @(posedge clk);
+    result_hold = 1'b0;
+  endtask
+
+  // Limit writes across the fetch after a core reset, five idle bytes apart
+  // so that each arrives as the transfer of the one before ends. The header
+  // is offered 16 to 20 clk cycles after byte 5 of the last write, so the CU
+  // must rank with that write's COST_LIMIT. The release steps by half a ring
+  // cycle to move the fetch over every byte around the third write.
+  task automatic limit_timing_step(input int trial);
+    int landed_base;
+    realtime release_time;
+    realtime header_time;
+    real header_delay;
+    logic [7:0] header_back;
+    logic [7:0] address_back;
+    logic [31:0] data_back;
+    logic [31:0] values [LIMIT_WRITES];
+
+    @(posedge clk);
+    flush = 1'b1;
+    active = 1'b0;
+    cand_open = 0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(posedge ring_clk);
+
+    landed_base = writes_landed;
+    foreach (values[i]) begin
+      values[i] = i % 2 == LIMIT_WRITES % 2 ? 32'h00FFFFFF : info[4];
+      u_ring.push_packet(8'hC0, ADDRESS_COST_LIMIT, values[i]);
+      u_ring.push_idle(5);
+    end
+
+    while (writes_landed < landed_base + LIMIT_WRITES - 2) begin
+      @(posedge clk);
+    end
+    release_time = landed_time + (8.0 + 0.5 * trial) * ring_period_ns;
+    while ($realtime < release_time) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    start_traffic();
+
+    while (writes_landed < landed_base + LIMIT_WRITES) begin
+      @(posedge clk);
+    end
+    while ($realtime - landed_time < 15.0 * period_ns) begin
+      @(posedge clk);
+    end
+    cand_open = cand_count;
+    header_time = 0.0;
+    while (header_time == 0.0) begin
+      @(posedge clk);
+      if (cand_valid === 1'b1 && cand_ready === 1'b1) begin
+        header_time = $realtime;
+      end
+    end
+    header_delay = (header_time - landed_time) / period_ns;
+    if (header_delay < 16.0 || header_delay > 20.0) begin
+      fail($sformatf("limit trial %0d: header accepted %0.1f clk cycles after byte 5 of the last write, expected 16 to 20",
+                     trial, header_delay));
+    end
+
+    foreach (values[i]) begin
+      u_ring.pull_packet(header_back, address_back, data_back);
+      if (header_back !== 8'hE0 || data_back !== values[i]) begin
+        fail($sformatf("limit trial %0d, write %0d: expected e0 %h seen %h %h", trial, i, values[i], header_back, data_back));
+      end
+    end
+    wait_for_beats(expect_count);
+    $display("limit trial %0d: core reset released %0.1f ns before byte 5 of the last write, header %0.1f cycles after it",
+             trial, landed_time - release_time, header_delay);
+  endtask
+
   // run
   initial begin
     logic [31:0] limit_seen;
@@ -498,12 +669,16 @@ module bipred_eval_tb;
     if ($value$plusargs("seed=%d", seed_value)) begin
       seed = seed_value;
     end
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns)) begin
+      ring_period_ns = 10.0;
+    end
     if (!$value$plusargs("case=%s", case_name)) begin
-      case_name = test_name;
+      case_name = test_name == "backpressure" ? "workload" : test_name;
     end
 
     case (test_name)
-      "workload", "core_reset", "ring_reset", "ring_regs", "kills", "window_rules", "sparse", "corner_values": begin
+      "workload", "core_reset", "ring_reset", "ring_regs", "kills", "window_rules", "sparse", "corner_values",
+      "backpressure", "limit_timing": begin
         gap_percent = 0;
         ready_percent = 100;
       end
@@ -540,6 +715,13 @@ module bipred_eval_tb;
       core_reset_step();
     end else if (test_name == "ring_reset") begin
       ring_reset_step();
+    end else if (test_name == "backpressure") begin
+      backpressure_step(6, 1'b0);
+      backpressure_step(expect_count / 2, 1'b1);
+    end else if (test_name == "limit_timing") begin
+      for (int trial = 0; trial < LIMIT_TRIALS; trial++) begin
+        limit_timing_step(trial);
+      end
     end
 
     finish_traffic();

@@ -5,7 +5,9 @@ module ring_master (
   input  logic [31:0] seed,
   output logic [7:0]  ring_in,
   input  logic [7:0]  ring_out,
-  output int          packets_returned
+  output int          packets_returned,
+  output int          writes_landed,
+  output realtime     landed_time
 );
 
   timeunit 1ns;
@@ -30,6 +32,8 @@ module ring_master (
   initial begin
     ring_in = 8'h00;
     packets_returned = 0;
+    writes_landed = 0;
+    landed_time = 0.0;
   end
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
@@ -118,6 +122,12 @@ module ring_master (
         end
       end else begin
         any_next = position >= 2 && addressed && reading;
+
+        // edge that brings byte 5 of a write to this node
+        if (position == 5 && addressed && !reading) begin
+          writes_landed = writes_landed + 1;
+          landed_time = $realtime;
+        end
         position = position == 5 ? 0 : position + 1;
       end
     end
@@ -130,6 +140,12 @@ module ring_master (
     outgoing.push_back(data[15:8]);
     outgoing.push_back(data[23:16]);
     outgoing.push_back(data[31:24]);
+  endtask
+
+  task automatic push_idle(input int count);
+    repeat (count) begin
+      outgoing.push_back(8'h00);
+    end
   endtask
 
   task automatic pull_packet(output logic [7:0] header, output logic [7:0] address, output logic [31:0] data);
