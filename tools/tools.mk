@@ -1,0 +1,69 @@
+# tool commands for synthesis, place and route, and equivalence
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+EQUIV_EXE ?= eqcheck
+THREADS ?= 8
+
+NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS = $(NLDM)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+             $(NLDM)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+             $(NLDM)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+             $(NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+             $(NLDM)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+             $(NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+             $(NLDM)/fakeram_256x128.lib \
+             $(NLDM)/fakeram7_64x256.lib
+
+# DFFHQx4 has no scan twin, so flops map to DFFHQN; the RVT library only
+# serves the instantiated clock gate
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *_ASAP7_75t_R
+
+# RTL to netlist: run_synth NETLIST STAGES REPORTS
+define run_synth
+SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+DESIGN_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+SYNTH_NETLIST=$(1) SYNTH_STAGES=$(2) SYNTH_REPORTS=$(3) \
+$(SYNTH_EXE) tools/synth.tcl > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
+endef
+
+# the stock flow Makefile with the router as its OpenROAD; the copied netlist
+# and constraints count as made, so that no stage synthesizes again
+FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow \
+           OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+           -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# a Tcl script of the layout's commands on a saved database: run_pnr SCRIPT LOG
+define run_pnr
+$(PNR_EXE) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# equivalence of the placed netlist to the RTL, with scan held off: run_equiv FOLDER
+define run_equiv
+$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
+	-o $(1)/in/ref.v --findings $(1)/in/ref.found $(RTL_FILES) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS)))|' \
+	-e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(1)/job.yaml
+cd $(1) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+endef
+comma := ,
+EQUIV_LIBS = $(NLDM)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+             $(NLDM)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+             $(NLDM)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+             $(NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+             $(NLDM)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+             $(NLDM)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+             $(NLDM)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+             $(NLDM)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+             $(NLDM)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+             $(NLDM)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+             $(NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+             $(NLDM)/fakeram_256x128.lib \
+             $(NLDM)/fakeram7_64x256.lib
+
+# four-state reset check of the RTL: run_xcheck LOG EXTRA_ARGS
+SIM_EXE ?= poppy
+SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+define run_xcheck
+$(SIM_EXE) sim tb/xcheck_tb.sv $(RTL_FILES) tests/models/*.sv -v $(SEQ_MODEL) --top xcheck_tb --seed 1 $(2) > $(1) 2>&1
+endef
