@@ -1,0 +1,140 @@
+TOP = bipred_eval
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+RESULTS = $(CURDIR)/build/flow/results/asap7/$(TOP)/base
+REPORTS = $(CURDIR)/build/flow/reports/asap7/$(TOP)/base
+FLOORPLAN_DIR = $(CURDIR)/build/flow/floorplan
+PLACE_DIR = build/place
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+
+include tools/tools.mk
+include flow/cells.mk
+
+LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+       $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+       $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+       $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+SLOW_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
+            $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*) \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+            $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+            $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+SLOW_LIBS := $(filter-out %FAKE.lib,$(SLOW_LIBS))
+
+.PHONY: all synth floorplan place picture equiv early flowcheck checks xcheck clean FORCE
+all: place
+
+# each stage's stamp holds the hashes of its inputs and settings, and is
+# rewritten only when they change, so a stage is redone only then.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+build/stamps/synth: FORCE
+	$(call stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(SYNTH_DONT_USE))
+
+build/stamps/floorplan: FORCE
+	$(call stamp,flow/config.mk flow/cells.mk flow/floorplan.py flow/macro_place.tcl flow/io.tcl flow/pdn.tcl flow/scan_swap.tcl flow/measure_floorplan.tcl,$(FLOW_DONT_USE))
+
+build/stamps/place: FORCE
+	$(call stamp,flow/scan_stitch.tcl flow/scan_enable.tcl flow/dont_use.tcl flow/write_views.tcl,)
+
+# synthesis
+SYNTH_NETLIST = build/synth/$(TOP).v
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): build/stamps/synth
+	@rm -rf build/synth && mkdir -p build/synth
+	$(call run_synth,$@.new,build/synth/stages,build/synth)
+	@mv $@.new $@
+	@grep -E "FLOW-040" build/synth/synth.log || true
+
+# floorplan: outline from the synthesized netlist, then again from the
+# measured cell and tap area once the flops are swapped and taps placed
+FLOORPLAN_DB = $(RESULTS)/2_floorplan.odb
+floorplan: $(FLOORPLAN_DB)
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) build/stamps/floorplan
+	@mkdir -p $(RESULTS) $(FLOORPLAN_DIR)
+	@rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) $(foreach lef,$(LEFS),--lef $(lef)) --out $(FLOORPLAN_DIR)
+	$(FLOW_RUN) floorplan > build/flow/floorplan.log 2>&1 || { tail -30 build/flow/floorplan.log; exit 1; }
+	FLOORPLAN_DB=$@ MEASURED_JSON=$(FLOORPLAN_DIR)/measured.json $(call run_pnr,flow/measure_floorplan.tcl,build/flow/measure.log)
+	cp $(FLOORPLAN_DIR)/floorplan.mk $(FLOORPLAN_DIR)/first.mk
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) $(foreach lef,$(LEFS),--lef $(lef)) --measured $(FLOORPLAN_DIR)/measured.json --out $(FLOORPLAN_DIR)
+	if ! cmp -s $(FLOORPLAN_DIR)/floorplan.mk $(FLOORPLAN_DIR)/first.mk; then \
+		rm -f $(RESULTS)/2_*; \
+		$(FLOW_RUN) floorplan > build/flow/floorplan.log 2>&1 || { tail -30 build/flow/floorplan.log; exit 1; }; \
+		FLOORPLAN_DB=$@ MEASURED_JSON=$(FLOORPLAN_DIR)/measured.json $(call run_pnr,flow/measure_floorplan.tcl,build/flow/measure.log); \
+	fi
+	python3 scripts/check_utilization.py $(FLOORPLAN_DIR)/measured.json
+
+# global placement with the scan chains stitched
+GLOBAL_PLACE_DB = $(RESULTS)/3_3_place_gp.odb
+$(GLOBAL_PLACE_DB): $(FLOORPLAN_DB) build/stamps/place
+	@rm -f $(RESULTS)/3_*
+	$(FLOW_RUN) $@ > build/flow/global_place.log 2>&1 || { tail -30 build/flow/global_place.log; exit 1; }
+
+# placement with timing repair, DEF and netlist
+PLACE_DB = $(RESULTS)/3_6_place_repair_timing.odb
+PLACE_DEF = $(PLACE_DIR)/$(TOP).def
+place: $(PLACE_DEF) checks picture
+$(PLACE_DEF): $(GLOBAL_PLACE_DB)
+	@mkdir -p $(PLACE_DIR)
+	$(FLOW_RUN) place_repair_timing > build/flow/place.log 2>&1 || { tail -30 build/flow/place.log; exit 1; }
+	STAGE_DB=$(PLACE_DB) VIEW_DIR=$(PLACE_DIR) VIEW_SDC=$(RESULTS)/3_place.sdc VIEW_LIBS="$(SLOW_LIBS)" DESIGN_NAME=$(TOP) \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(call run_pnr,flow/write_views.tcl,$(PLACE_DIR)/views.log)
+	cp $(REPORTS)/scan_chains.txt $(PLACE_DIR)/scan_chains.txt
+	@head -3 $(PLACE_DIR)/timing.txt
+
+# checks of the placed design against the floorplan and scan targets
+checks: $(PLACE_DEF)
+	python3 scripts/check_utilization.py $(FLOORPLAN_DIR)/measured.json
+	python3 scripts/check_macros.py $(PLACE_DEF) $(FLOORPLAN_DIR)/floorplan.json
+	python3 scripts/check_pins.py $(PLACE_DEF) $(FLOORPLAN_DIR)/floorplan.json
+	python3 scripts/check_layers.py $(PLACE_DEF) flow/config.mk
+	python3 scripts/check_vt.py $(PLACE_DEF)
+	python3 scripts/check_scan.py $(PLACE_DIR)/$(TOP).v
+
+# layout picture
+picture: $(PLACE_DIR)/$(TOP).png
+$(PLACE_DIR)/$(TOP).png: $(PLACE_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACE_DEF) LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+		IMAGE=$@ openroad -exit -no_splash flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+
+# the flow through global placement, held to the constraints of both modes;
+# a name in the constraints that matches nothing shows as a warning of the reader
+flowcheck: $(GLOBAL_PLACE_DB)
+	STAGE_DB=$(FLOORPLAN_DB) $(call run_pnr,flow/grid_check.tcl,build/flow/flowcheck_grid.log)
+	@tail -1 build/flow/flowcheck_grid.log
+	for mode in func shift; do \
+		STAGE_DB=$(GLOBAL_PLACE_DB) CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc CHECK_LIBS="$(SLOW_LIBS)" \
+			$(call run_pnr,flow/flowcheck.tcl,build/flow/flowcheck_$$mode.log); \
+		if grep -E "STA-[0-9]+\] .*(not found|does nothing)" build/flow/flowcheck_$$mode.log; then \
+			echo "FAIL: the $$mode constraints name what does not exist"; exit 1; fi; \
+		tail -1 build/flow/flowcheck_$$mode.log; \
+	done
+
+# equivalence of the placed netlist with the RTL
+EQUIV_DIR = $(realpath build)/equiv
+equiv: $(PLACE_DEF)
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp -r build/synth/stages $(EQUIV_DIR)/in/stages
+	python3 flow/strip_scan_outputs.py $(PLACE_DIR)/$(TOP).v $(EQUIV_DIR)/in/net.v
+	$(call run_equiv,$(EQUIV_DIR))
+
+# the sign-off command's early checks on the placed DEF
+early: $(PLACE_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACE_DEF)
+
+# no control output unknown after either reset, in four-state simulation
+xcheck:
+	@mkdir -p build/xcheck
+	$(call run_xcheck,build/xcheck/xcheck.log,) || { tail -20 build/xcheck/xcheck.log; exit 1; }
+	@grep "XCHECK PASS" build/xcheck/xcheck.log
+
+FORCE:
+
+clean:
+	rm -rf build/synth build/flow build/place build/equiv build/stamps build/signoff

@@ -1,0 +1,57 @@
+# layout settings for bipred_eval, read by the OpenROAD-flow-scripts Makefile
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOORPLAN_DIR ?= $(PROJECT_DIR)/build/flow/floorplan
+export FLOW_DIR
+export FLOORPLAN_DIR
+
+# design
+export DESIGN_NAME = bipred_eval
+export DESIGN_NICKNAME = bipred_eval
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/bipred_eval.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# scan_en stays free in the flow's constraints
+export SCAN_EN_FREE = 1
+
+# libraries: LVT first, SLVT for repair; the clock gate is the RVT ICG
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+LIB_PATH = $(PLATFORM_DIR)/lib/NLDM
+MEMORY_LIBS = $(LIB_PATH)/fakeram_256x128.lib $(LIB_PATH)/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(LIB_PATH)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MEMORY_LIBS)
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_PATH)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MEMORY_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_PATH)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib $(MEMORY_LIBS)
+
+# floorplan
+include $(FLOORPLAN_DIR)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/io.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+export PLACE_DENSITY = 0.55
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 20
+
+# clock tree: the SDC is read again once the tree stands
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each run below took the design from its RTL to the stage named, with the flow
+and settings of the repository at that point. Slack is at the SS corner with
+5% derates, ideal clocks and parasitics estimated from placement, so it is an
+early figure. The memory views are typical only, and their figures are
+estimates. Area is the core area, with the standard cell area after placement
+in brackets.
+
+========================  =============  ========  ========  =========  ========  ===  ==============
+Run                       Stage reached  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+========================  =============  ========  ========  =========  ========  ===  ==============
+`place_1 <place_1.rst>`_  timing repair  +50.5     0         +28.4      0.0998    --   35,184 (5,907)
+`place_2 <place_2.rst>`_  timing repair  +47.2     0         +28.9      0.0987    --   35,144 (5,869)
+place_3                   timing repair  +31.2     0         +28.6      0.0994    --   35,164 (5,879)
+========================  =============  ========  ========  =========  ========  ===  ==============
+
+``place_3`` is ``place_2``'s flow on later RTL, and decided nothing, so it
+has no record. Its worst paths are again ``satd_4x4`` rows to columns
+(+31.2 ps), then ``satd_tag`` into ``cost_accumulate`` (+39.6 ps).
+Overflow is the final overflow of global placement. No run has been routed
+yet, so there is no DRC count. The equivalence check of the placed netlist has
+not given a proof yet (`equiv_1 <equiv_1.rst>`_).
