@@ -89,7 +89,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
     ]
   },
   "goal": {

@@ -34,6 +34,15 @@ take 92 cycles like four, and six lanes take 69 rather than 368 / 6 = 62.
 LANES is 4 or 6. At four lanes the requirement's 368 / LANES holds exactly.
 The six-lane figure is a departure from it.
 
+LANES is 6 in this design. It was chosen after the trial placement to bring
+the placed cell count nearest 50,000 (hold buffers included), as recorded in
+runs/lanes.rst: four lanes placed about 36,000 cells and six about 42,000.
+At six lanes an L1 block brings up to 64 reads and 16 write stalls in its 69
+cycles, so in the worst case the evaluator rather than the interpolator sets
+the pace of the L1 phase, and the CU takes about 1,480 cycles. Most pairs
+are killed early in practice, and the workload run measures 1,320 cycles per
+CU.
+
 .. list-table:: Work per CU, worst case, four lanes
    :header-rows: 1
 
@@ -402,7 +411,7 @@ Sign-off names
        ``clk`` cycles between the last result beats of successive CUs after
        the first, in the workload run
    * - size parameter
-     - LANES, 4 planned, 4 or 6 used
+     - LANES, 4 planned, 6 used
 
 The project's own scripts measure starting utilization, the SLVT share
 (whole block and the E7 loop), the E7 loop's worst setup slack at SS,

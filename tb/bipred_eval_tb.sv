@@ -4,7 +4,7 @@ module bipred_eval_tb;
   timeprecision 1ps;
 
   // the identity register carries the lane count of the default build
-  localparam int LANES = 4;
+  localparam int LANES = 6;
   localparam logic [31:0] ID_VALUE = 32'h42500100 + LANES;
 
   localparam int CAND_DEPTH = 16384;
