@@ -14,7 +14,7 @@ Run                       Stage reached  WNS (ps)  TNS (ps)  Hold (ps)  Overflow
 `place_1 <place_1.rst>`_  timing repair  +50.5     0         +28.4      0.0998    --   35,184 (5,907)
 `place_2 <place_2.rst>`_  timing repair  +47.2     0         +28.9      0.0987    --   35,144 (5,869)
 place_3                   timing repair  +31.2     0         +28.6      0.0994    --   35,164 (5,879)
-`lanes_6 <lanes.rst>`_    timing repair  +67.3     0         +28.5      0.0988   --   37,333 (6,589)
+`lanes_6 <lanes.rst>`_    timing repair  +67.3     0         +28.5      0.0988    --   37,333 (6,589)
 ========================  =============  ========  ========  =========  ========  ===  ==============
 
 ``place_3`` is ``place_2``'s flow on later RTL, and decided nothing, so it
