@@ -7,18 +7,18 @@ included. Both values were taken through synthesis and timing-repaired
 placement on the designed floorplan, with the same constraints and flow
 (runs ``place_2`` at four lanes and ``lanes_6`` at six).
 
-=============================  =============  =============
-Figure                         LANES = 4      LANES = 6
-=============================  =============  =============
-synthesized cells              32,527       38,304
-registers                      7,276        8,871
-placed standard cells          36,058       42,013
-core (um)                      380.8 x 92.3 404.3 x 92.3
-starting utilization           54.0%        54.0%
-worst setup slack at SS        +31.2 ps     +67.3 ps
-SLVT share of cells            5.5%         7.2%
-cycles per CU (workload run)   1,690        1,320
-=============================  =============  =============
+==============================  ==============  ==============
+Figure                          LANES = 4       LANES = 6
+==============================  ==============  ==============
+synthesized cells               32,527          38,304
+registers                       7,276           8,871
+placed standard cells           36,058          42,013
+core (um)                       380.8 x 92.3    404.3 x 92.3
+starting utilization            54.0%           54.0%
+worst setup slack at SS         +31.2 ps        +67.3 ps
+SLVT share of cells             5.5%            7.2%
+cycles per CU (workload run)    1,690           1,320
+==============================  ==============  ==============
 
 Six lanes place about 8,000 cells short of 50,000 and four lanes about
 14,000 short, so LANES is 6. The design is smaller than the plan's estimate of
