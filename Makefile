@@ -20,7 +20,7 @@ SLOW_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*
             $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 SLOW_LIBS := $(filter-out %FAKE.lib,$(SLOW_LIBS))
 
-.PHONY: all synth floorplan place picture equiv early flowcheck checks xcheck clean FORCE
+.PHONY: all synth floorplan place picture equiv early flowcheck checks xcheck ci clean FORCE
 all: place
 
 # each stage's stamp holds the hashes of its inputs and settings, and is
@@ -128,6 +128,10 @@ equiv: $(PLACE_DEF)
 early: $(PLACE_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACE_DEF)
 
+# the continuous-integration steps, which the README names as the test command
+ci:
+	python3 scripts/ci_steps.py
+
 # no control output unknown after either reset, in four-state simulation
 xcheck:
 	@mkdir -p build/xcheck
@@ -138,3 +142,4 @@ FORCE:
 
 clean:
 	rm -rf build/synth build/flow build/place build/equiv build/stamps build/signoff
+include scripts/checks.mk

@@ -31,7 +31,7 @@ GROUPS = [
         ("flowcheck", "make flowcheck"),
         ("place", "make place"),
         ("equiv", "make equiv"),
-        ("early", "make early EARLY_OUT=build/ci/signoff_early"),
+        ("early", "make early"),
     ],
 ]
 
