@@ -67,3 +67,8 @@ SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_
 define run_xcheck
 $(SIM_EXE) sim tb/xcheck_tb.sv $(RTL_FILES) tests/models/*.sv -v $(SEQ_MODEL) --top xcheck_tb --seed 1 $(2) > $(1) 2>&1
 endef
+
+# gate-level run of a netlist from X with the cell models untimed: run_netlist_sim LOG TOP FILES
+define run_netlist_sim
+$(SIM_EXE) sim $(3) --top $(2) --seed 1 -nospecify > $(1) 2>&1
+endef
