@@ -1,0 +1,56 @@
+# scan shift through every chain
+SCAN_NETLIST ?= $(PLACE_DIR)/$(TOP).v
+SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
+SCAN_DIR = build/scan_shift
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS = $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+              asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+
+# The kit models its cells at regular Vt only, so a run-time copy is renamed
+# for each Vt that the netlist uses.
+$(SCAN_DIR)/cells.v: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CELL_MODELS); done > $@.new
+	mv $@.new $@
+
+.PHONY: scan_shift loop_report port_skew
+scan_shift: $(SCAN_DIR)/cells.v
+	test -s $(SCAN_NETLIST)
+	python3 scripts/scan_lengths.py $(SCAN_CHAINS) > $(SCAN_DIR)/lengths.args
+	$(call run_netlist_sim,$(SCAN_DIR)/scan_shift.log,scan_shift_tb,tb/scan_shift_tb.sv $(SCAN_NETLIST) tests/models/*.sv -v $(SCAN_DIR)/cells.v $$(cat $(SCAN_DIR)/lengths.args)) \
+		|| { tail -25 $(SCAN_DIR)/scan_shift.log; exit 1; }
+	@grep "^chain" $(SCAN_DIR)/scan_shift.log
+	@grep "SCAN SHIFT PASS" $(SCAN_DIR)/scan_shift.log
+
+# a saved layout for the timing checks: the placement DEF now, the routed DEF and SPEF later
+CHECK_DEF ?= $(PLACE_DEF)
+CHECK_SPEF ?=
+CHECK_SDC ?= constraints/func.sdc
+CHECK_DIR = build/checks
+CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+FAST_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_*.lib*) \
+            $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_*.lib*) \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+            $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+            $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+FAST_LIBS := $(filter-out %FAKE.lib,$(FAST_LIBS))
+CHECK_ENV = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF="$(CHECK_SPEF)" CHECK_LEFS="$(CHECK_LEFS)" CHECK_SDC=$(CHECK_SDC) \
+            CHECK_LIBS_ss="$(SLOW_LIBS)" CHECK_LIBS_ff="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR)
+
+# E7 loop slack and SLVT share at the slow corner
+loop_report:
+	@mkdir -p $(CHECK_DIR)
+	test -s $(CHECK_DEF)
+	CHECK_CORNERS=ss $(CHECK_ENV) $(call run_pnr,scripts/loop_report.tcl,$(CHECK_DIR)/loop_report.log)
+	@sed -n '/^E7 loop/,$$p' $(CHECK_DIR)/loop_report.log
+	@grep -q "^PASS loop" $(CHECK_DIR)/loop_report.log
+
+# clock arrival of the port registers against the mean of their clock
+# Before the clock tree the clocks stay ideal, and the check only proves that it runs.
+CLOCK_TREE ?= 0
+port_skew:
+	@mkdir -p $(CHECK_DIR)
+	test -s $(CHECK_DEF)
+	CHECK_CORNERS="ss ff" CLOCK_TREE=$(CLOCK_TREE) $(CHECK_ENV) $(call run_pnr,scripts/port_skew.tcl,$(CHECK_DIR)/port_skew.log)
+	@sed -n '/^port registers/,$$p' $(CHECK_DIR)/port_skew.log
+	@grep -q "^PASS port skew" $(CHECK_DIR)/port_skew.log
