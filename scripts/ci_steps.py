@@ -30,6 +30,8 @@ GROUPS = [
     [
         ("flowcheck", "make flowcheck"),
         ("place", "make place"),
+        ("scan_shift", "make scan_shift"),
+        ("loop_report", "make loop_report"),
         ("equiv", "make equiv"),
         ("early", "make early"),
     ],
