@@ -39,9 +39,12 @@ $(PNR_EXE) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -30 $
 endef
 
 # equivalence of the placed netlist to the RTL, with scan held off: run_equiv FOLDER
+# the job lets an x of the reference take any value, which would also hide an
+# undriven net or a z, so the findings must name neither
 define run_equiv
 $(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
 	-o $(1)/in/ref.v --findings $(1)/in/ref.found $(RTL_FILES) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+grep -E '^(undriven|z) ' $(1)/in/ref.found; test $$? -eq 1 || { echo "FAIL: undriven nets or z in the reference"; exit 1; }
 sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS)))|' \
 	-e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(1)/job.yaml
 cd $(1) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
