@@ -21,5 +21,6 @@ place_3                   timing repair  +31.2     0         +28.6      0.0994  
 has no record. Its worst paths are again ``satd_4x4`` rows to columns
 (+31.2 ps), then ``satd_tag`` into ``cost_accumulate`` (+39.6 ps).
 Overflow is the final overflow of global placement. No run has been routed
-yet, so there is no DRC count. The equivalence check of the placed netlist has
-not given a proof yet (`equiv_1 <equiv_1.rst>`_).
+yet, so there is no DRC count. The equivalence check of the placed netlist
+gave no answer in its first attempts (`equiv_1 <equiv_1.rst>`_) and a full
+proof once the RTL's unknown values were left free (`equiv_2 <equiv_2.rst>`_).
