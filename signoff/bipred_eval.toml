@@ -32,19 +32,13 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through its own two-flop synchronizer"
+reason = "the core reset enters only its own two-flop synchronizer, which takes both of its edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
-reason = "the ring reset is asserted asynchronously and released through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift mode every flop loads its scan input, so the resets reach no synchronizer chain"
+reason = "the ring reset enters only its own two-flop synchronizer, which takes both of its edges"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -55,3 +49,12 @@ reason = "handshake flags between clk and ring_clk, each through its own two-flo
 scheme = "qualified"
 from = ["u_ring_sync.hold_cost", "u_ring_sync.hold_refine", "u_ring_sync.hold_fresh", "u_ring_sync.shadow"]
 reason = "held data stays still while its request is raised, and is captured under an enable or clock gate that follows the synchronized request or acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["cand_data[48]", "cand_data[49]", "cand_data[50]", "cand_data[51]", "cand_data[52]", "cand_data[53]", "cand_data[54]", "cand_data[55]", "cand_data[56]", "cand_data[57]", "cand_data[58]", "cand_data[59]", "cand_data[60]", "cand_data[61]"]
+reason = "no descriptor kind uses bits 61 to 48; the interface leaves them zero"
+
+[[retimed]]
+registers = ["u_interp_filter.g_vertical*.u_tap_filter.partial*"]
+reason = "synthesis keeps the constant bits of the vertical filters' carry-save registers under other names, so the RTL comparison cannot pair two of them; the equivalence proof of the placed netlist covers them"
