@@ -416,3 +416,33 @@ Sign-off names
 The project's own scripts measure starting utilization, the SLVT share
 (whole block and the E7 loop), the E7 loop's worst setup slack at SS,
 port-register skew against the mean, and scan chain continuity.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bdc9f16 ("Set LANES to 6 after the trial
+placement"). From then on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message.
+
+The outline at freeze is the one that 54% starting utilization gives at six
+lanes, measured after the scan flop swap and tap insertion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core
+     - 404.3 x 92.3 um (37,333 um2)
+   * - die
+     - 408.6 x 96.7 um
+   * - aspect of the core
+     - 4.4:1
+   * - standard cells at the start (scan flops in place)
+     - 6,589 um2
+   * - tap cells
+     - 170 um2
+   * - macros
+     - 13,398 um2
+   * - starting utilization
+     - 54.0%
