@@ -135,12 +135,6 @@ module tap_filter #(
     end
   end
 
-  logic [SUM_WIDTH-1:0] partial [4];
-
-  always_ff @(posedge clk) begin
-    partial <= level4;
-  end
-
   // levels 4, 3 to 2 and the final add
   logic [SUM_WIDTH-1:0] level5 [3];
   logic [SUM_WIDTH-1:0] level6 [2];
@@ -150,12 +144,18 @@ module tap_filter #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    {level5[1], level5[0]} = compress(partial[0], partial[1], partial[2]);
-    level5[2] = partial[3];
+    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
     {level6[1], level6[0]} = compress(level5[0], level5[1], level5[2]);
   end
 
   assign total = level6[0] + level6[1];
-  assign result = total[SHIFT +: 16];
+
+  // The sum is registered after the final add, not as carry-save vectors,
+  // because several bits of those vectors are constant and such a register
+  // never changes.
+  always_ff @(posedge clk) begin
+    result <= total[SHIFT +: 16];
+  end
 
 endmodule

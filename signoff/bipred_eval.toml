@@ -54,7 +54,3 @@ reason = "held data stays still while its request is raised, and is captured und
 what = "unread_input"
 names = ["cand_data[48]", "cand_data[49]", "cand_data[50]", "cand_data[51]", "cand_data[52]", "cand_data[53]", "cand_data[54]", "cand_data[55]", "cand_data[56]", "cand_data[57]", "cand_data[58]", "cand_data[59]", "cand_data[60]", "cand_data[61]"]
 reason = "no descriptor kind uses bits 61 to 48; the interface leaves them zero"
-
-[[retimed]]
-registers = ["u_interp_filter.*"]
-reason = "the filters' carry-save registers hold bits that are constant from reset on, which the RTL comparison pairs differently from run to run and then cannot pair; the equivalence proof of the placed netlist covers the whole filter unit"
