@@ -5,7 +5,8 @@ The plan was reviewed by readers who had only the requirements and the plan.
 They worked concrete cases through it and reported faults that they could
 show. A second review of the plan followed with five further cases (S1 to
 S5). Bench runs are named by their plusargs (``test=NAME``) and are defined
-in tb/ and design.json. The status column says what has been run.
+in tb/ and design.json. Every test and run named below has been run and
+passes on the design as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +45,8 @@ in tb/ and design.json. The status column says what has been run.
      - Slots named by killed pairs are never freed, the last refinement
        block never gets a slot, L1 is never released.
      - A pair releases its claim when it completes, is killed or is skipped.
-     - ``test=workload`` with the bench watchdog; slot-leak assertion in
-       ``cu_control``
+     - ``test=workload`` and ``test=backpressure`` with the bench watchdog;
+       slot-leak assertion in ``cu_control``
    * - R5
      - serious
      - A CU with no costable pair waits for a winner forever; a CU with one
@@ -93,20 +94,23 @@ in tb/ and design.json. The status column says what has been run.
      - Macros facing the same way leave pins against a neighbour's back with
        no room for capture and hold buffers.
      - Macros stand in facing pairs around channels of about 10 um.
-     - trial placement picture; floorplan check in CI
+     - runs/lanes.rst with the placement picture; scripts/check_macros.py
+       (macro orientation and pin faces) in ``make place`` and CI
    * - R12
      - serious
      - At 5:1 and 54% the core is 87 to 89 um high, too low for the 84 um
        window macros with rows and halo.
      - Core height about 92 um, length from the area.
-     - floorplan record in runs/
+     - the outline recorded at RTL freeze (specification, section "RTL
+       freeze"), 92.3 um high
    * - R13
      - medium
      - The scan swap and taps raise a core sized on the synthesized netlist
        to about 55.5%; hold buffers add thousands of cells.
      - Utilization measured after the swap and taps; LANES chosen from the
        trial placement's cell count.
-     - utilization check in CI; trial placement record in runs/
+     - scripts/check_utilization.py in ``make place`` and CI; cell counts
+       of both lane counts in runs/lanes.rst
    * - S1
      - serious
      - A refined pairwise winner inherits the merge rate, so a refined pair
@@ -136,7 +140,9 @@ in tb/ and design.json. The status column says what has been run.
        the ring reads back the programmed ones.
      - After a core reset the core takes a fresh copy from the ring before
        the first header.
-     - ``test=core_reset`` with non-default limits
+     - ``test=core_reset`` with a limit that cuts ranked pairs;
+       ``test=limit_timing`` (limit writes around the fetch after a core
+       reset)
    * - S5
      - serious
      - The header does not say which columns are valid after a slide, and an
