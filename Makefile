@@ -143,3 +143,5 @@ FORCE:
 clean:
 	rm -rf build/synth build/flow build/place build/equiv build/stamps build/signoff
 include scripts/checks.mk
+
+include flow/layout.mk

@@ -49,9 +49,21 @@ export HOLD_SLACK_MARGIN = 20
 
 # clock tree: the SDC is read again once the tree stands
 export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+
+# fill: the RVT clock gates need RVT fillers beside them
+export FILL_CELLS = $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                    DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                    DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 
 export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,91 @@
+CTS_DB = $(RESULTS)/4_cts.odb
+GRT_DB = $(RESULTS)/5_1_grt.odb
+ROUTE_DB = $(RESULTS)/5_route.odb
+FINAL_DIR = build/final
+FINAL_DEF = $(FINAL_DIR)/$(TOP).def
+FLOW_LOGS = build/flow/logs/asap7/$(TOP)/base
+NLDM_DIR = $(PLATFORM_DIR)/lib/NLDM
+MEMORY_LIBS = $(NLDM_DIR)/fakeram_256x128.lib $(NLDM_DIR)/fakeram7_64x256.lib
+
+# timing views by corner, every Vt in use and the macros' typical views
+corner_libs = $(filter-out %FAKE.lib,$(wildcard $(NLDM_DIR)/asap7sc7p5t_*_LVT_$(1)_nldm_*.lib*) \
+              $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_SLVT_$(1)_nldm_*.lib*)) \
+              $(NLDM_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib $(MEMORY_LIBS)
+VIEW_CORNERS = SS TT FF
+
+.PHONY: cts grt route final signoff layout_picture
+
+build/stamps/cts: FORCE
+	$(call stamp,flow/config.mk flow/cts.tcl flow/post_cts.tcl constraints/func.sdc,)
+
+build/stamps/route: FORCE
+	$(call stamp,flow/config.mk flow/route.tcl,)
+
+build/stamps/final: FORCE
+	$(call stamp,flow/config.mk flow/final.tcl flow/handoff_views.tcl,$(VIEW_CORNERS))
+
+# clock tree with timing repair on the propagated clocks; the flow's tree
+# step reads 3_place.odb, so the repaired placement takes that name
+cts: $(CTS_DB)
+$(CTS_DB): $(PLACE_DEF) build/stamps/cts
+	@rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	cp $(PLACE_DB) $(RESULTS)/3_place.odb
+	$(FLOW_RUN) do-cts > build/flow/cts.log 2>&1 || { tail -30 build/flow/cts.log; exit 1; }
+	@grep -E "^(worst slack|memory clock|clock spine)" $(FLOW_LOGS)/4_1_cts.log
+
+# global route with repair on its parasitics
+grt: $(GRT_DB)
+$(GRT_DB): $(CTS_DB) build/stamps/route
+	@rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(FLOW_RUN) do-5_1_grt > build/flow/grt.log 2>&1 || { tail -30 build/flow/grt.log; exit 1; }
+	@grep -E "GRT-0096|GRT-0101|overflow" $(FLOW_LOGS)/5_1_grt.log | tail -3
+
+# detailed route and fill
+route: $(ROUTE_DB)
+$(ROUTE_DB): $(GRT_DB)
+	@rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(FLOW_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > build/flow/route.log 2>&1 \
+		|| { tail -30 build/flow/route.log; exit 1; }
+
+# timing view of the final layout at one corner, each in a session of its own,
+# so that no corner's delays leak into another's: timing_view CORNER
+define timing_view
+@echo "timing view $(1): $(FINAL_DIR)/$(TOP)_$(shell echo $(1) | tr A-Z a-z).lib"
+@STAGE_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(FINAL_DIR) VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(1))" \
+	VIEW_SDC=$(FINAL_DIR)/views.sdc VIEW_SPEF=$(FINAL_DIR)/$(TOP).spef DESIGN_NAME=$(TOP) \
+	$(call run_pnr,flow/handoff_views.tcl,$(FINAL_DIR)/views_$(1).log)
+
+endef
+
+# final report, GDS merged with the cell layouts, and the hand-off views
+final: $(FINAL_DEF)
+$(FINAL_DEF): $(ROUTE_DB) build/stamps/final
+	@rm -rf $(RESULTS)/6_* $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
+	$(FLOW_RUN) do-finish > build/flow/final.log 2>&1 || { tail -30 build/flow/final.log; exit 1; }
+	$(FLOW_RUN) do-gds > build/flow/gds.log 2>&1 || { tail -30 build/flow/gds.log; exit 1; }
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
+	cp $(RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
+	cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/$(TOP).sdc
+	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(FINAL_DIR)/views.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call timing_view,$(corner)))
+	cp $(RESULTS)/6_final.def $@
+
+# the whole sign-off, then the project's own checks of the routed layout
+signoff: $(FINAL_DEF)
+	signoff run signoff/$(TOP).toml --out build/signoff/full; status=$$?; \
+	$(MAKE) --no-print-directory loop_report port_skew scan_shift CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_DIR)/$(TOP).spef \
+		CHECK_SDC=$(FINAL_DIR)/$(TOP).sdc CLOCK_TREE=1 SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v || status=1; \
+	python3 scripts/check_macros.py $(FINAL_DEF) $(FLOORPLAN_DIR)/floorplan.json || status=1; \
+	python3 scripts/check_pins.py $(FINAL_DEF) $(FLOORPLAN_DIR)/floorplan.json || status=1; \
+	python3 scripts/check_layers.py $(FINAL_DEF) flow/config.mk || status=1; \
+	python3 scripts/check_vt.py $(FINAL_DEF) || status=1; \
+	python3 scripts/check_scan.py $(FINAL_DIR)/$(TOP).v || status=1; \
+	exit $$status
+
+# picture of the routed layout for the README
+layout_picture: doc/layout.png
+doc/layout.png: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$@ IMAGE_WIDTH=900 \
+		LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+		openroad -exit -no_splash flow/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
