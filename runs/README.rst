@@ -8,19 +8,28 @@ early figure. The memory views are typical only, and their figures are
 estimates. Area is the core area, with the standard cell area after placement
 in brackets.
 
-========================  =============  ========  ========  =========  ========  ===  ==============
-Run                       Stage reached  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
-========================  =============  ========  ========  =========  ========  ===  ==============
-`place_1 <place_1.rst>`_  timing repair  +50.5     0         +28.4      0.0998    --   35,184 (5,907)
-`place_2 <place_2.rst>`_  timing repair  +47.2     0         +28.9      0.0987    --   35,144 (5,869)
-place_3                   timing repair  +31.2     0         +28.6      0.0994    --   35,164 (5,879)
-`lanes_6 <lanes.rst>`_    timing repair  +67.3     0         +28.5      0.0988    --   37,333 (6,589)
-========================  =============  ========  ========  =========  ========  ===  ==============
+==========================  =============  ========  ========  =========  ========  ===  ==============
+Run                         Stage reached  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+==========================  =============  ========  ========  =========  ========  ===  ==============
+`place_1 <place_1.rst>`_    timing repair  +50.5     0         +28.4      0.0998    --   35,184 (5,907)
+`place_2 <place_2.rst>`_    timing repair  +47.2     0         +28.9      0.0987    --   35,144 (5,869)
+place_3                     timing repair  +31.2     0         +28.6      0.0994    --   35,164 (5,879)
+`lanes_6 <lanes.rst>`_      timing repair  +67.3     0         +28.5      0.0988    --   37,333 (6,589)
+`route_1 <route_1.rst>`_    sign-off       +51.5     0         +13.7      0         0    37,333 (7,833)
+`route_2 <route_1.rst>`_    sign-off       +64.3     0         +8.8       0         0    37,333 (7,755)
+`route_3 <signoff_2.rst>`_  sign-off       +54.2     0         +7.1       0         0    37,617 (7,801)
+==========================  =============  ========  ========  =========  ========  ===  ==============
 
 ``place_3`` is ``place_2``'s flow on later RTL, and decided nothing, so it
 has no record. Its worst paths are again ``satd_4x4`` rows to columns
 (+31.2 ps), then ``satd_tag`` into ``cost_accumulate`` (+39.6 ps).
-Overflow is the final overflow of global placement. No run has been routed
-yet, so there is no DRC count. The equivalence check of the placed netlist
-gave no answer in its first attempts (`equiv_1 <equiv_1.rst>`_) and a full
+Overflow is the final overflow of global placement. For the routed runs the
+figures are sign-off's, on extracted parasitics with propagated clocks: setup
+at SS, hold at the worst corner (FF), overflow in tracks at the end of global
+route, and DRC as the router's checker and the kit's deck count it. Their cell
+area is that of the routed layout, fill and taps aside. The whole sign-off of
+``route_2`` is in `its sign-off record <signoff_1.rst>`_, and that of
+``route_3``, on the RTL with registered filter sums, in `the second sign-off
+record <signoff_2.rst>`_. The equivalence check of the placed netlist gave no
+answer in its first attempts (`equiv_1 <equiv_1.rst>`_) and a full
 proof once the RTL's unknown values were left free (`equiv_2 <equiv_2.rst>`_).
