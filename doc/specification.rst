@@ -420,29 +420,36 @@ port-register skew against the mean, and scan chain continuity.
 RTL freeze
 ----------
 
-The RTL is frozen at commit bdc9f16 ("Set LANES to 6 after the trial
+The RTL was frozen at commit bdc9f16 ("Set LANES to 6 after the trial
 placement"). From then on an RTL change needs a reason from a report, a
-review or a failing test, written in its commit message.
-
-The outline at freeze is the one that 54% starting utilization gives at six
-lanes, measured after the scan flop swap and tap insertion:
+review or a failing test, written in its commit message. One change
+followed: commit b891af8 registers the filter sums after the final add,
+because the first sign-off runs could not pair constant bits of the
+carry-save pipeline registers in the RTL comparison. The outline was
+measured again with that RTL, and the signed-off layout uses it:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - at bdc9f16
+     - at b891af8 (signed off)
    * - core
-     - 404.3 x 92.3 um (37,333 um2)
-   * - die
-     - 408.6 x 96.7 um
+     - 404.3 x 92.3 um
+     - 407.4 x 92.3 um (37,617 um2)
    * - aspect of the core
+     - 4.4:1
      - 4.4:1
    * - standard cells at the start (scan flops in place)
      - 6,589 um2
-   * - tap cells
-     - 170 um2
+     - 6,743 um2
    * - macros
+     - 13,398 um2
      - 13,398 um2
    * - starting utilization
      - 54.0%
+     - 54.0%
+
+The floorplan script derives the outline from the measured utilization on
+each run and does not read a fixed outline, so a later change of the cell
+area would move it again.
