@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# ceiling for the size check: twice the estimate of about 50,000 placed cells
 cells = 100000
 
 [limits]
@@ -67,3 +68,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_cycles_per_cu"
 max = 1800
+
+# outline fixed at RTL freeze: 54% starting utilization at six lanes,
+# core 404.30 x 92.34 um, die 408.62 x 96.66 um
+[[goal]]
+figure = "die_area_um2"
+max = 39500
