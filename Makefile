@@ -35,10 +35,10 @@ build/stamps/synth: FORCE
 	$(call stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(SYNTH_DONT_USE))
 
 build/stamps/floorplan: FORCE
-	$(call stamp,flow/config.mk flow/cells.mk flow/floorplan.py flow/macro_place.tcl flow/io.tcl flow/pdn.tcl flow/scan_swap.tcl flow/measure_floorplan.tcl,$(FLOW_DONT_USE))
+	$(call stamp,flow/config.mk flow/cells.mk flow/outline.json flow/floorplan.py flow/macro_place.tcl flow/io.tcl flow/pdn.tcl flow/scan_swap.tcl flow/measure_floorplan.tcl,$(FLOW_DONT_USE))
 
 build/stamps/place: FORCE
-	$(call stamp,flow/scan_stitch.tcl flow/scan_enable.tcl flow/dont_use.tcl flow/write_views.tcl,)
+	$(call stamp,flow/scan_procs.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/dont_use.tcl flow/write_views.tcl,)
 
 # synthesis
 SYNTH_NETLIST = build/synth/$(TOP).v
@@ -49,8 +49,7 @@ $(SYNTH_NETLIST): build/stamps/synth
 	@mv $@.new $@
 	@grep -E "FLOW-040" build/synth/synth.log || true
 
-# floorplan: outline from the synthesized netlist, then again from the
-# measured cell and tap area once the flops are swapped and taps placed
+# floorplan on the outline fixed at RTL freeze
 FLOORPLAN_DB = $(RESULTS)/2_floorplan.odb
 floorplan: $(FLOORPLAN_DB)
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) build/stamps/floorplan
@@ -58,17 +57,10 @@ $(FLOORPLAN_DB): $(SYNTH_NETLIST) build/stamps/floorplan
 	@rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
-	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) $(foreach lef,$(LEFS),--lef $(lef)) --out $(FLOORPLAN_DIR)
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) $(foreach lef,$(LEFS),--lef $(lef)) --outline flow/outline.json --out $(FLOORPLAN_DIR)
 	$(FLOW_RUN) floorplan > build/flow/floorplan.log 2>&1 || { tail -30 build/flow/floorplan.log; exit 1; }
 	FLOORPLAN_DB=$@ MEASURED_JSON=$(FLOORPLAN_DIR)/measured.json $(call run_pnr,flow/measure_floorplan.tcl,build/flow/measure.log)
-	cp $(FLOORPLAN_DIR)/floorplan.mk $(FLOORPLAN_DIR)/first.mk
-	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) $(foreach lef,$(LEFS),--lef $(lef)) --measured $(FLOORPLAN_DIR)/measured.json --out $(FLOORPLAN_DIR)
-	if ! cmp -s $(FLOORPLAN_DIR)/floorplan.mk $(FLOORPLAN_DIR)/first.mk; then \
-		rm -f $(RESULTS)/2_*; \
-		$(FLOW_RUN) floorplan > build/flow/floorplan.log 2>&1 || { tail -30 build/flow/floorplan.log; exit 1; }; \
-		FLOORPLAN_DB=$@ MEASURED_JSON=$(FLOORPLAN_DIR)/measured.json $(call run_pnr,flow/measure_floorplan.tcl,build/flow/measure.log); \
-	fi
-	python3 scripts/check_utilization.py $(FLOORPLAN_DIR)/measured.json
+	python3 scripts/check_outline.py flow/outline.json --measured $(FLOORPLAN_DIR)/measured.json
 
 # global placement with the scan chains stitched
 GLOBAL_PLACE_DB = $(RESULTS)/3_3_place_gp.odb
@@ -90,7 +82,7 @@ $(PLACE_DEF): $(GLOBAL_PLACE_DB)
 
 # checks of the placed design against the floorplan and scan targets
 checks: $(PLACE_DEF)
-	python3 scripts/check_utilization.py $(FLOORPLAN_DIR)/measured.json
+	python3 scripts/check_outline.py flow/outline.json --measured $(FLOORPLAN_DIR)/measured.json
 	python3 scripts/check_macros.py $(PLACE_DEF) $(FLOORPLAN_DIR)/floorplan.json
 	python3 scripts/check_pins.py $(PLACE_DEF) $(FLOORPLAN_DIR)/floorplan.json
 	python3 scripts/check_layers.py $(PLACE_DEF) flow/config.mk

@@ -175,8 +175,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="bipred_eval")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--utilization", type=float, default=0.54)
-    parser.add_argument("--measured", help="JSON of a floorplan already built: its cell and tap area")
+    parser.add_argument("--outline", required=True, help="JSON of the outline fixed at RTL freeze")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -185,32 +184,23 @@ def main():
     cell_area, flops = standard_cell_area(masters, sizes)
     macro_area = sum(sizes[m][0] * sizes[m][1] for m in masters if sizes[m][1] > 1.0)
     tap_width, tap_height = sizes["TAPCELL_ASAP7_75t_L"]
-
-    measured = json.loads(Path(args.measured).read_text()) if args.measured else None
-    if measured:
-        cell_area = measured["cell_area_um2"]
-        previous = json.loads((Path(args.out) / "floorplan.json").read_text())
-        tap_ratio = measured["tap_area_um2"] / previous["tap_estimate_um2"]
     widths = {p[1]: sizes[p[2]][0] for p in PLAN if p[0] == "macro"}
-    core_height = CORE_ROWS * ROW_HEIGHT
 
-    # length from the utilization; taps follow the length, so iterate
-    core_width = (cell_area + macro_area) / (args.utilization * core_height)
-    for _ in range(20):
-        core_width = snap(core_width, SITE_WIDTH, up=True)
-        columns, scale = macro_columns(widths, core_width)
-        macros = place_macros(columns, sizes, core_height)
-        taps = tap_area_estimate(macros, core_width, tap_width * tap_height)
-        if measured:
-            taps *= tap_ratio
-        wanted = (cell_area + taps + macro_area) / (args.utilization * core_height)
-        if abs(wanted - core_width) < SITE_WIDTH:
-            break
-        core_width = wanted
+    outline = json.loads(Path(args.outline).read_text())
+    core_width = outline["core_width_um"]
+    core_height = outline["core_height_um"]
+    if abs(core_height - CORE_ROWS * ROW_HEIGHT) > 1e-6:
+        raise SystemExit(f"core height {core_height} um is not {CORE_ROWS} rows")
+    if abs(core_width - snap(core_width, SITE_WIDTH)) > 1e-6:
+        raise SystemExit(f"core width {core_width} um is not a whole number of sites")
+    if outline["core_margin_um"] != CORE_MARGIN:
+        raise SystemExit(f"core margin {outline['core_margin_um']} um is not {CORE_MARGIN} um")
+    columns, scale = macro_columns(widths, core_width)
+    macros = place_macros(columns, sizes, core_height)
+    taps = tap_area_estimate(macros, core_width, tap_width * tap_height)
     if scale < 0.5:
         raise SystemExit(f"logic bands squeezed to {scale:.2f} of nominal: the macros don't fit")
 
-    core_width = snap(core_width, SITE_WIDTH, up=True)
     core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height)
     die = (0.0, 0.0, core[2] + CORE_MARGIN, core[3] + CORE_MARGIN)
     for macro in macros:
@@ -254,12 +244,9 @@ def main():
     )
     summary = {
         "die": die, "core": core, "core_width_um": core_width, "core_height_um": core_height,
-        "utilization_target": args.utilization, "cell_area_um2": round(cell_area, 3),
+        "rtl_freeze": outline["rtl_freeze"], "cell_area_um2": round(cell_area, 3),
         "scan_flops": flops, "macro_area_um2": round(macro_area, 3),
-        "tap_estimate_um2": round(tap_area_estimate(
-            [dict(m, x=m["x"] - CORE_MARGIN, y=m["y"] - CORE_MARGIN) for m in macros],
-            core_width, tap_width * tap_height), 3),
-        "tap_area_um2": round(taps, 3),
+        "tap_estimate_um2": round(taps, 3),
         "utilization_estimate": round((cell_area + taps + macro_area) / (core_width * core_height), 4),
         "logic_scale": round(scale, 3), "bands": bands, "macros": macros,
         "pins": {edge: [list(r) for r in regions] for edge, regions in pins.items()},

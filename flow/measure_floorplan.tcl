@@ -19,8 +19,11 @@ foreach inst [$block getInsts] {
     }
 }
 set core [$block getCoreArea]
+set die [$block getDieArea]
 set core_area [expr {[$core dx] * [$core dy] / $units / $units}]
 set report [open $::env(MEASURED_JSON) w]
-puts $report [format {{"cell_area_um2": %.3f, "tap_area_um2": %.3f, "macro_area_um2": %.3f, "core_area_um2": %.3f, "scan_flops": %d, "utilization": %.4f}} \
-    $cells $taps $macros $core_area $flops [expr {($cells + $taps + $macros) / $core_area}]]
+puts $report [format {{"cell_area_um2": %.3f, "tap_area_um2": %.3f, "macro_area_um2": %.3f, "core_area_um2": %.3f, "scan_flops": %d, "utilization": %.4f, "core_um": [%.3f, %.3f, %.3f, %.3f], "die_um": [%.3f, %.3f, %.3f, %.3f]}} \
+    $cells $taps $macros $core_area $flops [expr {($cells + $taps + $macros) / $core_area}] \
+    [expr {[$core xMin] / $units}] [expr {[$core yMin] / $units}] [expr {[$core xMax] / $units}] [expr {[$core yMax] / $units}] \
+    [expr {[$die xMin] / $units}] [expr {[$die yMin] / $units}] [expr {[$die xMax] / $units}] [expr {[$die yMax] / $units}]]
 close $report
