@@ -11,18 +11,17 @@ MEMORY_LIBS = $(NLDM_DIR)/fakeram_256x128.lib $(NLDM_DIR)/fakeram7_64x256.lib
 corner_libs = $(filter-out %FAKE.lib,$(wildcard $(NLDM_DIR)/asap7sc7p5t_*_LVT_$(1)_nldm_*.lib*) \
               $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_SLVT_$(1)_nldm_*.lib*)) \
               $(NLDM_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib $(MEMORY_LIBS)
-VIEW_CORNERS = SS TT FF
 
 .PHONY: cts grt route final signoff layout_picture
 
 build/stamps/cts: FORCE
-	$(call stamp,flow/config.mk flow/cts.tcl flow/post_cts.tcl constraints/func.sdc,)
+	$(call stamp,flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_procs.tcl flow/scan_restitch.tcl constraints/func.sdc,)
 
 build/stamps/route: FORCE
 	$(call stamp,flow/config.mk flow/route.tcl,)
 
 build/stamps/final: FORCE
-	$(call stamp,flow/config.mk flow/final.tcl flow/handoff_views.tcl,$(VIEW_CORNERS))
+	$(call stamp,flow/config.mk flow/final.tcl,)
 
 # clock tree with timing repair on the propagated clocks; the flow's tree
 # step reads 3_place.odb, so the repaired placement takes that name
@@ -47,17 +46,7 @@ $(ROUTE_DB): $(GRT_DB)
 	$(FLOW_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > build/flow/route.log 2>&1 \
 		|| { tail -30 build/flow/route.log; exit 1; }
 
-# timing view of the final layout at one corner, each in a session of its own,
-# so that no corner's delays leak into another's: timing_view CORNER
-define timing_view
-@echo "timing view $(1): $(FINAL_DIR)/$(TOP)_$(shell echo $(1) | tr A-Z a-z).lib"
-@STAGE_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(FINAL_DIR) VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(1))" \
-	VIEW_SDC=$(FINAL_DIR)/views.sdc VIEW_SPEF=$(FINAL_DIR)/$(TOP).spef DESIGN_NAME=$(TOP) \
-	$(call run_pnr,flow/handoff_views.tcl,$(FINAL_DIR)/views_$(1).log)
-
-endef
-
-# final report, GDS merged with the cell layouts, and the hand-off views
+# final report and GDS merged with the cell layouts
 final: $(FINAL_DEF)
 $(FINAL_DEF): $(ROUTE_DB) build/stamps/final
 	@rm -rf $(RESULTS)/6_* $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
@@ -67,15 +56,17 @@ $(FINAL_DEF): $(ROUTE_DB) build/stamps/final
 	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
 	cp $(RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
 	cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/$(TOP).sdc
-	grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(FINAL_DIR)/views.sdc
-	$(foreach corner,$(VIEW_CORNERS),$(call timing_view,$(corner)))
+	cp $(REPORTS)/scan_chains_cts.txt $(FINAL_DIR)/scan_chains.txt
 	cp $(RESULTS)/6_final.def $@
 
 # the whole sign-off, then the project's own checks of the routed layout
 signoff: $(FINAL_DEF)
 	signoff run signoff/$(TOP).toml --out build/signoff/full; status=$$?; \
 	$(MAKE) --no-print-directory loop_report port_skew scan_shift CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_DIR)/$(TOP).spef \
-		CHECK_SDC=$(FINAL_DIR)/$(TOP).sdc CLOCK_TREE=1 SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v || status=1; \
+		CHECK_SDC=$(FINAL_DIR)/$(TOP).sdc CLOCK_TREE=1 SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v \
+		SCAN_CHAINS=$(FINAL_DIR)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	python3 scripts/check_outline.py flow/outline.json --def $(FINAL_DEF) || status=1; \
 	python3 scripts/check_macros.py $(FINAL_DEF) $(FLOORPLAN_DIR)/floorplan.json || status=1; \
 	python3 scripts/check_pins.py $(FINAL_DEF) $(FLOORPLAN_DIR)/floorplan.json || status=1; \
 	python3 scripts/check_layers.py $(FINAL_DEF) flow/config.mk || status=1; \

@@ -81,6 +81,8 @@ foreach entry $::memory_clock_pins {
     puts [format "%s/clk on %s beside %s, %.1f um away" $name [$buffer getName] [$best getName] [expr {double($best_distance) / $units}]]
     incr memory_clocks
 }
+
+source $::env(FLOW_DIR)/scan_restitch.tcl
 global_connect
 detailed_placement
 
@@ -107,6 +109,13 @@ puts "clock spine nets: $spine"
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# hold repair view
+# Placement and global-route estimates give long data nets about twice their
+# extracted delay, which hides hold misses at the macros' write data. Repair
+# takes data nets at 0.45 early (specification, "Timing budget"). The derate
+# reaches the later stages through the saved constraints.
+set_timing_derate -early -data -net_delay 0.45
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -54,3 +54,13 @@ port_skew:
 	CHECK_CORNERS="ss ff" CLOCK_TREE=$(CLOCK_TREE) $(CHECK_ENV) $(call run_pnr,scripts/port_skew.tcl,$(CHECK_DIR)/port_skew.log)
 	@sed -n '/^port registers/,$$p' $(CHECK_DIR)/port_skew.log
 	@grep -q "^PASS port skew" $(CHECK_DIR)/port_skew.log
+
+# hold slack drift from the estimate of the last repair (global route) to a sign-off run
+DRIFT_SIGNOFF ?= build/signoff/full
+.PHONY: hold_drift
+hold_drift:
+	@mkdir -p $(CHECK_DIR)
+	STAGE_DB=$(RESULTS)/5_1_grt.odb HOLD_SDC=$(RESULTS)/5_1_grt.sdc HOLD_LIBS="$(FAST_LIBS)" HOLD_LIBS_SLOW="$(SLOW_LIBS)" HOLD_PARASITICS=global_route \
+		HOLD_TSV=$(CHECK_DIR)/hold_grt_ff.tsv PLATFORM_DIR=$(PLATFORM_DIR) SCAN_EN_FREE=1 \
+		$(call run_pnr,scripts/hold_slacks.tcl,$(CHECK_DIR)/hold_slacks.log)
+	python3 scripts/hold_drift.py $(CHECK_DIR)/hold_grt_ff.tsv $(DRIFT_SIGNOFF) --corner FF
