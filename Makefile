@@ -133,7 +133,8 @@ xcheck:
 FORCE:
 
 clean:
-	rm -rf build/synth build/flow build/place build/equiv build/stamps build/signoff
+	rm -rf build/synth build/flow build/place build/equiv build/stamps build/signoff build/handoff
 include scripts/checks.mk
 
 include flow/layout.mk
+include flow/handoff.mk

@@ -1,18 +1,107 @@
-# timing view of the routed block at one corner, and its abstract
-read_db $::env(STAGE_DB)
-foreach lib $::env(VIEW_LIBS) {
-    read_liberty $lib
+set name $::env(DESIGN_NAME)
+set mode $::env(VIEW_MODE)
+set corners $::env(VIEW_CORNERS)
+
+proc read_text {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    return $text
 }
-read_sdc $::env(VIEW_SDC)
+
+proc write_text {path text} {
+    set file [open $path w]
+    puts -nonewline $file $text
+    close $file
+}
+
+define_corners {*}$corners
+read_db $::env(VIEW_DB)
+foreach corner $corners {
+    foreach lib $::env(VIEW_LIBS_$corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_spef $::env(VIEW_SPEF)
+
+# constraints of the mode, on the routed tree
+# The layout flow leaves the scan enable free. The views hold it as the mode does.
+unset -nocomplain ::env(SCAN_EN_FREE)
+set ::clock_tree_built 1
+
+# write_timing_model counts the clock port's driving cell into every arc, so
+# set_driving_cell is held back until the model is written, and applied after it
+# for the slacks and the SDC.
+rename set_driving_cell apply_driving_cell
+set ::held_drivers {}
+proc set_driving_cell {args} {
+    lappend ::held_drivers $args
+}
+read_sdc $::env(VIEW_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
-set corner [string tolower $::env(VIEW_CORNER)]
-set name $::env(DESIGN_NAME)
-write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
-report_worst_slack -max
-report_worst_slack -min
+# timing model, one corner a session
+if {[info exists ::env(VIEW_LIB)]} {
+    set corner [lindex $corners 0]
+    set lib $::env(VIEW_LIB)
+    write_timing_model -library_name ${name}_${mode}_[string tolower $corner] -cell_name $name $lib
 
-if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+    set arrivals [lmap clock [all_clocks] {
+        format "%s %.1f ps" [get_name $clock] [mean_clock_arrival [get_name $clock]]
+    }]
+    set note "$name in mode $mode at corner $corner, from the routed layout and its SPEF with clocks\
+        propagated and no input driver. Memory timing inside is an estimate: the fakeram macros have a\
+        typical view only, derated by 10% early and late. The arcs carry the block's own derates.\
+        Port budgets count from the mean register clock arrival after the clock pin: [join $arrivals {, }]."
+    if {![regsub {comment : "";} [read_text $lib] "comment : \"$note\";" text]} {
+        error "$lib has no comment attribute to fill"
+    }
+    write_text $lib $text
+
+    puts "without input drivers, as the model sees the ports"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+}
+
+foreach call $::held_drivers {
+    apply_driving_cell {*}$call
+}
+read_spef $::env(VIEW_SPEF)
+
+# worst slacks and port paths at each corner
+set summary [open $::env(VIEW_SUMMARY) w]
+set view [expr {[info exists ::env(VIEW_LIB)] ? "liberty" : "sdc"}]
+foreach corner $corners {
+    puts $summary [format "%s %s %s setup %.3f" $view $mode $corner [worst_slack -max -scene $corner]]
+    puts $summary [format "%s %s %s hold %.3f" $view $mode $corner [worst_slack -min -scene $corner]]
+    # early and late clock arrival at the register that the port budgets count from
+    foreach clock [all_clocks] {
+        set clock [get_name $clock]
+        with_output_to_variable arrival [list report_arrival -scene $corner -digits 3 [lindex [at_mean_arrival $clock] end]]
+        if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $arrival -> early late]} {
+            error "no rising arrival of $clock at its reference register: $arrival"
+        }
+        puts $summary "$view $mode $corner origin_$clock $early $late"
+    }
+
+    puts "corner $corner"
+    report_checks -path_delay max -scenes $corner -format end -group_path_count 3 -digits 3
+    report_checks -path_delay min -scenes $corner -format end -group_path_count 3 -digits 3
+    report_checks -path_delay min -scenes $corner -from [all_inputs] -format end -group_path_count 3 -digits 3
+    report_checks -path_delay min -scenes $corner -to [all_outputs] -format end -group_path_count 3 -digits 3
+}
+close $summary
+
+# constraints as read, with each port reference resolved to a register of the tree
+if {[info exists ::env(VIEW_SDC)]} {
+    set sdc $::env(VIEW_SDC)
+    write_sdc -digits 4 $sdc
+    # a driving cell named with one corner's library would time every corner with it
+    regsub -all -line {^(set_driving_cell) -library \S+} [read_text $sdc] {\1} text
+    write_text $sdc $text
+}
+
+if {[info exists ::env(VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
