@@ -2,7 +2,9 @@
 # Once the tree stands, each chain is ordered again so that neighbours hang on
 # the same leaf net wherever they can. A link between two leaves sees the
 # tree's skew and the early derate on the whole uncommon clock path, and needs
-# hold buffers in shift mode. The chains keep their lengths and scan ports.
+# hold buffers in shift mode. The chains keep their lengths and scan ports,
+# and each keeps its last flop, because the cells between that flop and the
+# scan output can be shared with its functional loads.
 source $::env(FLOW_DIR)/scan_procs.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -31,11 +33,9 @@ proc present_chains {block domain chains} {
     }
     set after {}
     set starts {}
-    set entries {}
     set buffers {}
     foreach sink $sinks {
         lassign $sink pin name
-        set entry $pin
         set net [$pin getNet]
         set cells {}
         set inversions 0
@@ -55,8 +55,7 @@ proc present_chains {block domain chains} {
             }
             lappend cells $inst
             incr inversions [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
-            set entry [$inst findITerm A]
-            set net [$entry getNet]
+            set net [[$inst findITerm A] getNet]
         }
         if {[dict exists $after $source]} {
             error "$source drives two scan inputs"
@@ -65,7 +64,7 @@ proc present_chains {block domain chains} {
         if {[string match scan_in* $source]} {
             dict set starts $source [$pin getNet]
         } elseif {[string match scan_out* $name]} {
-            dict set entries $name $entry
+            continue
         } elseif {$inversions % 2} {
             error "the scan link into $name inverts"
         } else {
@@ -83,7 +82,7 @@ proc present_chains {block domain chains} {
         if {![dict exists $after $source] || [dict get $after $source] ne "scan_out\[$chain\]"} {
             error "chain $chain does not reach scan_out\[$chain\] after [llength $members] flops"
         }
-        lappend found [list $members [dict get $starts "scan_in\[$chain\]"] [dict get $entries "scan_out\[$chain\]"]]
+        lappend found [list $members [dict get $starts "scan_in\[$chain\]"]]
     }
     list $found [dict keys $buffers]
 }
@@ -164,18 +163,33 @@ proc split_groups {groups lengths} {
 }
 
 set core_flops {}
-set ring_flops {}
 set core_lengths {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-    lappend core_flops {*}[lindex $old_chains $chain]
-    lappend core_lengths [llength [lindex $old_chains $chain]]
+    lappend core_flops {*}[lrange [lindex $old_chains $chain] 0 end-1]
+    lappend core_lengths [expr {[llength [lindex $old_chains $chain]] - 1}]
 }
-set ring_flops [lindex $old_chains $core_chains]
 set chains {}
+set chain 0
 foreach pieces [split_groups [leaf_groups $core_flops] $core_lengths] {
-    lappend chains [end_clear [order_chain $pieces $strip] $first_stage]
+    lappend chains [concat [order_chain $pieces $strip] [lindex $old_chains $chain end]]
+    incr chain
 }
-lappend chains [end_clear [order_chain [leaf_groups $ring_flops] $strip] $first_stage]
+set ring_flops [lrange [lindex $old_chains $core_chains] 0 end-1]
+lappend chains [concat [order_chain [leaf_groups $ring_flops] $strip] [lindex $old_chains $core_chains end]]
+
+# every pin but the scan inputs keeps its net, which is checked at the end
+proc functional_pins {block} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "SI"} continue
+            dict set pins "[$inst getName]/[[$iterm getMTerm] getName]" [$net getName]
+        }
+    }
+    return $pins
+}
+set pins_before [functional_pins $block]
 
 # relink the chains, and take out the buffers of the old links
 set report [open $::env(REPORTS_DIR)/scan_chains_cts.txt w]
@@ -184,7 +198,10 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
     if {[llength $members] != [llength [lindex $old_chains $chain]]} {
         error "chain $chain: [llength $members] flops, was [llength [lindex $old_chains $chain]]"
     }
-    lassign [lindex $present $chain] old previous entry
+    if {[dict exists $first_stage [lindex $members end]]} {
+        error "chain $chain ends on the synchronizer first stage [[lindex $members end] getName]"
+    }
+    lassign [lindex $present $chain] old previous
     foreach inst $members {
         if {[dict get $domain $inst] ne [dict get $domain [lindex $members 0]]} {
             error "chain $chain mixes clocks at [$inst getName]"
@@ -192,7 +209,6 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
     }
-    $entry connect $previous
 
     puts $report "chain $chain [dict get $domain [lindex $members 0]] [llength $members]"
     foreach inst $members { puts $report "  [$inst getName]" }
@@ -215,5 +231,10 @@ while {1} {
     }
     if {[llength $kept] == [llength $left]} break
     set left $kept
+}
+dict for {pin net} [functional_pins $block] {
+    if {![dict exists $pins_before $pin] || [dict get $pins_before $pin] ne $net} {
+        error "scan restitch moved $pin to $net"
+    }
 }
 puts "scan restitch: leaf changes along the chains [leaf_crossings $old_chains] before, [leaf_crossings $chains] after; $removed of [llength $link_buffers] link buffers removed"
