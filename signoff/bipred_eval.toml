@@ -54,3 +54,73 @@ reason = "held data stays still while its request is raised, and is captured und
 what = "unread_input"
 names = ["cand_data[48]", "cand_data[49]", "cand_data[50]", "cand_data[51]", "cand_data[52]", "cand_data[53]", "cand_data[54]", "cand_data[55]", "cand_data[56]", "cand_data[57]", "cand_data[58]", "cand_data[59]", "cand_data[60]", "cand_data[61]"]
 reason = "no descriptor kind uses bits 61 to 48; the interface leaves them zero"
+
+# own checks of the routed layout, as the sign-off target runs them
+[[fault]]
+name = "scan_flop_skipped"
+build = "python3 tests/faults/scan_flop_skipped.py"
+command = "make scan_shift SCAN_NETLIST=build/final/bipred_eval.v SCAN_CHAINS=build/final/scan_chains.txt"
+says = "SCAN SHIFT FAIL"
+needs = ["build/final/bipred_eval.v", "build/final/scan_chains.txt"]
+
+[[fault]]
+name = "result_count_no_reset"
+patch = "tests/faults/result_count_no_reset.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "loop_net_detour"
+build = "python3 tests/faults/net_detour.py u_cost_accumulate.live D 30"
+command = "make loop_report CHECK_DEF=build/final/bipred_eval.def CHECK_SPEF=build/final/bipred_eval.spef CHECK_SDC=build/final/bipred_eval.sdc THREADS=4"
+says = "FAIL: the E7 loop has a worst setup slack"
+needs = ["build/final/bipred_eval.def", "build/final/bipred_eval.spef"]
+
+[[fault]]
+name = "port_clock_detour"
+build = "python3 tests/faults/net_detour.py 'u_res_skid.out_data[0]' CLK 60"
+command = "make port_skew CHECK_DEF=build/final/bipred_eval.def CHECK_SPEF=build/final/bipred_eval.spef CHECK_SDC=build/final/bipred_eval.sdc CLOCK_TREE=1 THREADS=4"
+says = "port register arrivals lie more than 30.0 ps"
+needs = ["build/final/bipred_eval.def", "build/final/bipred_eval.spef"]
+
+[[fault]]
+name = "die_grown"
+build = "python3 tests/faults/die_grown.py"
+command = "python3 scripts/check_outline.py flow/outline.json --def build/final/bipred_eval.def"
+says = "FAIL: the outline differs from the one fixed at RTL freeze"
+needs = ["build/final/bipred_eval.def"]
+
+[[fault]]
+name = "macro_mirrored"
+build = "python3 tests/faults/macro_mirrored.py"
+command = "python3 scripts/check_macros.py build/final/bipred_eval.def build/flow/floorplan/floorplan.json"
+says = "u_orig: orientation FN, planned R0"
+needs = ["build/final/bipred_eval.def"]
+
+[[fault]]
+name = "pin_wrong_edge"
+build = "python3 tests/faults/pin_wrong_edge.py"
+command = "python3 scripts/check_pins.py build/final/bipred_eval.def build/flow/floorplan/floorplan.json"
+says = "res_valid: on top"
+needs = ["build/final/bipred_eval.def"]
+
+[[fault]]
+name = "signal_on_m8"
+build = "python3 tests/faults/signal_on_m8.py"
+command = "python3 scripts/check_layers.py build/final/bipred_eval.def flow/config.mk"
+says = "FAIL: signal wiring on M8"
+needs = ["build/final/bipred_eval.def"]
+
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/faults/slvt_swap.py"
+command = "python3 scripts/check_vt.py build/final/bipred_eval.def"
+says = "FAIL: SLVT share"
+needs = ["build/final/bipred_eval.def"]
+
+[[fault]]
+name = "sync_first_stage_last"
+build = "python3 tests/faults/sync_first_stage_last.py"
+command = "python3 scripts/check_scan.py build/final/bipred_eval.v"
+says = "ends on the synchronizer first stage"
+needs = ["build/final/bipred_eval.v"]
