@@ -64,3 +64,16 @@ hold_drift:
 		HOLD_TSV=$(CHECK_DIR)/hold_grt_ff.tsv PLATFORM_DIR=$(PLATFORM_DIR) SCAN_EN_FREE=1 \
 		$(call run_pnr,scripts/hold_slacks.tcl,$(CHECK_DIR)/hold_slacks.log)
 	python3 scripts/hold_drift.py $(CHECK_DIR)/hold_grt_ff.tsv $(DRIFT_SIGNOFF) --corner FF
+
+# insertion delay and skew of the routed clock tree, one corner a session
+CLOCK_CORNERS ?= ss ff
+.PHONY: clock_report
+clock_report:
+	@mkdir -p $(CHECK_DIR)
+	test -s $(CHECK_DEF)
+	@test -s "$(CHECK_SPEF)" || { echo "FAIL: clock_report needs the routed SPEF in CHECK_SPEF"; exit 1; }
+	for corner in $(CLOCK_CORNERS); do \
+		CHECK_CORNERS=$$corner $(CHECK_ENV) $(call run_pnr,scripts/clock_report.tcl,$(CHECK_DIR)/clock_report_$$corner.log); \
+		sed -n '/^clock tree/,$$p' $(CHECK_DIR)/clock_report_$$corner.log; \
+		grep -q "^clock report done" $(CHECK_DIR)/clock_report_$$corner.log || exit 1; \
+	done

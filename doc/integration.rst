@@ -1,0 +1,607 @@
+bipred_eval integration notes
+=============================
+
+bipred_eval is one flat hard macro on ASAP7 that evaluates bi-prediction
+merge pairs for one wavefront row of a VVC encoder at 1.0 GHz. It holds nine
+SRAM macros and about 50,000 placed cells, and the encoder core places four
+instances of it. Its ports and protocols are specified in doc/interface.rst,
+and its plan in doc/specification.rst.
+
+Figures come from layout run ``route_5`` (its final DEF, netlist and SPEF),
+and slacks, IR drop and power from the whole sign-off of that layout, unless a
+row says otherwise.
+
+Outline and pins
+----------------
+
+.. list-table:: Outline, run ``route_5``
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 408.618 x 96.66 um (39,497 um2), origin at (0, 0)
+   * - core
+     - 404.298 x 92.34 um, from (2.16, 2.16) to (406.458, 94.5) um
+   * - rows
+     - 342 rows of 0.27 um, 7,487 sites of 0.054 um across the core
+   * - signal routing inside the block
+     - M2 to M7
+   * - supply pins
+     - M8 and M9, over the core
+
+The outline is the one fixed at RTL freeze (doc/specification.rst,
+"Floorplan"). The abstract view blocks M1 to M9 over the whole outline, so
+the top routes no signal across the block and reaches it only at its pins.
+The long edges face north and south. The window, candidate and original
+links enter on the north edge, results leave on the south edge, and clocks,
+resets, the ring and scan are on the west edge. The east edge carries no pin.
+
+.. list-table:: Signal pins by interface, from the DEF of ``route_5``
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - layer
+     - pins
+     - position along the edge (um)
+   * - window writes
+     - ``win_valid``, ``win_ready``, ``win_addr[9:0]``, ``win_data[119:0]``
+     - north
+     - M5
+     - 132
+     - x 69.3 to 123.3
+   * - candidate descriptors
+     - ``cand_valid``, ``cand_ready``, ``cand_data[63:0]``
+     - north
+     - M5
+     - 66
+     - x 138.6 to 188.2
+   * - original blocks
+     - ``orig_valid``, ``orig_ready``, ``orig_data[159:0]``
+     - north
+     - M5
+     - 162
+     - x 362.6 to 378.1
+   * - ranked results
+     - ``res_valid``, ``res_ready``, ``res_data[63:0]``
+     - south
+     - M5
+     - 66
+     - x 319.3 to 328.4
+   * - clocks
+     - ``clk``, ``ring_clk``
+     - west
+     - M4
+     - 2
+     - y 51.4 (``clk``), 14.5 (``ring_clk``)
+   * - resets
+     - ``rst_n``, ``ring_rst_n``
+     - west
+     - M4
+     - 2
+     - y 5.0 and 4.9
+   * - register ring
+     - ``ring_in[7:0]``, ``ring_out[7:0]``
+     - west
+     - M4
+     - 16
+     - y 3.2 to 13.2
+   * - scan
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - west
+     - M4
+     - 33
+     - y 2.3 to 94.3
+
+.. list-table:: Pins by edge and layer, from the DEF of ``route_5``
+   :header-rows: 1
+
+   * - edge
+     - M4
+     - M5
+     - M8 and M9
+   * - north
+     - 0
+     - 360
+     -
+   * - south
+     - 0
+     - 66
+     -
+   * - west
+     - 53
+     - 0
+     -
+   * - east
+     - 0
+     - 0
+     -
+   * - over the core
+     -
+     -
+     - ``VDD``, ``VSS``
+
+That makes 479 signal pins and two supply pins, 481 in the DEF's PINS
+section. Each signal pin is a 0.024 x 0.084 um shape that ends at the die
+edge. The pins lie on the M4 and M5 tracks (0.048 um) but not on one regular
+pitch. Neighbours are at least 0.096 um apart and every gap is a multiple of
+0.096 um. The ``orig_`` pins are all at exactly 0.096 um, the ``cand_`` and
+``res_`` pins mostly so, and the ``win_``, ring and scan pins are spread wider.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M8 and M9 and form the top of the block's
+own grid. Their shapes in the DEF of ``route_5`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - shapes
+     - width
+     - extent
+     - centres (um)
+   * - ``VDD``
+     - M9, vertical
+     - 19
+     - 1.6 um
+     - y 2.151 to 94.509 um
+     - x = 8.76 + 21.6 n, n = 0 to 18
+   * - ``VSS``
+     - M9, vertical
+     - 19
+     - 1.6 um
+     - y 2.151 to 94.509 um
+     - x = 6.16 + 21.6 n, n = 0 to 18
+   * - ``VDD``
+     - M8, horizontal
+     - 4
+     - 1.6 um
+     - x 2.16 to 406.458 um
+     - y = 8.76 + 21.6 n, n = 0 to 3
+   * - ``VSS``
+     - M8, horizontal
+     - 5
+     - 1.6 um
+     - x 2.16 to 406.458 um
+     - y = 6.16 + 21.6 n, n = 0 to 4
+
+Each net repeats every 21.6 um on both layers. Beside every ``VDD`` shape a
+``VSS`` shape lies 2.6 um to the west (M9) or south (M8), with 1.0 um of
+space between them. The grid below the pins is built by flow/pdn.tcl:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails along the cell rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps over the standard cells
+     - 0.12
+     - 10.8
+   * - M5
+     - straps over each macro, reaching its M4 supply pins
+     - 0.12
+     - 2.16
+   * - M6
+     - straps
+     - 0.288
+     - 10.8
+   * - M7
+     - straps under the M9 pins only, carrying the mesh down to M6
+     - 0.544
+     - 21.6
+   * - M8, M9
+     - mesh and block pins
+     - 1.6
+     - 21.6
+
+The parent must supply every M9 shape of both nets, either with its own
+straps laid over them on the same pitch and offsets or with bumps or source
+points on them. The M8 shapes are joined to the M9 shapes inside the block,
+so the M9 connections supply both. The static IR drop figure below assumes an ideal supply
+at each of the 19 M9 shapes of each net, so fewer connections give more drop
+than it shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (TT, 0.7 V)
+     - limit
+     - ``route_5``
+   * - static IR drop on ``VDD``
+     - 3% (21 mV)
+     - 2.03% (14.2 mV)
+   * - static IR drop on ``VSS``
+     - 3% (21 mV)
+     - 1.42% (9.9 mV)
+   * - power over the workload run
+     -
+     - 76.0 mW
+   * - supply current
+     -
+     - 108.6 mA
+
+The power is the mean over the workload test and leaves out glitch power,
+because the activity comes from a simulation without cell delays. The supply
+current is the power divided by 0.7 V. The nine macros take 56.5 mW of the
+power, and 31 mW of their share is an assumption (see "Estimates").
+
+Clocks
+------
+
+.. list-table:: Clocks by mode
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - setup uncertainty (func, shift)
+     - hold uncertainty
+   * - ``clk``
+     - 1.000 ns
+     - 5.000 ns
+     - 30 ps, 150 ps
+     - 8 ps
+   * - ``ring_clk``
+     - 10.000 ns, 100 MHz at most
+     - 5.000 ns
+     - 300 ps, 150 ps
+     - 8 ps
+
+The two clocks are asynchronous to each other in both modes. Each enters on
+the west edge and drives its own tree inside the block. The ``clk`` tree has
+a spine along the long axis on M6 and M7, and the nine macros' clock pins
+hang from the leaf level of the register tree. The constraints derate every
+delay by 0.95 early and 1.05 late.
+
+Insertion delay is the rising arrival at each clock pin with the clock
+edge at the port taken as zero. The figures below were measured by
+scripts/clock_report.tcl on the final DEF and the router's SPEF of
+``route_5``, one corner a session, with::
+
+    make clock_report CHECK_DEF=build/final/bipred_eval.def CHECK_SPEF=build/final/bipred_eval.spef
+
+Each is the midpoint of the early and late arrivals, which is the delay
+without derate.
+
+.. list-table:: Insertion delay and skew, run ``route_5``
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - clock pins
+     - count
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - skew (ps)
+   * - ``clk``
+     - SS
+     - registers
+     - 7,811
+     - 261.8
+     - 270.1
+     - 281.7
+     - 19.9
+   * - ``clk``
+     - SS
+     - macros
+     - 9
+     - 279.2
+     - 292.6
+     - 305.1
+     - 25.9
+   * - ``clk``
+     - SS
+     - all
+     - 7,820
+     - 261.8
+     - 270.1
+     - 305.1
+     - 43.4
+   * - ``ring_clk``
+     - SS
+     - registers
+     - 292
+     - 167.4
+     - 169.1
+     - 170.6
+     - 3.2
+   * - ``clk``
+     - FF
+     - registers
+     - 7,811
+     - 153.2
+     - 160.4
+     - 169.2
+     - 16.0
+   * - ``clk``
+     - FF
+     - macros
+     - 9
+     - 165.9
+     - 174.3
+     - 180.5
+     - 14.7
+   * - ``clk``
+     - FF
+     - all
+     - 7,820
+     - 153.2
+     - 160.4
+     - 180.5
+     - 27.3
+   * - ``ring_clk``
+     - FF
+     - registers
+     - 292
+     - 97.2
+     - 98.8
+     - 100.7
+     - 3.5
+
+Skew is max minus min over the pins of the row. The macros clock 22.5 ps
+(SS) and 13.9 ps (FF) later than the mean register, because they join the
+tree below its leaves. The sign-off of ``route_5`` uses its own extraction and
+puts the mean ``clk`` arrival at the registers at 274.8 ps (SS), 204.4 ps (TT)
+and 164.7 ps (FF), and the mean ``ring_clk`` arrival at 169.4, 124.6 and
+99.5 ps. The top should take the sign-off means as the block's clock
+latency when it balances its own tree against the block's ports.
+
+Port budgets
+------------
+
+Every input is captured by a register and every output leaves one, so no
+path runs from an input port to an output port. Each budget is the share of
+the period left outside the block, counted from the reference edge, which is
+the mean register clock arrival of the port's clock (see "Clocks"). An input
+delay of 400 ps means that the data must reach the pin at most 400 ps after
+the reference edge. An output delay of 400 ps means that the block's data
+reaches the pin at least 400 ps before the next reference edge. Every minimum
+delay is zero, so an input may change from the reference edge on, and an
+output keeps its value until that edge.
+
+.. list-table:: Port delays, constraints/func.sdc and constraints/shift.sdc
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, in and out
+     - shift, in and out
+   * - ``win_*``, ``cand_*``, ``orig_*``
+     - ``clk``
+     - 400 ps (40%)
+     - 2,000 ps (40%)
+   * - ``res_*``
+     - ``clk``
+     - 450 ps (45%)
+     - 2,000 ps (40%)
+   * - ``ring_in``, ``ring_out``
+     - ``ring_clk``
+     - 4,000 ps (40%)
+     - 2,000 ps (40%)
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 400 ps (40%)
+     - 2,000 ps (40%)
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``ring_clk``
+     - 4,000 ps (40%)
+     - 2,000 ps (40%)
+   * - ``rst_n``, ``ring_rst_n``
+     -
+     - at most 1,000 ps from the port to the first synchronizer stage,
+       clock latency ignored, hold not checked
+     - as func
+
+Every input is driven by a BUFx4_ASAP7_75t_L and every output carries 5 fF.
+A stronger load or a weaker driver at the top takes from the budget. The
+worst port slacks of ``route_5`` in functional mode are:
+
+.. list-table:: Worst port slack in func, sign-off of ``route_5``
+   :header-rows: 1
+
+   * - ports
+     - input setup, SS
+     - input hold, FF
+     - output setup, SS
+     - output hold, FF
+   * - north links
+     - 51.7 ps (``orig_valid``)
+     - 18.4 ps (``cand_data[16]``)
+     - 243.7 ps (``win_ready``)
+     - 50.3 ps (``cand_ready``)
+   * - ``res_*``
+     - 141.5 ps
+     - 34.3 ps
+     - 271.2 ps
+     - 51.2 ps
+   * - ring
+     - 5,004.6 ps
+     - 59.8 ps
+     - 5,463.6 ps
+     - 74.0 ps
+   * - scan
+     - 223.5 ps
+     - 21.3 ps (``scan_in[15]``)
+     - 149.0 ps (``scan_out[9]``)
+     - 73.0 ps
+
+In shift mode every link, ring and scan port has at least 2,154 ps of setup
+slack at SS, and hold is as in func. The resets meet their 1,000 ps bound
+with 875.2 ps to spare at SS.
+
+Resets
+------
+
+The reset behaviour is specified in doc/interface.rst, section "Resets". What
+the top needs from it:
+
+* ``rst_n`` resets the core on ``clk`` and ``ring_rst_n`` the ring on
+  ``ring_clk``. Both are active low and may change at any time, with no
+  timing relation to any clock.
+* Each reset passes its own two-flop synchronizer on both edges. Assertion
+  and release both take effect two to three cycles of the reset's clock after
+  the port changes. No register has an asynchronous clear.
+* The reset's clock must run while the reset is low, and the reset must stay
+  low for at least four cycles of that clock (40 ns for ``ring_rst_n`` at
+  100 MHz). Every clock gate is open during reset. At power-up both resets
+  are held low together while both clocks run.
+* After a core reset the core takes a fresh copy of ``COST_LIMIT`` and
+  ``CONTROL`` from the ring, and holds the first header until it has. If the
+  ring is still in reset, the core waits until the ring reset ends. Either
+  order of release is therefore safe, but the core starts no CU until the
+  ring is out of reset with ``ring_clk`` running. Releasing ``ring_rst_n``
+  first lets the core start soonest.
+* A core reset alone leaves the ring and its registers as they are, and a
+  ring reset alone leaves the core evaluating with the limits it holds.
+  During a ring reset ``ring_out`` carries 0x00 and ``ring_in`` is ignored.
+
+Register ring
+-------------
+
+The block contains one node of the register ring. ``ring_in[7:0]`` and
+``ring_out[7:0]`` are on ``ring_clk`` (100 MHz at most, asynchronous to
+``clk``), and each byte leaves on ``ring_out`` one ``ring_clk`` cycle after
+it arrives on ``ring_in``. In the daisy chain, the previous node's output
+drives ``ring_in`` and ``ring_out`` drives the next node's input, and every
+node of the chain shares ``ring_clk``. Each node before the block takes one
+from the hops field of a passing header, and the block answers a header that
+reaches it with hops at zero. The block's place in the chain therefore sets
+the hops value that software writes for it. The ring ports leave 4 ns of
+the 10 ns period to the outside in each direction (see "Port budgets"). The
+packet format and the register map are those of doc/interface.rst, section
+"Register ring".
+
+Scan
+----
+
+The block has full scan in 16 chains. Chains 0 to 14 are on ``clk`` and
+chain 15 on ``ring_clk``, so no chain crosses a clock. Chain ``k`` runs from
+``scan_in[k]`` to ``scan_out[k]``. The lengths in the final
+scan_chains.txt of ``route_5`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+     - scan_out against scan_in
+   * - 0, 3, 7, 11
+     - ``clk``
+     - 520
+     - true
+   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+     - ``clk``
+     - 521
+     - inverted
+   * - 15
+     - ``ring_clk``
+     - 292
+     - true
+
+That is 8,103 flops, every register of the block. The scan flops (SDFH) have
+only a QN output, and each link takes QN of one flop to the scan input of the
+next, so a chain inverts the data once per flop. A chain of odd length shifts
+out the complement of what it shifted in, and a flop at position ``i``
+(counted from 1 at ``scan_in``) holds the bit shifted in inverted ``i - 1``
+times. The chains are ordered again by clock leaf after the clock tree is
+built, so the order of the flops in a chain is known only from the final
+netlist and build/final/scan_chains.txt, which the hand-off does not copy. A
+test program must take the order from there and not from an earlier stage.
+
+``scan_en`` selects the scan input of every flop and also opens every clock
+gate. It must be held low in functional mode, which is how the func
+constraints time the block. The shift constraints hold it high and time both
+clocks at 5 ns (200 MHz) with 150 ps of setup uncertainty, and give every
+port 2 ns in and out. Capture cycles run with ``scan_en`` low and are covered by
+the func timing. Both modes hold ``scan_en`` constant, so a change of it is
+not timed and should be made while both clocks are stopped.
+
+Hand-off views
+--------------
+
+``make handoff`` (flow/handoff.mk) writes the views from the final database,
+netlist, SPEF and GDS of the current layout, and reads each mode's views back
+in a top that holds the block alone. It compares their worst slacks with
+those of the whole sign-off in build/signoff/full, which must have been run
+on the same layout, because the comparison checks the GDS. Views of a layout
+kept elsewhere are made by setting ``HANDOFF_DB``, ``HANDOFF_SPEF``,
+``HANDOFF_NETLIST`` and ``HANDOFF_GDS`` to its files and ``HANDOFF_FROM`` to
+nothing. The files in build/handoff are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - use
+   * - bipred_eval.lef
+     - abstract with pins and blockages, for placement and routing of the top
+   * - bipred_eval.gds
+     - layout, for the merge of the chip's GDS
+   * - bipred_eval.v
+     - final netlist, for simulation, LVS and flat timing of the top
+   * - bipred_eval.spef
+     - routed parasitics, for flat timing with the netlist
+   * - bipred_eval_func_ss.lib, bipred_eval_func_tt.lib,
+       bipred_eval_func_ff.lib
+     - timing models in functional mode at SS, TT and FF
+   * - bipred_eval_shift_ss.lib, bipred_eval_shift_tt.lib,
+       bipred_eval_shift_ff.lib
+     - timing models in shift mode at SS, TT and FF
+   * - bipred_eval_func.sdc, bipred_eval_shift.sdc
+     - the block's constraints per mode, with each port delay referred to the
+       register of the routed tree nearest the mean clock arrival
+   * - reports/
+     - worst slacks and logs of each view session and of the read-back
+   * - compare.txt
+     - worst setup and hold of the views against the sign-off's
+
+The timing models are made from the routed layout and its SPEF with clocks
+propagated. They carry the block's derates, and they are characterized
+without an input driver, because the top's own driver takes that place. The
+comment of each model gives the mean clock arrivals from which its port
+budgets count.
+
+The timing models leave out the exceptions between ``clk`` and ``ring_clk``
+(the crossings through ``ring_sync``, bounded by set_max_delay with hold
+cut). The top must therefore declare the two clocks asynchronous to each
+other in both modes. The per-mode SDC keeps the exceptions for flat timing
+with the netlist and SPEF.
+
+Estimates
+---------
+
+Some figures of the block rest on assumptions and are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - basis
+   * - SRAM timing (access, setup, hold) at every corner
+     - the fakeram macros have a typical view only, which the constraints
+       derate by 10% early and late at every corner. The views give every
+       macro input a hold time of exactly 50 ps.
+   * - power of the macros
+     - 4 mW per fakeram_256x128 (four macros) and 3 mW per fakeram7_64x256
+       (five macros), 31 mW in all, assumed in the power and IR analysis
+       (signoff/bipred_eval.limits.toml) on top of the 25.5 mW that the
+       macros' Liberty views give
+   * - power, static IR drop and supply current
+     - rest in part on the macro power above
+   * - clock insertion delay
+     - measured on the router's SPEF, which gives ``clk`` about 5 ps less
+       at SS than the sign-off's own extraction
