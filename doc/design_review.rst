@@ -108,9 +108,10 @@ passes on the design as it stands.
      - The scan swap and taps raise a core sized on the synthesized netlist
        to about 55.5%; hold buffers add thousands of cells.
      - Utilization measured after the swap and taps; LANES chosen from the
-       trial placement's cell count.
-     - scripts/check_utilization.py in ``make place`` and CI; cell counts
-       of both lane counts in runs/lanes.rst
+       trial placement's cell count; the outline fixed at RTL freeze.
+     - scripts/check_outline.py in ``make place``, CI and ``make signoff``
+       (outline held, starting utilization reported); cell counts of both
+       lane counts in runs/lanes.rst
    * - S1
      - serious
      - A refined pairwise winner inherits the merge rate, so a refined pair

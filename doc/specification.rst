@@ -218,6 +218,25 @@ eight refinement blocks, because the CU's first-phase L1 blocks are free once
 its first-phase pairs are done. The next CU's L0 blocks fit beside the held
 winner's L0 block.
 
+With refinement at most six of the eight L0 slots are live (the next CU's
+five blocks and the held winner), and without it the block schedule already
+waits for free slots. A slot that never frees therefore only delays the
+schedule, and the ranked results, their order and their costs do not change.
+That is why two mutants of the sign-off draw, which each keep one L0 slot
+busy for good (slot 2 released only with the winner, and slot 6 never
+released), change no output. The ``slot_leak`` assertion of ``cu_control``
+catches both in RTL simulation, but the mutant check runs without
+assertions.
+
+Two more mutants of control logic change no output either. The CU-end base
+register loaded on every cycle without the start condition holds the same
+winner whenever ``result_out`` takes it, because the winner changes only in
+the first phase and the CU end starts at least three cycles later. A tag
+counter that runs 0, 1, 0, 1 instead of 0 to 3 serves as well, because a kill
+can only name the pair being issued or the one before it: the pair between
+must issue for at least eight cycles before a kill can cut it short, and by
+then the older pair's blocks and table entries are no longer read.
+
 All macros are single-port. The outcome of every request that meets another
 is given in *bipred_eval interface*, section "Requests that meet". The
 window is written only where the motion-estimation block changes it, one
@@ -332,18 +351,108 @@ leaves ``interp_pack`` from a register.
 Each of the 1,744 driven SRAM inputs needs about 50 ps of hold at every
 corner, and scan adds hold buffers on shift paths. These buffers add
 several thousand cells, which are counted in the cell estimate before LANES
-is chosen.
+is chosen. The fakeram views give every input a hold time of exactly 50 ps.
+On the routed layout of run ``route_5`` the SRAM inputs carry 1,528 hold
+buffers, and their worst hold slack at FF is 20.4 ps (window write data
+20.4 ps), with the 8 ps of hold uncertainty counted.
+
+On the routed layout of run ``route_5`` the E7 loop has 57.0 ps of setup
+slack at SS on the paths into the accumulator and 146.3 ps from accumulator
+to accumulator, so the estimate of about 575 ps above was short for the
+paths into the accumulator. 53 of the loop's 721 cells (7.4%) are SLVT
+(``make loop_report``).
+
+Hold repair margin
+~~~~~~~~~~~~~~~~~~
+
+The layout repairs hold after the clock tree, on placement parasitics, and
+again after global route, on the router's estimate. Sign-off times the
+extracted layout, so the repair margin must cover what moves from the last
+repair to sign-off. ``make hold_drift`` times every endpoint at FF on the
+global-route database as the repair sees it and subtracts the result from
+the sign-off slack of the same endpoint. On run ``route_3``, which repaired
+with the stock view and a 20 ps margin, the drift was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints under 60 ps
+     - median
+     - 1%
+     - 0.1%
+     - worst
+   * - register inputs (6,564)
+     - -0.2 ps
+     - -5.7 ps
+     - -9.9 ps
+     - -14.9 ps
+   * - scan inputs (7,998)
+     - -0.4 ps
+     - -5.4 ps
+     - -10.2 ps
+     - -15.6 ps
+   * - macro inputs (1,346)
+     - -3.3 ps
+     - -35.4 ps
+     - -37.4 ps
+     - -38.4 ps
+
+Macro inputs drift far more, because the estimate gives long data nets about
+twice their extracted delay. The window write data leaves one register and
+runs to all four window macros through one BUFx4. On its worst path the
+estimate gave the last net 46.1 ps and extraction 20.0 ps (0.43 of it), so
+the window write data ended at 7.1 ps at FF after repair to 20 ps. The repair
+therefore takes early data-net delays at 0.45 of their estimate, which
+replaces the constraints' 0.95 for those nets only while the layout is
+repaired. The margin then covers the drift of the other paths. 10 ps is
+beyond the 0.1% point of every class, and the hold uncertainty of 8 ps lies
+on top of it. With both on run ``route_5`` the drift is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints under 60 ps
+     - median
+     - 1%
+     - 0.1%
+     - worst
+   * - register inputs (6,519)
+     - -0.1 ps
+     - -3.9 ps
+     - -7.1 ps
+     - -10.2 ps
+   * - scan inputs (8,102)
+     - -0.3 ps
+     - -4.1 ps
+     - -7.0 ps
+     - -10.8 ps
+   * - macro inputs (1,336)
+     - +3.4 ps
+     - -7.0 ps
+     - -9.0 ps
+     - -10.1 ps
+
+The endpoints that drift furthest had slack to spare at the repair, and the
+worst FF hold slack at sign-off is 9.8 ps. Scan chains are ordered by clock
+leaf once the tree stands, so nearly every scan link runs between two flops
+of one leaf and needs no hold buffer (143 scan-link buffers, against 5,906 on
+``route_3``).
 
 Floorplan
 ---------
 
-The window macros (16.72 x 84 um) set the core height at about 92 um, which
-leaves rows and grid halo above and below them. The length follows from 54%
-starting utilization, counted with scan flops (SDFH is 0.073 um2 larger than
-the plain flop) and tap cells in place, so it is measured after the flop swap
-and tap insertion rather than on the synthesized netlist. The prediction and
-original macros (33.25 x 46.8 um) stand on the north edge, and the evaluator
-band lies below them.
+The window macros (16.72 x 84 um) set the core height at 342 rows (92.34
+um), which leaves rows and grid halo above and below them. The length was
+derived at RTL freeze from 54% starting utilization, counted with scan flops
+(SDFH is 0.073 um2 larger than the plain flop) and tap cells in place, so it
+was measured after the flop swap and tap insertion rather than on the
+synthesized netlist. That gave a core of 7,487 sites (404.298 um) and, with
+2.16 um between core and die on each side, a die of 408.618 x 96.66 um
+(39,497 um2). The outline is fixed from then on. flow/outline.json holds it,
+the floorplan script reads it, and scripts/check_outline.py holds the
+floorplan and the final DEF to it and reports the starting utilization of the
+current netlist in it. The prediction and original macros (33.25 x 46.8 um)
+stand on the north edge, and the evaluator band lies below them.
 
 Macros keep R0 or MY, so their M4 pins stay on a vertical face. Every signal
 pin of a macro is on one face, so macros stand in facing pairs around a
@@ -383,7 +492,9 @@ most 3% of the supply on each rail at the typical corner (21 mV at 0.7 V),
 with 4 mW per 256x128 macro and 3 mW per 64x256 macro added.
 
 ``clk`` enters on the west edge and drives a spine along the long axis on
-M6 and M7 with non-default width and spacing, and local trees below it. The
+M6 and M7 with a non-default rule of double spacing at the least width, and
+local trees below it. The width stays the least because the M6 and M7 width
+table allows no width between 0.032 and 0.16 um. The
 macros' clock pins join the register tree after it is built. Registers on
 port paths lie within 30 ps of the mean arrival, the sign-off bound for
 ASAP7.
@@ -425,18 +536,22 @@ placement"). From then on an RTL change needs a reason from a report, a
 review or a failing test, written in its commit message. One change
 followed: commit b891af8 registers the filter sums after the final add,
 because the first sign-off runs could not pair constant bits of the
-carry-save pipeline registers in the RTL comparison. The outline was
-measured again with that RTL, and the signed-off layout uses it:
+carry-save pipeline registers in the RTL comparison. The outline stays the
+one fixed at bdc9f16, and the changed netlist starts at a slightly higher
+utilization in it:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - at bdc9f16
-     - at b891af8 (signed off)
+     - at bdc9f16 (outline fixed)
+     - at b891af8 (in the fixed outline)
    * - core
-     - 404.3 x 92.3 um
-     - 407.4 x 92.3 um (37,617 um2)
+     - 404.298 x 92.34 um (37,333 um2)
+     - 404.298 x 92.34 um (37,333 um2)
+   * - die
+     - 408.618 x 96.66 um (39,497 um2)
+     - 408.618 x 96.66 um (39,497 um2)
    * - aspect of the core
      - 4.4:1
      - 4.4:1
@@ -448,8 +563,7 @@ measured again with that RTL, and the signed-off layout uses it:
      - 13,398 um2
    * - starting utilization
      - 54.0%
-     - 54.0%
+     - 54.4%
 
-The floorplan script derives the outline from the measured utilization on
-each run and does not read a fixed outline, so a later change of the cell
-area would move it again.
+The figures at b891af8 are those of the floorplan check in run ``route_5``
+(runs/route_5.rst).
