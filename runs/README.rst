@@ -18,6 +18,9 @@ place_3                     timing repair  +31.2     0         +28.6      0.0994
 `route_1 <route_1.rst>`_    sign-off       +51.5     0         +13.7      0         0    37,333 (7,833)
 `route_2 <route_1.rst>`_    sign-off       +64.3     0         +8.8       0         0    37,333 (7,755)
 `route_3 <signoff_2.rst>`_  sign-off       +54.2     0         +7.1       0         0    37,617 (7,801)
+`cts_4a <route_4.rst>`_     global route   --        --        --         --        --   37,333 (--)
+`route_4 <route_4.rst>`_    sign-off       +39.8     0         +10.1      0         0    37,333 (--)
+`route_5 <route_5.rst>`_    sign-off       +45.5     0         +9.8       0         0    37,333 (7,448)
 ==========================  =============  ========  ========  =========  ========  ===  ==============
 
 ``place_3`` is ``place_2``'s flow on later RTL, and decided nothing, so it
@@ -30,6 +33,10 @@ route, and DRC as the router's checker and the kit's deck count it. Their cell
 area is that of the routed layout, fill and taps aside. The whole sign-off of
 ``route_2`` is in `its sign-off record <signoff_1.rst>`_, and that of
 ``route_3``, on the RTL with registered filter sums, in `the second sign-off
-record <signoff_2.rst>`_. The equivalence check of the placed netlist gave no
+record <signoff_2.rst>`_. ``cts_4a`` and ``route_4`` took the outline fixed at
+RTL freeze and changed the scan order and the hold repair; ``route_4`` passed
+sign-off timing and failed the final netlist comparisons, and ``route_5``
+mended that and passed the whole sign-off (`its record <route_5.rst>`_, and
+`the recorded run <signoff_3.rst>`_). The equivalence check of the placed netlist gave no
 answer in its first attempts (`equiv_1 <equiv_1.rst>`_) and a full
 proof once the RTL's unknown values were left free (`equiv_2 <equiv_2.rst>`_).
