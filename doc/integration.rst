@@ -519,8 +519,9 @@ out the complement of what it shifted in, and a flop at position ``i``
 (counted from 1 at ``scan_in``) holds the bit shifted in inverted ``i - 1``
 times. The chains are ordered again by clock leaf after the clock tree is
 built, so the order of the flops in a chain is known only from the final
-netlist and build/final/scan_chains.txt, which the hand-off does not copy. A
-test program must take the order from there and not from an earlier stage.
+netlist and the chain report, which ``make handoff`` copies as
+build/handoff/scan_chains.txt. A test program must take the order from there
+and not from an earlier stage.
 
 ``scan_en`` selects the scan input of every flop and also opens every clock
 gate. It must be held low in functional mode, which is how the func
@@ -555,6 +556,8 @@ nothing. The files in build/handoff are:
      - final netlist, for simulation, LVS and flat timing of the top
    * - bipred_eval.spef
      - routed parasitics, for flat timing with the netlist
+   * - scan_chains.txt
+     - the flops of each scan chain in shift order, from ``scan_in``
    * - bipred_eval_func_ss.lib, bipred_eval_func_tt.lib,
        bipred_eval_func_ff.lib
      - timing models in functional mode at SS, TT and FF

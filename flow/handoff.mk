@@ -3,6 +3,7 @@ HANDOFF_DB ?= $(RESULTS)/6_final.odb
 HANDOFF_SPEF ?= $(RESULTS)/6_final.spef
 HANDOFF_NETLIST ?= $(RESULTS)/6_final.v
 HANDOFF_GDS ?= $(RESULTS)/6_final.gds
+HANDOFF_CHAINS ?= $(FINAL_DIR)/scan_chains.txt
 HANDOFF_SIGNOFF ?= build/signoff/full
 # the stage that writes the files above; empty where they are given from elsewhere
 HANDOFF_FROM ?= $(FINAL_DEF)
@@ -16,7 +17,7 @@ handoff_lib = $(HANDOFF_DIR)/$(TOP)_$(1)_$(call lower,$(2)).lib
 HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(mode),$(corner))))
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 HANDOFF_LEF = $(HANDOFF_DIR)/$(TOP).lef
-HANDOFF_COPIES = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef
+HANDOFF_COPIES = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/scan_chains.txt
 HANDOFF_INPUTS = $(HANDOFF_FROM) $(HANDOFF_DB) $(HANDOFF_SPEF) flow/handoff_views.tcl
 
 # the environment of a session in a mode at some corners: view_env MODE CORNERS
@@ -67,3 +68,7 @@ $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_FROM) $(HANDOFF_NETLIST)
 $(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_FROM) $(HANDOFF_SPEF)
 	@mkdir -p $(@D)
 	cp $(HANDOFF_SPEF) $@
+
+$(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_FROM) $(HANDOFF_CHAINS)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_CHAINS) $@
