@@ -37,6 +37,8 @@ record <signoff_2.rst>`_. ``cts_4a`` and ``route_4`` took the outline fixed at
 RTL freeze and changed the scan order and the hold repair; ``route_4`` passed
 sign-off timing and failed the final netlist comparisons, and ``route_5``
 mended that and passed the whole sign-off (`its record <route_5.rst>`_, and
-`the recorded run <signoff_3.rst>`_). The equivalence check of the placed netlist gave no
+`the recorded run <signoff_3.rst>`_). Release 1.0 was built and signed off
+from a clean checkout (`release_1 <release_1.rst>`_), and its hand-off views
+are in `handoff_1 <handoff_1.rst>`_. The equivalence check of the placed netlist gave no
 answer in its first attempts (`equiv_1 <equiv_1.rst>`_) and a full
 proof once the RTL's unknown values were left free (`equiv_2 <equiv_2.rst>`_).
