@@ -75,3 +75,16 @@ endef
 define run_netlist_sim
 $(SIM_EXE) sim $(3) --top $(2) --seed 1 -nospecify > $(1) 2>&1
 endef
+
+# equivalence of a synthesized netlist with an earlier release's RTL, clock
+# gates taken as the enables of their registers: run_rtl_equiv FOLDER GOLDEN_FILES
+# the golden's assertions are left out, because the reference writer does not
+# take the concurrent ones
+define run_rtl_equiv
+$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out --ignore-assertions \
+	-o $(1)/in/golden.v --findings $(1)/in/golden.found $(2) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+grep -E '^(undriven|z) ' $(1)/in/golden.found; test $$? -eq 1 || { echo "FAIL: undriven nets or z in the reference"; exit 1; }
+sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS)))|' \
+	-e 's|@THREADS@|$(THREADS)|' tools/rtl_equiv.yaml > $(1)/job.yaml
+cd $(1) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; status=$$?; tail -3 equiv.log; exit $$status
+endef
