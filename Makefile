@@ -20,7 +20,7 @@ SLOW_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*
             $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 SLOW_LIBS := $(filter-out %FAKE.lib,$(SLOW_LIBS))
 
-.PHONY: all synth floorplan place picture equiv early flowcheck checks xcheck ci clean FORCE
+.PHONY: all synth floorplan place picture equiv rtl_equiv early flowcheck checks xcheck ci clean FORCE
 all: place
 
 # each stage's stamp holds the hashes of its inputs and settings, and is
@@ -115,6 +115,21 @@ equiv: $(PLACE_DEF)
 	cp -r build/synth/stages $(EQUIV_DIR)/in/stages
 	python3 flow/strip_scan_outputs.py $(PLACE_DIR)/$(TOP).v $(EQUIV_DIR)/in/net.v
 	$(call run_equiv,$(EQUIV_DIR))
+
+# equivalence of the synthesized netlist with the RTL of release 1.0, which
+# power recovery must keep; clock gates count as the enables of their
+# registers. The memories are compared as boxes at their pins, so their gated
+# clocks would differ; they are clocked from clk in the compared copy, and
+# the gates are covered by the bench and the wrappers' assertion.
+RELEASE_BASE ?= 3cf2201
+RTL_EQUIV_DIR = $(realpath build)/rtl_equiv
+rtl_equiv: $(SYNTH_NETLIST)
+	@rm -rf $(RTL_EQUIV_DIR) && mkdir -p $(RTL_EQUIV_DIR)/in $(RTL_EQUIV_DIR)/golden
+	git archive $(RELEASE_BASE) rtl design.json | tar -x -C $(RTL_EQUIV_DIR)/golden
+	cp -r build/synth/stages $(RTL_EQUIV_DIR)/in/stages
+	python3 flow/strip_scan_outputs.py $(SYNTH_NETLIST) $(RTL_EQUIV_DIR)/full.v
+	python3 scripts/bypass_memory_gates.py $(RTL_EQUIV_DIR)/full.v $(RTL_EQUIV_DIR)/in/net.v
+	$(call run_rtl_equiv,$(RTL_EQUIV_DIR),$(addprefix $(RTL_EQUIV_DIR)/golden/,$(shell git show $(RELEASE_BASE):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')))
 
 # the sign-off command's early checks on the placed DEF
 early: $(PLACE_DEF)

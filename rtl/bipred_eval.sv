@@ -74,6 +74,7 @@ module bipred_eval #(
     link_skid #(.WIDTH(130)) u_win_skid (
         .clk       (clk),
         .rst       (rst),
+        .scan_en   (scan_en),
         .in_valid  (win_valid),
         .in_ready  (win_ready),
         .in_data   ({win_addr, win_data}),
@@ -85,6 +86,7 @@ module bipred_eval #(
     link_skid #(.WIDTH(64)) u_cand_skid (
         .clk       (clk),
         .rst       (rst),
+        .scan_en   (scan_en),
         .in_valid  (cand_valid),
         .in_ready  (cand_ready),
         .in_data   (cand_data),
@@ -96,6 +98,7 @@ module bipred_eval #(
     link_skid #(.WIDTH(160)) u_orig_skid (
         .clk       (clk),
         .rst       (rst),
+        .scan_en   (scan_en),
         .in_valid  (orig_valid),
         .in_ready  (orig_ready),
         .in_data   (orig_data),
@@ -107,6 +110,7 @@ module bipred_eval #(
     link_skid #(.WIDTH(64)) u_res_skid (
         .clk       (clk),
         .rst       (rst),
+        .scan_en   (scan_en),
         .in_valid  (res_buf_valid),
         .in_ready  (res_buf_ready),
         .in_data   (res_buf_data),
@@ -226,6 +230,7 @@ module bipred_eval #(
     cu_control u_cu_control (
         .clk               (clk),
         .rst               (rst),
+        .scan_en           (scan_en),
         .in_valid          (cand_buf_valid),
         .in_ready          (cand_buf_ready),
         .in_data           (cand_buf_data),
@@ -298,6 +303,7 @@ module bipred_eval #(
     window_store u_window_store (
         .clk            (clk),
         .rst            (rst),
+        .scan_en        (scan_en),
         .wr_valid       (win_buf_valid),
         .wr_ready       (win_buf_ready),
         .wr_addr        (win_buf_data[129:120]),

@@ -3,6 +3,7 @@ module cu_control #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   output logic        in_ready,
@@ -555,7 +556,22 @@ module cu_control #(
   end
 
   // table contents
-  always_ff @(posedge clk) begin
+  // The table has no reset and is written only while a CU's descriptors
+  // arrive and are prepared, so it runs on a gate that opens for any of its
+  // write conditions.
+  logic table_load;
+  logic table_clk;
+
+  assign table_load = header_fire | vector_keep | pairwise_fire | prep_busy;
+
+  clock_gate u_table_gate (
+    .clk     (clk),
+    .en      (table_load),
+    .scan_en (scan_en),
+    .gclk    (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (header_fire) begin
       ent_cu[in_entry] <= in_count;
       ent_words[in_entry][0] <= in_data[9:0];
@@ -629,7 +645,9 @@ module cu_control #(
         ent_has_pairs[prep_entry] <= (|block_ok[0] && |block_ok[1]) || ent_pairwise[prep_entry];
       end
     end
+  end
 
+  always_ff @(posedge clk) begin
     if (job_load && !ip_refine) begin
       for (int v = 0; v < 5; v++) begin
         if (ent_used[ip_entry][ip_list][v] && ent_rep[ip_entry][ip_list][v] == ip_item[2:0]) begin

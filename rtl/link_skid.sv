@@ -3,6 +3,7 @@ module link_skid #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -40,18 +41,36 @@ module link_skid #(
   end
 
   // data
-  always_ff @(posedge clk) begin
-    if (out_free & skid_valid) begin
-      out_data <= skid_data;
-    end else if (out_free & accept) begin
-      out_data <= in_data;
-    end
+  // The data registers have no reset and load only on a transfer, so each
+  // group runs on a clock gate that opens in exactly those cycles.
+  logic out_load;
+  logic skid_load;
+  logic out_clk;
+  logic skid_clk;
+
+  assign out_load = out_free & (skid_valid | accept);
+  assign skid_load = ~out_free & accept;
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_load),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (skid_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= skid_valid ? skid_data : in_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (~out_free & accept) begin
-      skid_data <= in_data;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
 endmodule

@@ -77,6 +77,7 @@ module orig_store (
 
     sram_64x256 u_orig (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (read_now || write_now),
         .we    (write_now),
         .addr  (macro_addr),

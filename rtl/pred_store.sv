@@ -74,6 +74,7 @@ module pred_store (
 
     sram_64x256 u_pred_0 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (macro_ce[0]),
         .we    (write_enable[0]),
         .addr  (macro_addr[0]),
@@ -83,6 +84,7 @@ module pred_store (
 
     sram_64x256 u_pred_1 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (macro_ce[1]),
         .we    (write_enable[1]),
         .addr  (macro_addr[1]),
@@ -92,6 +94,7 @@ module pred_store (
 
     sram_64x256 u_pred_2 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (macro_ce[2]),
         .we    (write_enable[2]),
         .addr  (macro_addr[2]),
@@ -101,6 +104,7 @@ module pred_store (
 
     sram_64x256 u_pred_3 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (macro_ce[3]),
         .we    (write_enable[3]),
         .addr  (macro_addr[3]),

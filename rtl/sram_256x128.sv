@@ -1,5 +1,6 @@
 module sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -7,13 +8,27 @@ module sram_256x128 (
   output logic [127:0] rdata
 );
 
-  fakeram_256x128 u_macro (
+  // the macro is clocked only in cycles with its chip enable
+  logic gclk;
+
+  clock_gate u_clock_gate (
     .clk     (clk),
+    .en      (ce),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk     (gclk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
     .wd_in   (wdata),
     .rd_out  (rdata)
   );
+
+  // every clock edge that reaches the macro comes with its chip enable, or in shift
+  edge_enabled: assert property (@(posedge gclk) ce === 1'b1 || scan_en === 1'b1)
+      else $error("clock edge at the macro without its chip enable");
 
 endmodule

@@ -1,5 +1,6 @@
 module sram_64x256 (
     input  logic         clk,
+    input  logic         scan_en,
     input  logic         ce,
     input  logic         we,
     input  logic [5:0]   addr,
@@ -7,13 +8,27 @@ module sram_64x256 (
     output logic [255:0] rdata
 );
 
+    // the macro is clocked only in cycles with its chip enable
+    logic gclk;
+
+    clock_gate u_clock_gate (
+        .clk     (clk),
+        .en      (ce),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+    );
+
     fakeram7_64x256 u_macro (
         .rd_out  (rdata),
         .addr_in (addr),
         .we_in   (we),
         .wd_in   (wdata),
-        .clk     (clk),
+        .clk     (gclk),
         .ce_in   (ce)
     );
+
+    // every clock edge that reaches the macro comes with its chip enable, or in shift
+    edge_enabled: assert property (@(posedge gclk) ce === 1'b1 || scan_en === 1'b1)
+        else $error("clock edge at the macro without its chip enable");
 
 endmodule

@@ -1,6 +1,7 @@
 module window_store (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         wr_valid,
   output logic         wr_ready,
@@ -87,6 +88,7 @@ module window_store (
 
   sram_256x128 u_win_l0_even (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (macro_ce[0][0]),
     .we    (macro_we[0][0]),
     .addr  (macro_addr[0][0]),
@@ -96,6 +98,7 @@ module window_store (
 
   sram_256x128 u_win_l0_odd (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (macro_ce[0][1]),
     .we    (macro_we[0][1]),
     .addr  (macro_addr[0][1]),
@@ -105,6 +108,7 @@ module window_store (
 
   sram_256x128 u_win_l1_even (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (macro_ce[1][0]),
     .we    (macro_we[1][0]),
     .addr  (macro_addr[1][0]),
@@ -114,6 +118,7 @@ module window_store (
 
   sram_256x128 u_win_l1_odd (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (macro_ce[1][1]),
     .we    (macro_we[1][1]),
     .addr  (macro_addr[1][1]),
