@@ -2,7 +2,7 @@
 SYNTH_EXE ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
 EQUIV_EXE ?= eqcheck
-THREADS ?= 8
+THREADS ?= 6
 
 NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_LIBS = $(NLDM)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
