@@ -46,12 +46,19 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
 
 # clock tree: the SDC is read again once the tree stands
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# skew bound in ps, so that gated branches are balanced against the rest
+export CTS_ARGS = -max_skew 20
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# memory clock lead at the fast corner over the registers' mean arrival
+export MEMORY_CLOCK_LEAD = 75
+# setup slack that power recovery leaves at the tree's estimate
+export POWER_SETUP_MARGIN = 35
 
 # routing
 export MIN_ROUTING_LAYER = M2

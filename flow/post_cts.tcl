@@ -41,45 +41,178 @@ proc tree_nets {root} {
     return $found
 }
 
-# memory clock pins
-# each memory gets a buffer of its own beside its clock pin, a copy of the
-# nearest true-polarity leaf buffer fed from the same net, so that it is
-# clocked with the registers without loading their leaf.
-set memory_clocks 0
-foreach entry $::memory_clock_pins {
-    lassign $entry name root_name
-    set inst [$block findInst $name]
-    set pin [$inst findITerm clk]
-    lassign [$pin getAvgXY] ok px py
-    set best ""
-    set best_distance 0
-    dict for {net info} [tree_nets [$block findNet $root_name]] {
-        lassign $info inversions leaf
-        if {!$leaf || $inversions % 2} continue
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} continue
-        lassign [$driver getAvgXY] ok dx dy
-        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best [$driver getInst]
-            set best_distance $distance
+# clock arrival at the fast corner, midway between early and late
+proc fast_arrival {iterm} {
+    set terminal [[$iterm getMTerm] getName]
+    set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == $terminal"]
+    with_output_to_variable text {report_arrival -scene fast -digits 3 $pin}
+    if {![regexp {\((\w+) \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> clock early late]} {
+        error "no rising clock arrival at [[$iterm getInst] getName]/$terminal: $text"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# mean arrival at the registers of clk, gated ones included, taken at the
+# output of the cell that drives each register net and weighted by its
+# registers
+proc register_mean {} {
+    set block [ord::get_db_block]
+    set sum 0.0
+    set count 0
+    set nets [list [$block findNet clk]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(SDFH|DFF)} $master]} {
+                incr registers
+                continue
+            } elseif {[is_tree_cell $inst]} {
+                set out [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set out [[$inst findITerm GCLK] getNet]
+            } else {
+                continue
+            }
+            if {$out ne "NULL"} {
+                lappend nets $out
+            }
+        }
+        if {$registers} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} {
+                error "[$net getName] drives [expr {$registers}] registers but has no driver"
+            }
+            set sum [expr {$sum + $registers * [fast_arrival $driver]}]
+            incr count $registers
         }
     }
-    if {$best eq ""} {
-        error "$name: no leaf of $root_name to hang its clock on"
+    if {!$count} {
+        error "no register found on clk"
     }
-    set buffer [odb::dbInst_create $block [$best getMaster] memory_clock_buffer_$memory_clocks]
-    set net [odb::dbNet_create $block memory_clock_$memory_clocks]
+    expr {$sum / $count}
+}
+
+# true-polarity nets of the clk tree with their arrival at the fast corner
+proc tree_arrivals {root_name} {
+    set block [ord::get_db_block]
+    set found {}
+    dict for {net info} [tree_nets [$block findNet $root_name]] {
+        lassign $info inversions leaf
+        if {$inversions % 2} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        dict set found $net [fast_arrival $driver]
+    }
+    return $found
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# memory clock gates
+# Each memory's gate stands beside the memory's clock pin, sized up to drive
+# it. The gates of one row of memories share a branch of their own: a buffer
+# at the driver of the tree net that brings the row's clock nearest
+# MEMORY_CLOCK_LEAD ps ahead of the registers' mean arrival at the fast
+# corner, so that the long wire to the row loads that buffer and not the
+# register tree. This stage's estimate prices that wire high, so the routed
+# lead comes out larger than the estimate's. The memory inputs need 50 ps of hold, so the lead meets it by
+# clock timing instead of by hold buffers, and setup into the memories has far
+# more slack than the lead takes (specification, "Timing budget").
+set lead $::env(MEMORY_CLOCK_LEAD)
+set mean [register_mean]
+set arrivals [tree_arrivals clk]
+set target [expr {$mean - $lead}]
+puts [format "register mean arrival at fast: %.1f ps, %d tree nets" $mean [dict size $arrivals]]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set rows {}
+foreach entry $::memory_clock_gates {
+    lassign $entry gate_name root_name memory_name
+    set gate [$block findInst $gate_name]
+    set memory [$block findInst $memory_name]
+    lassign [[$memory findITerm clk] getAvgXY] ok px py
+    set box [$memory getBBox]
+    set x [expr {$px < ([$box xMin] + [$box xMax]) / 2 ? $px - 3 * $units : $px + $units}]
+    $gate swapMaster $gate_master
+    $gate setLocation [expr {int($x)}] [expr {int($py)}]
+    $gate setPlacementStatus PLACED
+    dict lappend rows [[$memory getBBox] yMin] [list $gate $memory]
+
+    # its scan enable from the nearest leaf of the scan_en tree
+    set enable [$gate findITerm SE]
+    set leaf ""
+    foreach inst [$block getInsts] {
+        if {![string match scan_enable_leaf_* [$inst getName]]} continue
+        lassign [$inst getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $py)}]
+        if {$leaf eq "" || $distance < $leaf_distance} {
+            set leaf $inst
+            set leaf_distance $distance
+        }
+    }
+    if {$leaf eq ""} {
+        error "no scan_en leaf buffer for $gate_name"
+    }
+    $enable disconnect
+    $enable connect [[$leaf findITerm Y] getNet]
+}
+
+proc row_mean {members} {
+    set sum 0.0
+    foreach member $members {
+        set sum [expr {$sum + [fast_arrival [[lindex $member 1] findITerm clk]]}]
+    }
+    expr {$sum / [llength $members]}
+}
+
+set row 0
+dict for {y members} $rows {
+    set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_$row]
+    set net [odb::dbNet_create $block memory_clock_$row]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
     [$buffer findITerm Y] connect $net
-    $pin connect $net
-    set box [$inst getBBox]
-    set x [expr {$px < ([$box xMin] + [$box xMax]) / 2 ? $px - 2 * $units : $px + $units}]
-    $buffer setLocation [expr {int($x)}] [expr {int($py)}]
+    foreach member $members {
+        [[lindex $member 0] findITerm CLK] connect $net
+    }
     $buffer setPlacementStatus PLACED
-    puts [format "%s/clk on %s beside %s, %.1f um away" $name [$buffer getName] [$best getName] [expr {double($best_distance) / $units}]]
-    incr memory_clocks
+
+    # the twelve nets whose arrival lies nearest 50 ps ahead of the
+    # target, each timed with the buffer at its driver
+    set ranked {}
+    dict for {candidate arrival} $arrivals {
+        lappend ranked [list $candidate [expr {abs($arrival - ($target - 50))}]]
+    }
+    set best ""
+    set best_error Inf
+    foreach candidate [lrange [lsort -real -index 1 $ranked] 0 11] {
+        set candidate [lindex $candidate 0]
+        lassign [[net_driver $candidate] getAvgXY] ok dx dy
+        $buffer setLocation [expr {int($dx)}] [expr {int($dy)}]
+        [$buffer findITerm A] connect $candidate
+        estimate_parasitics -placement
+        set error [expr {abs([row_mean $members] - $target)}]
+        if {$error < $best_error} {
+            set best $candidate
+            set best_error $error
+        }
+        [$buffer findITerm A] disconnect
+    }
+    lassign [[net_driver $best] getAvgXY] ok dx dy
+    $buffer setLocation [expr {int($dx)}] [expr {int($dy)}]
+    [$buffer findITerm A] connect $best
+    estimate_parasitics -placement
+    foreach member $members {
+        set memory [lindex $member 1]
+        set clock [fast_arrival [$memory findITerm clk]]
+        puts [format "memory clock %s from %s: %.1f ps, %.1f ps ahead of the register mean" \
+            [$memory getName] [$best getName] $clock [expr {$mean - $clock}]]
+    }
+    incr row
 }
 
 source $::env(FLOW_DIR)/scan_restitch.tcl
@@ -116,8 +249,26 @@ set_propagated_clock [all_clocks]
 # takes data nets at 0.45 early (specification, "Timing budget"). The derate
 # reaches the later stages through the saved constraints.
 set_timing_derate -early -data -net_delay 0.45
+
+# The kit's delay cells, which the platform bars as weak cells, serve the
+# hold repair: one of them gives a port or memory input the delay of three to
+# four of the smallest buffers. The repair's own pruning of its buffer list
+# would leave them out.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+set_opt_config -disable_buffer_pruning 1
 estimate_parasitics -placement
 repair_timing_helper
+detailed_placement
+
+# power recovery
+# Paths with setup slack to spare give it back as smaller cells, and SLVT cells
+# return to LVT, down to POWER_SETUP_MARGIN ps at this stage's estimate, which
+# sign-off has read about 18 ps better (specification, "Timing budget"). Hold
+# is repaired again after it.
+estimate_parasitics -placement
+repair_timing -recover_power 100 -setup_margin $::env(POWER_SETUP_MARGIN)
+
+repair_timing_helper -hold
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,3 +1,8 @@
 # the clock spine and its branches stay on M6 and M7; nets at the registers
 # keep the signal layers
 set_routing_layers -clock M6-M7
+
+# the kit's delay cells serve the hold repair after global route too; the
+# repair's own pruning of its buffer list would leave them out
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+set_opt_config -disable_buffer_pruning 1
