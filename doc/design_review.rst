@@ -4,7 +4,12 @@ Design review
 The plan was reviewed by readers who had only the requirements and the plan.
 They worked concrete cases through it and reported faults that they could
 show. A second review of the plan followed with five further cases (S1 to
-S5). Bench runs are named by their plusargs (``test=NAME``) and are defined
+S5). The change of the clock plan for release 1.1 (memory clock gates, new
+register gates, memory clock insertion) was reviewed before it was built by a
+reader with no part in it, who had the requirements, the specification and
+the proposed change, worked its cases through the RTL and scripts, and ran
+timing on release 1.0's layout and small simulations of the changed units
+(G1 to G8). Bench runs are named by their plusargs (``test=NAME``) and are defined
 in tb/ and design.json. Every test and run named below has been run and
 passes on the design as it stands.
 
@@ -153,3 +158,74 @@ passes on the design as it stands.
        both.
      - ``test=workload`` and ``test=stalls`` (sliding windows with mixed
        words)
+   * - G1
+     - serious
+     - ICGx1 driving a memory's 25 fF clock pin directly gives 237 ps of
+       slew at TT against the 60 ps clock-pin limit, and the gate is a
+       don't-use cell that no repair step resizes.
+     - The layout sizes each memory gate to ICGx4 and places it beside the
+       memory's clock pin (flow/post_cts.tcl).
+     - sign-off's clocks (clock-pin slew) and electrical checks on the
+       routed layout of run ``route_6``
+   * - G2
+     - minor
+     - The proposed 60 ps memory clock lead cannot be reached from tree nets
+       near the memories; a gate hung there clocks the memory later than
+       before, so memory input hold gets worse.
+     - The gates of each memory row share a branch: a buffer at the driver
+       of an early tree net, chosen by timing for the lead; the lead is
+       measured on the routed layout, and the hold buffers are counted by
+       class.
+     - ``make clock_report`` and scripts/hold_buffers.py on ``route_6``
+       (runs/route_6.rst)
+   * - G3
+     - minor
+     - Mutants of the new gate enables change no output: the table enable
+       stuck at 1, and an OR made an XOR in the table enable and in the link
+       buffer's output load; a memory gate enable stuck at 1 too.
+     - Listed as equivalent in the specification, section "Memories". The
+       sign-off draw of release 1.1 holds one such mutant (the scan enable
+       of a SATD gate stuck at 1), which survives.
+     - sign-off's mutant check of ``route_6`` (27 of 30 caught)
+   * - G4
+     - minor
+     - With memories compared as boxes and gates taken as enables, the
+       equivalence checker cannot fold a gate into a box's clock pin.
+     - ``make rtl_equiv`` proves the netlist with the memory clock pins
+       moved back to clk; the wrapper assertion ``edge_enabled`` holds that
+       no edge reaches a memory without its chip enable outside shift.
+     - ``make rtl_equiv`` (runs/equiv_3.rst); all bench runs; the assertion
+       was seen to fail with a gate enable tied high
+   * - G5
+     - minor
+     - Port inputs now reach eight gate enables, clocked 40 to 46 ps ahead
+       of the mean at FF; the port-register rule may count them.
+     - The specification states that the 30 ps rule applies to registers
+       and that gate enables on port paths are timed as data against the
+       gate's own clock. scripts/port_skew.tcl was not extended to list them.
+     - sign-off's clocks check, which passed on the trial layouts with the
+       gates in place
+   * - G6
+     - note
+     - The memory models no longer go unknown after an idle cycle, so a
+       consumer that reads a cycle late is no longer shown as unknown.
+     - Not fixed: the bench is locked. Listed as a weakness in the
+       specification, section "Memories".
+     - none; the bench's bit-exact results cover the data that is used
+   * - G7
+     - note
+     - ``scan_en`` to the gates' SE pins is held constant in both sign-off
+       modes and never timed.
+     - The layout times ``scan_en`` against clk with hold repaired; its setup
+       to the ring_clk registers is left out of the layout's view
+       (constraints/func.sdc). No report of ``scan_en`` arrival at the SE
+       pins against the shift period was written.
+     - none
+   * - G8
+     - note
+     - The reset rule did not cover gates in front of registers without a
+       reset, and the proposal said wrongly that no chain order changes.
+     - The specification, section "Clocks, resets and modes", states which
+       gates open in reset; chains are ordered by clock leaf after the tree
+       in every run, and make handoff copies the chain report.
+     - scan shift check and the chain report of ``route_6``

@@ -7,14 +7,15 @@ SRAM macros and about 50,000 placed cells, and the encoder core places four
 instances of it. Its ports and protocols are specified in doc/interface.rst,
 and its plan in doc/specification.rst.
 
-Figures come from layout run ``route_5`` (its final DEF, netlist and SPEF),
+Figures come from layout run ``route_6`` of release 1.1 (its final DEF,
+netlist and SPEF),
 and slacks, IR drop and power from the whole sign-off of that layout, unless a
 row says otherwise.
 
 Outline and pins
 ----------------
 
-.. list-table:: Outline, run ``route_5``
+.. list-table:: Outline, run ``route_6``
    :header-rows: 1
 
    * - item
@@ -37,7 +38,7 @@ The long edges face north and south. The window, candidate and original
 links enter on the north edge, results leave on the south edge, and clocks,
 resets, the ring and scan are on the west edge. The east edge carries no pin.
 
-.. list-table:: Signal pins by interface, from the DEF of ``route_5``
+.. list-table:: Signal pins by interface, from the DEF of ``route_6``
    :header-rows: 1
 
    * - interface
@@ -51,7 +52,7 @@ resets, the ring and scan are on the west edge. The east edge carries no pin.
      - north
      - M5
      - 132
-     - x 69.3 to 123.3
+     - x 59.4 to 116.6
    * - candidate descriptors
      - ``cand_valid``, ``cand_ready``, ``cand_data[63:0]``
      - north
@@ -69,33 +70,33 @@ resets, the ring and scan are on the west edge. The east edge carries no pin.
      - south
      - M5
      - 66
-     - x 319.3 to 328.4
+     - x 319.3 to 325.9
    * - clocks
      - ``clk``, ``ring_clk``
      - west
      - M4
      - 2
-     - y 51.4 (``clk``), 14.5 (``ring_clk``)
+     - y 36.4 (``clk``), 14.3 (``ring_clk``)
    * - resets
      - ``rst_n``, ``ring_rst_n``
      - west
      - M4
      - 2
-     - y 5.0 and 4.9
+     - y 91.5 (``rst_n``) and 7.5 (``ring_rst_n``)
    * - register ring
      - ``ring_in[7:0]``, ``ring_out[7:0]``
      - west
      - M4
      - 16
-     - y 3.2 to 13.2
+     - y 7.2 to 12.2
    * - scan
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - west
      - M4
      - 33
-     - y 2.3 to 94.3
+     - y 2.3 to 94.5
 
-.. list-table:: Pins by edge and layer, from the DEF of ``route_5``
+.. list-table:: Pins by edge and layer, from the DEF of ``route_6``
    :header-rows: 1
 
    * - edge
@@ -134,7 +135,7 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` are pins on M8 and M9 and form the top of the block's
-own grid. Their shapes in the DEF of ``route_5`` are:
+own grid. Their shapes in the DEF of ``route_6`` are:
 
 .. list-table::
    :header-rows: 1
@@ -218,24 +219,27 @@ than it shows.
 
    * - figure (TT, 0.7 V)
      - limit
-     - ``route_5``
+     - ``route_6``
    * - static IR drop on ``VDD``
      - 3% (21 mV)
-     - 2.03% (14.2 mV)
+     - 1.66% (11.6 mV)
    * - static IR drop on ``VSS``
      - 3% (21 mV)
-     - 1.42% (9.9 mV)
+     - 1.41% (9.9 mV)
    * - power over the workload run
      -
-     - 76.0 mW
+     - 55.9 mW
    * - supply current
      -
-     - 108.6 mA
+     - 79.8 mA
 
 The power is the mean over the workload test and leaves out glitch power,
 because the activity comes from a simulation without cell delays. The supply
-current is the power divided by 0.7 V. The nine macros take 56.5 mW of the
-power, and 31 mW of their share is an assumption (see "Estimates").
+current is the power divided by 0.7 V. The nine macros take 40.5 mW of the
+power, and 31 mW of their share is an assumption (see "Estimates"). Each
+macro is clocked only in cycles with its chip enable; its Liberty view
+charges every clock edge the same energy, so the macros' 9.5 mW from their
+views is an estimate too.
 
 Clocks
 ------
@@ -261,21 +265,21 @@ Clocks
 
 The two clocks are asynchronous to each other in both modes. Each enters on
 the west edge and drives its own tree inside the block. The ``clk`` tree has
-a spine along the long axis on M6 and M7, and the nine macros' clock pins
-hang from the leaf level of the register tree. The constraints derate every
+a spine along the long axis on M6 and M7, and the nine macros are clocked
+through their own clock gates from two early branches. The constraints derate every
 delay by 0.95 early and 1.05 late.
 
 Insertion delay is the rising arrival at each clock pin with the clock
 edge at the port taken as zero. The figures below were measured by
 scripts/clock_report.tcl on the final DEF and the router's SPEF of
-``route_5``, one corner a session, with::
+``route_6``, one corner a session, with::
 
     make clock_report CHECK_DEF=build/final/bipred_eval.def CHECK_SPEF=build/final/bipred_eval.spef
 
 Each is the midpoint of the early and late arrivals, which is the delay
 without derate.
 
-.. list-table:: Insertion delay and skew, run ``route_5``
+.. list-table:: Insertion delay and skew, run ``route_6``
    :header-rows: 1
 
    * - clock
@@ -290,73 +294,76 @@ without derate.
      - SS
      - registers
      - 7,811
-     - 261.8
-     - 270.1
-     - 281.7
-     - 19.9
+     - 300.6
+     - 308.1
+     - 314.9
+     - 14.3
    * - ``clk``
      - SS
      - macros
      - 9
-     - 279.2
-     - 292.6
-     - 305.1
-     - 25.9
+     - 175.6
+     - 224.4
+     - 272.5
+     - 96.9
    * - ``clk``
      - SS
      - all
      - 7,820
-     - 261.8
-     - 270.1
-     - 305.1
-     - 43.4
+     - 175.6
+     - 308.0
+     - 314.9
+     - 139.3
    * - ``ring_clk``
      - SS
      - registers
      - 292
-     - 167.4
-     - 169.1
-     - 170.6
-     - 3.2
+     - 226.8
+     - 228.0
+     - 230.1
+     - 3.3
    * - ``clk``
      - FF
      - registers
      - 7,811
-     - 153.2
-     - 160.4
-     - 169.2
-     - 16.0
+     - 175.4
+     - 183.6
+     - 192.6
+     - 17.2
    * - ``clk``
      - FF
      - macros
      - 9
-     - 165.9
-     - 174.3
-     - 180.5
-     - 14.7
+     - 95.1
+     - 129.4
+     - 164.6
+     - 69.5
    * - ``clk``
      - FF
      - all
      - 7,820
-     - 153.2
-     - 160.4
-     - 180.5
-     - 27.3
+     - 95.1
+     - 183.5
+     - 192.6
+     - 97.5
    * - ``ring_clk``
      - FF
      - registers
      - 292
-     - 97.2
-     - 98.8
-     - 100.7
-     - 3.5
+     - 137.0
+     - 138.4
+     - 140.9
+     - 3.9
 
-Skew is max minus min over the pins of the row. The macros clock 22.5 ps
-(SS) and 13.9 ps (FF) later than the mean register, because they join the
-tree below its leaves. The sign-off of ``route_5`` uses its own extraction and
-puts the mean ``clk`` arrival at the registers at 274.8 ps (SS), 204.4 ps (TT)
-and 164.7 ps (FF), and the mean ``ring_clk`` arrival at 169.4, 124.6 and
-99.5 ps. The top should take the sign-off means as the block's clock
+Skew is max minus min over the pins of the row. The memories clock well
+ahead of the registers, on purpose: each row of memories has a branch of its
+own that leaves the tree early, the window row at the root, so that the
+memory inputs' 50 ps of hold is met by clock timing. At FF the window
+memories clock about 86 ps and the others 20 to 40 ps ahead of the mean
+register. The sign-off of ``route_6`` uses its own extraction and puts the
+mean ``clk`` arrival at the registers at 312.2 ps (SS), 232.3 ps (TT) and
+186.6 ps (FF), and the mean ``ring_clk`` arrival at 231.4, 174.2 and
+141.7 ps. The top should take the sign-off means as the block's clock
 latency when it balances its own tree against the block's ports.
 
 Port budgets
@@ -407,9 +414,10 @@ output keeps its value until that edge.
 
 Every input is driven by a BUFx4_ASAP7_75t_L and every output carries 5 fF.
 A stronger load or a weaker driver at the top takes from the budget. The
-worst port slacks of ``route_5`` in functional mode are:
+worst port slacks of ``route_6`` in functional mode are, each the worst slack
+of an endpoint whose worst path starts or ends at the port:
 
-.. list-table:: Worst port slack in func, sign-off of ``route_5``
+.. list-table:: Worst port slack in func, sign-off of ``route_6``
    :header-rows: 1
 
    * - ports
@@ -418,25 +426,25 @@ worst port slacks of ``route_5`` in functional mode are:
      - output setup, SS
      - output hold, FF
    * - north links
-     - 51.7 ps (``orig_valid``)
-     - 18.4 ps (``cand_data[16]``)
-     - 243.7 ps (``win_ready``)
-     - 50.3 ps (``cand_ready``)
+     - 199.0 ps (``orig_valid``)
+     - 18.5 ps (``win_data[39]``)
+     - 238.2 ps (``cand_ready``)
+     - 56.7 ps (``win_ready``)
    * - ``res_*``
-     - 141.5 ps
-     - 34.3 ps
-     - 271.2 ps
-     - 51.2 ps
+     - 158.1 ps
+     - 36.5 ps
+     - 338.6 ps
+     - 54.4 ps
    * - ring
-     - 5,004.6 ps
-     - 59.8 ps
-     - 5,463.6 ps
-     - 74.0 ps
+     - 4,768.0 ps
+     - no endpoint's worst path
+     - 5,377.2 ps
+     - 137.8 ps
    * - scan
-     - 223.5 ps
-     - 21.3 ps (``scan_in[15]``)
-     - 149.0 ps (``scan_out[9]``)
-     - 73.0 ps
+     - 296.1 ps
+     - 21.8 ps (``scan_in[0]``)
+     - 232.7 ps (``scan_out[13]``)
+     - 41.8 ps
 
 In shift mode every link, ring and scan port has at least 2,154 ps of setup
 slack at SS, and hold is as in func. The resets meet their 1,000 ps bound
@@ -490,7 +498,7 @@ Scan
 The block has full scan in 16 chains. Chains 0 to 14 are on ``clk`` and
 chain 15 on ``ring_clk``, so no chain crosses a clock. Chain ``k`` runs from
 ``scan_in[k]`` to ``scan_out[k]``. The lengths in the final
-scan_chains.txt of ``route_5`` are:
+scan_chains.txt of ``route_6`` are:
 
 .. list-table::
    :header-rows: 1
@@ -601,10 +609,11 @@ Some figures of the block rest on assumptions and are estimates:
    * - power of the macros
      - 4 mW per fakeram_256x128 (four macros) and 3 mW per fakeram7_64x256
        (five macros), 31 mW in all, assumed in the power and IR analysis
-       (signoff/bipred_eval.limits.toml) on top of the 25.5 mW that the
-       macros' Liberty views give
+       (signoff/bipred_eval.limits.toml) on top of the 9.5 mW that the
+       macros' Liberty views give; the views charge every clock edge the
+       same energy, and the macros' clocks are gated by their chip enables
    * - power, static IR drop and supply current
      - rest in part on the macro power above
    * - clock insertion delay
-     - measured on the router's SPEF, which gives ``clk`` about 5 ps less
+     - measured on the router's SPEF, which gives ``clk`` about 4 ps less
        at SS than the sign-off's own extraction

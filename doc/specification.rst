@@ -78,6 +78,16 @@ refinement pair whose vectors equal a pair already costed is skipped. A CU
 with no costed pair skips refinement and releases both lists at the end of
 its L1 phase.
 
+The workload run (``test=workload``) sends 24 CUs back to back and takes
+33,099 ns, so the CU logic is busy in about 96% of its cycles. In the encoder
+the block has 2,048 cycles per CU and needs 1,320 of them, a planned duty of
+64%. Activity that follows the work (data switching, and the clocks of gated
+registers and memories) is therefore about 1.5 times higher on the workload
+than on average in operation, while the free-running clock and leakage do not
+change with duty. The sign-off power, which is taken on the workload, is an
+upper bound of the block's average power at its planned duty, and idle
+cycles cost only the clock that still runs in them.
+
 Units
 -----
 
@@ -237,6 +247,24 @@ can only name the pair being issued or the one before it: the pair between
 must issue for at least eight cycles before a kill can cut it short, and by
 then the older pair's blocks and table entries are no longer read.
 
+Each memory wrapper clocks its macro through a clock gate whose enable is the
+chip enable, so the macro sees an edge only in a cycle that reads or writes
+it. A cycle without the chip enable does nothing to the array, and no read
+data is used later than the cycle after its read, so gating changes no
+function. The wrapper asserts that no edge reaches the macro without its chip
+enable outside shift (``edge_enabled``). The behavioural models set the read
+data to unknown after a clocked cycle without a read, and with the gate such
+a cycle no longer clocks them, so the read data holds. A consumer that read
+the data a cycle late would therefore no longer show up as unknown in
+simulation; the bench's bit-exact results still cover the use of the data.
+
+Mutants of the gating logic that hold a gate open change no output: a gate
+enable or scan enable stuck at 1 (one of them, the SE pin of a SATD gate
+stuck at 1, survives in the sign-off draw of release 1.1), and an OR of the
+vector table's enable or of the link buffer's output load made an XOR. A
+memory gate enable stuck at 1 clocks the memory as release 1.0 did. Each
+changes power only.
+
 All macros are single-port. The outcome of every request that meets another
 is given in *bipred_eval interface*, section "Requests that meet". The
 window is written only where the motion-estimation block changes it, one
@@ -271,12 +299,15 @@ bounded by set_max_delay with hold cut, not by clock groups.
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring domain. Each is
 synchronized on both edges by a plain two-flop synchronizer without
-asynchronous clear, and every register's synchronous reset and every clock
-gate's enable are driven from its output. An asynchronous assertion would
-reach the synchronous reset inputs at an arbitrary point of the clock cycle
-and could leave some bits reset and others loaded, so it is not used. ASAP7's
-scan flops have no asynchronous reset, so no register uses one. Every clock
-gate is enabled while its domain is in reset. What each reset alone does is
+asynchronous clear, and every register's synchronous reset is driven from its
+output. An asynchronous assertion would reach the synchronous reset inputs at
+an arbitrary point of the clock cycle and could leave some bits reset and
+others loaded, so it is not used. ASAP7's scan flops have no asynchronous
+reset, so no register uses one. A clock gate in front of registers with a
+synchronous reset is enabled while its domain is in reset. The gates of the
+vector table and the link buffers' data registers, whose registers have no
+reset, open only on a write or a transfer, and a memory's gate follows the
+memory's chip enable alone, because a memory has no reset. What each reset alone does is
 specified in *bipred_eval interface*, section "Resets".
 
 .. list-table::
@@ -297,7 +328,52 @@ Full scan uses 16 chains. Chains 0 to 14 are on ``clk`` and chain 15 on
 Flops become scan flops (SDFH) by an odb script after the floorplan and are
 stitched by location after global placement. No chain ends on a
 synchronizer's first stage. Clock gates are ICG cells behind
-``clock_gate``, with SE driven by ``scan_en``.
+``clock_gate``, with SE driven by ``scan_en``, so that in shift every gated
+register and memory sees every edge.
+
+.. list-table:: Clock gates of clk, with their enable duty on the workload
+   :header-rows: 1
+
+   * - gates
+     - behind each
+     - opens on
+     - duty
+   * - ``satd_4x4`` (4), ``bi_average``, ``orig_store`` and ``pred_store``
+       capture
+     - 15 to 512 registers
+     - a pair's sub-block in the evaluator
+     - 0.29
+   * - ``interp_filter`` buffer
+     - 768 registers
+     - a filter step
+     - 0.87
+   * - ``interp_pack`` pack and write
+     - 960 and 256 registers
+     - a packed row, a prediction write
+     - 0.60, 0.20
+   * - ``cu_control`` table
+     - 1,578 registers
+     - a header, a kept vector, a pairwise descriptor, or a step of the
+       prepare sequence
+     - 0.02
+   * - output and skid gate of each of the four ``link_skid``
+     - 50 to 160 registers
+     - a transfer into the output or the skid register
+     - 0.24 (window output) and 0.01 or less
+   * - one in each memory wrapper
+     - one memory
+     - the memory's chip enable
+     - 0.02 to 0.69
+   * - ``ring_sync`` shadow
+     - 160 registers
+     - a snapshot request
+     - under 0.01
+
+The ``ring_sync`` snapshot gate, on ring_clk, opens in under 1% of its
+cycles. The tree builder balances the register gates' branches with the rest
+of the tree, within a skew bound of 20 ps. The memory gates and the input link gates
+are placed in the clock tree by the layout after it is built (section
+"Timing budget").
 
 Interfaces
 ----------
@@ -352,9 +428,24 @@ Each of the 1,744 driven SRAM inputs needs about 50 ps of hold at every
 corner, and scan adds hold buffers on shift paths. These buffers add
 several thousand cells, which are counted in the cell estimate before LANES
 is chosen. The fakeram views give every input a hold time of exactly 50 ps.
-On the routed layout of run ``route_5`` the SRAM inputs carry 1,528 hold
-buffers, and their worst hold slack at FF is 20.4 ps (window write data
-20.4 ps), with the 8 ps of hold uncertainty counted.
+In release 1.0 the memories were clocked from the leaf level of the register
+tree, 14 ps after the registers' mean at FF, and their inputs carried 1,528
+hold buffers (run ``route_5``).
+
+From release 1.1 each memory is clocked through its gate on a branch of its
+own that leaves the tree ahead of the registers. The layout chooses the tree
+net for each row of memories by its estimate of the lead, 75 ps at FF
+(flow/post_cts.tcl, MEMORY_CLOCK_LEAD). The estimate prices the long wire of
+a row's branch high, so the routed lead is larger for the window row, which
+reaches the root net, and smaller for the prediction row. Setup into the
+memories at SS had at least 233 ps of slack in release 1.0 and keeps most of
+it, and the read paths out of the memories gain the lead. The routed figures
+of the release layout are in runs/route_6.rst.
+
+The link buffers' data registers take their ports at a minimum delay of 0
+from the mean arrival. Once their enable muxes became clock gates, the port
+paths lost a mux delay and need more hold delay than before, which the
+kit's HB delay cells now supply (section "Power").
 
 On the routed layout of run ``route_5`` the E7 loop has 57.0 ps of setup
 slack at SS on the paths into the accumulator and 146.3 ps from accumulator
@@ -438,6 +529,102 @@ leaf once the tree stands, so nearly every scan link runs between two flops
 of one leaf and needs no hold buffer (143 scan-link buffers, against 5,906 on
 ``route_3``).
 
+Power
+-----
+
+Power is sign-off's, at TT on the workload run of the final netlist with its
+extracted parasitics. The memories count with their Liberty power plus the
+limits' assumed 4 mW for each window memory and 3 mW for each other memory.
+scripts/power_record.py splits the figures by class and unit, and gives the
+enable duty of each clock gate and the clock activity of each memory
+(runs/power_1.rst for release 1.0, runs/power_2.rst for release 1.1).
+
+.. list-table:: Power at TT on the workload, mW
+   :header-rows: 1
+
+   * - part
+     - release 1.0 (``route_5``)
+     - release 1.1 (``route_6``)
+   * - total
+     - 76.03
+     - 55.89
+   * - memories, Liberty
+     - 25.47
+     - 9.46
+   * - memories, assumed
+     - 31.00
+     - 31.00
+   * - standard cells
+     - 19.56
+     - 15.43
+   * - of which clock tree
+     - 3.61
+     - 2.48
+   * - of which registers
+     - 9.22
+     - 6.30
+   * - of which hold buffers
+     - 0.52
+     - 0.13
+   * - of which other logic and clock gates
+     - 6.22
+     - 6.52
+
+Most of the saving comes from the clock gates of section "Clocks, resets and
+modes". The memory gates' share rests on the memory views, which charge the
+clock pin the same energy on every edge whatever the chip enable does, so it
+is an estimate and is counted apart from the standard cells' share.
+
+After the tree and the hold repair, power recovery gives setup slack beyond
+35 ps at the tree's estimate (POWER_SETUP_MARGIN) back as smaller cells and
+LVT in place of SLVT, and repair keeps 10 ps of setup margin at its estimate
+(SETUP_SLACK_MARGIN). The worst setup slack at SS of the filter paths is set
+by the timing repair after the tree and moves by up to 17 ps between runs
+that differ only slightly: on the placements of ``route_3`` and ``route_5``,
+rebuilt with the flows of both, it ranged from 37 to 54 ps, and neither the
+narrower core nor clock skew nor hold buffers on those paths accounted for
+the fall from 54.2 ps (``route_3``) to 45.5 ps (``route_5``). The setup target
+of +30 ps at SS therefore keeps a margin for that scatter, and the flow is run
+at a fixed thread count so that a layout repeats exactly.
+
+Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
+platform bars as weak cells; one gives a port or memory input the delay of
+three to four of the smallest buffers. Repair also sizes existing buffers
+into delay cells, among them 356 input port buffers on ``route_6``; the count
+below is of inserted hold buffers only, as for release 1.0. The hold buffers
+by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.0
+     - release 1.1
+   * - scan links
+     - 143
+     - 179
+   * - SRAM inputs
+     - 1,528
+     - 413
+   * - other, from input ports
+     - 821
+     - 860
+   * - other, register to register and through logic
+     - 2,053
+     - 1,364
+   * - total
+     - 4,545
+     - 2,816
+
+The buffers from input ports are needed: an input counts from the mean
+arrival with a minimum delay of 0, and the early and late derates of the
+reference and the capturing register, the 8 ps of hold uncertainty and the
+10 ps repair margin leave about 30 to 40 ps to fill at FF on a path of one
+input buffer. Clocking the port registers ahead of the mean was tried, and
+the port-register bound of 30 ps at SS leaves room for a lead of about 17 ps
+at FF only (runs/gating.rst). The buffers between registers of one clock
+make up the skew between leaves and the same margins.
+
 Floorplan
 ---------
 
@@ -495,11 +682,15 @@ with 4 mW per 256x128 macro and 3 mW per 64x256 macro added.
 M6 and M7 with a non-default rule of double spacing at the least width, and
 local trees below it. The width stays the least because the M6 and M7 width
 table allows no width between 0.032 and 0.16 um. The
-macros' clock pins join the register tree after it is built. Registers on
-port paths lie within 30 ps of the mean arrival, the sign-off bound for
-ASAP7.
+memory clock gates join the tree after it is built, through one branch buffer
+for each row of memories (section "Timing budget"). Registers on port paths
+lie within 30 ps of the mean arrival, the sign-off bound for ASAP7. The bound
+applies to registers: a clock gate whose enable comes from a port (the link
+buffers' gates, through ``in_valid`` or ``out_ready``) is timed as data
+against the gate's own clock, which runs ahead of its registers.
 
-Vt use: LVT for synthesis, SLVT only by repair and capped at 32% of cells.
+Vt use: LVT for synthesis, SLVT only by repair and capped at 32% of cells;
+power recovery after the tree returns cells to LVT where setup allows.
 
 Sign-off names
 --------------

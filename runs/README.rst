@@ -21,6 +21,13 @@ place_3                     timing repair  +31.2     0         +28.6      0.0994
 `cts_4a <route_4.rst>`_     global route   --        --        --         --        --   37,333 (--)
 `route_4 <route_4.rst>`_    sign-off       +39.8     0         +10.1      0         0    37,333 (--)
 `route_5 <route_5.rst>`_    sign-off       +45.5     0         +9.8       0         0    37,333 (7,448)
+`gate_1 <gating.rst>`_      timing, power  +27.9     0         +9.3       --        --   37,333 (--)
+`gate_2 <gating.rst>`_      timing, power  +23.0     0         +10.0      --        --   37,333 (--)
+`gate_3 <gating.rst>`_      final DEF      --        --        --         --        --   37,333 (--)
+`gate_4 <gating.rst>`_      timing, power  +40.6     0         +8.9       --        --   37,333 (7,396)
+`gate_5 <gating.rst>`_      timing, power  +41.4     0         +9.3       --        --   37,333 (7,225)
+`gate_6 <gating.rst>`_      timing, power  +33.1     0         +9.7       --        --   37,333 (7,224)
+`route_6 <route_6.rst>`_    sign-off       +33.1     0         +9.7       0         0    37,333 (7,224)
 ==========================  =============  ========  ========  =========  ========  ===  ==============
 
 ``place_3`` is ``place_2``'s flow on later RTL, and decided nothing, so it
@@ -39,6 +46,13 @@ sign-off timing and failed the final netlist comparisons, and ``route_5``
 mended that and passed the whole sign-off (`its record <route_5.rst>`_, and
 `the recorded run <signoff_3.rst>`_). Release 1.0 was built and signed off
 from a clean checkout (`release_1 <release_1.rst>`_), and its hand-off views
-are in `handoff_1 <handoff_1.rst>`_. The equivalence check of the placed netlist gave no
+are in `handoff_1 <handoff_1.rst>`_. The gated RTL of release 1.1 went through six layouts timed by sign-off's
+slack, clocks, electrical and power checks alone (``gate_1`` to ``gate_6``,
+`their record <gating.rst>`_), and ``route_6`` is ``gate_6`` built again
+from a clean checkout and signed off in full (`the record of route_6 <route_6.rst>`_,
+`the release <release_2.rst>`_). Power records are in
+`power_1 <power_1.rst>`_ (release 1.0) and `power_2 <power_2.rst>`_
+(release 1.1), and the proof against release 1.0's RTL in
+`equiv_3 <equiv_3.rst>`_. The equivalence check of the placed netlist gave no
 answer in its first attempts (`equiv_1 <equiv_1.rst>`_) and a full
 proof once the RTL's unknown values were left free (`equiv_2 <equiv_2.rst>`_).
