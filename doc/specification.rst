@@ -759,3 +759,13 @@ utilization in it:
 
 The figures at b891af8 are those of the floorplan check in run ``route_5``
 (runs/route_5.rst).
+
+Release 1.1 changed the RTL twice more. Commit 9e81606 put the vector table,
+the link buffers' data registers and the memories on clock gates, with the
+power record of release 1.0 as its reason (runs/power_1.rst), and
+``make rtl_equiv`` proves the result equal to release 1.0's RTL but for the
+memory clock pins (runs/equiv_3.rst). Commit d8e5dde let the memory wrappers'
+assertion pass unknown enables before reset, because the four-state reset
+check failed on it. The netlist of release 1.1 starts at 54.2% in the fixed
+outline (6,665 um2 of standard cells with the scan flops in place, by
+scripts/check_outline.py).
