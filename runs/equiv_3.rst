@@ -32,7 +32,7 @@ but not into the clock pin of a black box, so a memory clocked through its
 gate differs at that pin from release 1.0's memory on the free clock, even
 though the gate only removes edges in cycles without a chip enable. The third
 run proves everything but the nine memory gates. What stands for them is the
-bench (all 16 runs pass, bit-exact) and the wrappers' assertion that no edge
+bench (all 12 runs pass, bit-exact) and the wrappers' assertion that no edge
 reaches a memory without its chip enable outside shift, which was seen to fail
 with a gate enable tied high. That a clocked cycle without the chip enable
 leaves the memory unchanged rests on the memory's model; it is not proved.
