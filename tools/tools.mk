@@ -88,3 +88,13 @@ sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(strip $(EQUI
 	-e 's|@THREADS@|$(THREADS)|' tools/rtl_equiv.yaml > $(1)/job.yaml
 cd $(1) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; status=$$?; tail -3 equiv.log; exit $$status
 endef
+
+# equivalence of surviving sign-off mutants with the RTL, beside a control
+# mutant that has to differ; this file is read ahead of the Makefile's first
+# target, so the default goal is put back
+mutant_equiv_goal := $(.DEFAULT_GOAL)
+.PHONY: mutant_equiv
+mutant_equiv:
+	SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" tools/mutant_equiv.sh
+.DEFAULT_GOAL := $(mutant_equiv_goal)
