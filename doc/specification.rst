@@ -245,8 +245,10 @@ the first phase and the CU end starts at least three cycles later. A tag
 counter that runs 0, 1, 0, 1 instead of 0 to 3 serves as well, because a kill
 can only name the pair being issued or the one before it: the pair between
 must issue for at least eight cycles before a kill can cut it short, and by
-then the older pair's blocks and table entries are no longer read. Both
-claims rest on this reasoning; no proof of them is committed.
+then the older pair's blocks and table entries are no longer read. The
+first is proved on the control core with the inputs free (``make
+mutant_equiv``, runs/mutant_equiv_1.rst); the second gave the equivalence
+checker no answer and rests on this reasoning.
 
 Each memory wrapper clocks its macro through a clock gate whose enable is the
 chip enable, so the macro sees an edge only in a cycle that reads or writes

@@ -52,7 +52,8 @@ slack, clocks, electrical and power checks alone (``gate_1`` to ``gate_6``,
 from a clean checkout and signed off in full (`the record of route_6 <route_6.rst>`_,
 `the release <release_2.rst>`_). Power records are in
 `power_1 <power_1.rst>`_ (release 1.0) and `power_2 <power_2.rst>`_
-(release 1.1), and the proof against release 1.0's RTL in
-`equiv_3 <equiv_3.rst>`_. The equivalence check of the placed netlist gave no
+(release 1.1), the proof against release 1.0's RTL in
+`equiv_3 <equiv_3.rst>`_, and the equivalence runs of two surviving mutants
+in `mutant_equiv_1 <mutant_equiv_1.rst>`_. The equivalence check of the placed netlist gave no
 answer in its first attempts (`equiv_1 <equiv_1.rst>`_) and a full
 proof once the RTL's unknown values were left free (`equiv_2 <equiv_2.rst>`_).
