@@ -439,6 +439,12 @@ unmapped address is ignored. The byte after byte 5 may be the next header.
      - RO
      - 0
      - vector descriptors dropped as a fifth vector of a list
+   * - 0x15
+     - ``REFINE_WINS``
+     - RO
+     - 0
+     - CUs counted in ``CU_COUNT`` whose rank 0 beat is valid and carries a
+       refinement pair (index 17 to 24)
 
 Unused bits read as zero. ``COST_LIMIT`` and ``CONTROL`` are per-picture
 limits. The core takes a copy of both within 16 ``clk`` cycles of the
@@ -446,15 +452,15 @@ limits. The core takes a copy of both within 16 ``clk`` cycles of the
 copy held when its header is accepted.
 
 The status counters count in the core and wrap at 2^32. Reads return the
-values of the last snapshot, which are consistent with each other: all five
+values of the last snapshot, which are consistent with each other: all six
 are copied from the core in one ``clk`` cycle. The copy is complete 8
 ``ring_clk`` cycles after byte 5 of the ``SNAPSHOT`` write arrives. Whether
 ``PAIRS_COMPLETED`` and ``PAIRS_KILLED`` split a pair one way or the other
 depends on timing. Their sum counts every costed pair (first-phase pairs
 with both vectors inside, the pairwise pair when costed, and refinement pairs
 not skipped), including pairs over ``COST_LIMIT``. That sum, and
-``CU_COUNT``, ``VECTORS_OUTSIDE`` and ``DESCRIPTOR_DROPS``, do not depend on
-timing.
+``CU_COUNT``, ``VECTORS_OUTSIDE``, ``DESCRIPTOR_DROPS`` and ``REFINE_WINS``,
+do not depend on timing.
 
 Resets
 ------

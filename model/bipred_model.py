@@ -238,6 +238,7 @@ class Evaluator:
         self.pairs = 0
         self.outside = 0
         self.drops = 0
+        self.refine_wins = 0
 
     def write(self, line):
         address = line >> 120
@@ -314,6 +315,8 @@ class Evaluator:
                 beats.append(pack_beat(0, 0, base, rank, 0, index))
 
         self.cu_count += 1
+        if ranked and ranked[0][1] >= REFINE_BASE:
+            self.refine_wins += 1
         self.pairs += len(costs)
         self.outside += outside
         self.drops += unit.drops
@@ -325,6 +328,7 @@ class Evaluator:
             "PAIRS": self.pairs & 0xFFFFFFFF,
             "VECTORS_OUTSIDE": self.outside & 0xFFFFFFFF,
             "DESCRIPTOR_DROPS": self.drops & 0xFFFFFFFF,
+            "REFINE_WINS": self.refine_wins & 0xFFFFFFFF,
         }
 
 
@@ -402,7 +406,7 @@ def check_case(directory):
     outcomes, counters = run_stream(cand, win, orig, info[4], info[5])
     beats = [beat for outcome in outcomes for beat in outcome.beats]
     found = [len(cand), len(win), len(orig), len(beats), info[4], info[5], counters["PAIRS"],
-             counters["VECTORS_OUTSIDE"], counters["DESCRIPTOR_DROPS"], counters["CU_COUNT"]]
+             counters["VECTORS_OUTSIDE"], counters["DESCRIPTOR_DROPS"], counters["CU_COUNT"], counters["REFINE_WINS"]]
     errors = []
     if found != info:
         errors.append(f"info differs: file {info}, model {found}")

@@ -158,7 +158,8 @@ class Run:
         outcomes, counters = model.run_stream(self.cand, self.win, self.orig, self.cost_limit, self.control)
         beats = [beat for outcome in outcomes for beat in outcome.beats]
         info = [len(self.cand), len(self.win), len(self.orig), len(beats), self.cost_limit, self.control,
-                counters["PAIRS"], counters["VECTORS_OUTSIDE"], counters["DESCRIPTOR_DROPS"], counters["CU_COUNT"]]
+                counters["PAIRS"], counters["VECTORS_OUTSIDE"], counters["DESCRIPTOR_DROPS"], counters["CU_COUNT"],
+                counters["REFINE_WINS"]]
         directory = Path(root) / self.name
         directory.mkdir(parents=True, exist_ok=True)
         files = {

@@ -187,6 +187,40 @@ def test_refinement_rates_and_skips():
     assert outcome.ranked == [(3, 17), (3, 18), (3, 19)]
 
 
+# status counters
+
+def test_refine_wins_counts_rank_zero_only():
+    l0 = [((0, 0), 30), ((32, 0), 30), ((16, 0), 30)]
+    l1 = [((0, 0), 30), ((0, 32), 30), ((0, 16), 30)]
+    outside = [((40 * 16, 0), 10)]
+
+    evaluator, original = flat_evaluator()
+    outcome = evaluator.evaluate(unit(l0, l1, 20, 3, (0, 1), (0, 1)), original)
+    assert outcome.ranked[0] == (3, 17)
+    outcome = evaluator.evaluate(unit(l0, l1, 20, 40, (0, 1), (0, 1)), original)
+    assert outcome.ranked == [(20, 16), (40, 17), (40, 18)]
+    outcome = evaluator.evaluate(unit(l0, l1, 20, 90, (0, 1), (0, 1)), original)
+    assert outcome.ranked[0] == (20, 16)
+    outcome = evaluator.evaluate(unit(outside, outside), original)
+    assert outcome.ranked == []
+    assert evaluator.counters()["REFINE_WINS"] == 1
+    assert evaluator.counters()["CU_COUNT"] == 4
+
+    evaluator, original = flat_evaluator(control=0)
+    outcome = evaluator.evaluate(unit(l0, l1, 20, 3, (0, 1), (0, 1)), original)
+    assert outcome.ranked[0] == (20, 16)
+    assert evaluator.counters()["REFINE_WINS"] == 0
+
+
+def test_refine_wins_wraps():
+    evaluator, original = flat_evaluator()
+    evaluator.refine_wins = 2 ** 32 - 1
+    cu = unit([((0, 0), 30), ((32, 0), 30)], [((0, 0), 30), ((0, 32), 30)], 20, 3, (0, 1), (0, 1))
+    outcome = evaluator.evaluate(cu, original)
+    assert outcome.ranked[0][1] >= model.REFINE_BASE
+    assert evaluator.counters()["REFINE_WINS"] == 0
+
+
 def test_fifth_vector_is_dropped():
     words = [model.pack_header(0, 0, 40, 24)]
     words += [model.pack_vector(model.KIND_L0, (16 * k, 0), k) for k in range(5)]

@@ -124,6 +124,7 @@ module bipred_eval #(
     logic        limit_refine;
     logic        limits_ready;
     logic        ev_cu_done;
+    logic        ev_refine_win;
     logic        ev_vector_outside;
     logic        ev_descriptor_drop;
     logic        ev_pair_completed;
@@ -138,6 +139,7 @@ module bipred_eval #(
     logic [31:0] ring_pairs_killed;
     logic [31:0] ring_vectors_outside;
     logic [31:0] ring_descriptor_drops;
+    logic [31:0] ring_refine_wins;
 
     ring_node #(.LANES(LANES)) u_ring_node (
         .ring_clk               (ring_clk),
@@ -153,7 +155,8 @@ module bipred_eval #(
         .ring_pairs_completed   (ring_pairs_completed),
         .ring_pairs_killed      (ring_pairs_killed),
         .ring_vectors_outside   (ring_vectors_outside),
-        .ring_descriptor_drops  (ring_descriptor_drops)
+        .ring_descriptor_drops  (ring_descriptor_drops),
+        .ring_refine_wins       (ring_refine_wins)
     );
 
     ring_sync u_ring_sync (
@@ -166,6 +169,7 @@ module bipred_eval #(
         .limit_refine           (limit_refine),
         .limits_ready           (limits_ready),
         .ev_cu_done             (ev_cu_done),
+        .ev_refine_win          (ev_refine_win),
         .ev_pair_completed      (ev_pair_completed),
         .ev_pair_killed         (ev_pair_killed),
         .ev_vector_outside      (ev_vector_outside),
@@ -179,7 +183,8 @@ module bipred_eval #(
         .ring_pairs_completed   (ring_pairs_completed),
         .ring_pairs_killed      (ring_pairs_killed),
         .ring_vectors_outside   (ring_vectors_outside),
-        .ring_descriptor_drops  (ring_descriptor_drops)
+        .ring_descriptor_drops  (ring_descriptor_drops),
+        .ring_refine_wins       (ring_refine_wins)
     );
 
     // control
@@ -271,6 +276,7 @@ module bipred_eval #(
         .cu_end_base       (cu_end_base),
         .cu_end_number     (cu_end_number),
         .ev_cu_done        (ev_cu_done),
+        .ev_refine_win     (ev_refine_win),
         .ev_vector_outside (ev_vector_outside),
         .ev_descriptor_drop(ev_descriptor_drop)
     );

@@ -52,6 +52,7 @@ module cu_control #(
   output logic [7:0]  cu_end_number,
 
   output logic        ev_cu_done,
+  output logic        ev_refine_win,
   output logic        ev_vector_outside,
   output logic        ev_descriptor_drop
 );
@@ -962,6 +963,7 @@ module cu_control #(
       cu_end_valid <= 1'b0;
       orig_release <= '0;
       ev_cu_done <= 1'b0;
+      ev_refine_win <= 1'b0;
       win_stage <= '0;
       win_hold <= 1'b0;
       refine_known <= 1'b0;
@@ -970,6 +972,7 @@ module cu_control #(
       rank_clear <= ev_start;
       orig_release <= '0;
       ev_cu_done <= 1'b0;
+      ev_refine_win <= 1'b0;
 
       if (scan_step) begin
         scan_p <= scan_p + 5'd1;
@@ -1041,6 +1044,7 @@ module cu_control #(
             refine_known <= 1'b0;
             orig_release[ev_entry] <= 1'b1;
             ev_cu_done <= 1'b1;
+            ev_refine_win <= rank_best_valid && rank_best_index >= 5'd17;
             ev_count <= ev_count + 8'd1;
           end
         end
@@ -1219,5 +1223,9 @@ module cu_control #(
 
   pair_slot_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     cand_go |-> slot_busy[cand_slot0] && slot_busy[cand_slot1]);
+
+  // refinement win event
+  refine_win_event: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ev_refine_win == $past(cu_end_fire && rank_best_valid && rank_best_index >= 5'd17));
 
 endmodule

@@ -14,7 +14,8 @@ module ring_node #(
   input  logic [31:0] ring_pairs_completed,
   input  logic [31:0] ring_pairs_killed,
   input  logic [31:0] ring_vectors_outside,
-  input  logic [31:0] ring_descriptor_drops
+  input  logic [31:0] ring_descriptor_drops,
+  input  logic [31:0] ring_refine_wins
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4250_0100 + 32'(LANES);
@@ -28,6 +29,7 @@ module ring_node #(
   localparam logic [7:0] ADDRESS_PAIRS_KILLED = 8'h12;
   localparam logic [7:0] ADDRESS_VECTORS_OUTSIDE = 8'h13;
   localparam logic [7:0] ADDRESS_DESCRIPTOR_DROPS = 8'h14;
+  localparam logic [7:0] ADDRESS_REFINE_WINS = 8'h15;
 
   // byte position in the packet: 0 header or idle, 1 address, 2 to 5 data
   logic [2:0]  position;
@@ -54,6 +56,7 @@ module ring_node #(
       ADDRESS_PAIRS_KILLED: read_value = ring_pairs_killed;
       ADDRESS_VECTORS_OUTSIDE: read_value = ring_vectors_outside;
       ADDRESS_DESCRIPTOR_DROPS: read_value = ring_descriptor_drops;
+      ADDRESS_REFINE_WINS: read_value = ring_refine_wins;
       default: read_value = 32'd0;
     endcase
   end

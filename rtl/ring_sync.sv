@@ -8,6 +8,7 @@ module ring_sync (
   output logic        limit_refine,
   output logic        limits_ready,
   input  logic        ev_cu_done,
+  input  logic        ev_refine_win,
   input  logic        ev_pair_completed,
   input  logic        ev_pair_killed,
   input  logic        ev_vector_outside,
@@ -21,7 +22,8 @@ module ring_sync (
   output logic [31:0] ring_pairs_completed,
   output logic [31:0] ring_pairs_killed,
   output logic [31:0] ring_vectors_outside,
-  output logic [31:0] ring_descriptor_drops
+  output logic [31:0] ring_descriptor_drops,
+  output logic [31:0] ring_refine_wins
 );
 
   // Limits travel ring to core, the snapshot core to ring, each by a
@@ -55,11 +57,12 @@ module ring_sync (
   logic [31:0]  pairs_killed;
   logic [31:0]  vectors_outside;
   logic [31:0]  descriptor_drops;
+  logic [31:0]  refine_wins;
   logic         snapshot_request_core;
   logic         snapshot_ack;
   logic         shadow_load;
   logic         shadow_clk;
-  logic [159:0] shadow;
+  logic [191:0] shadow;
 
   // snapshot, ring side
   logic         snapshot_request;
@@ -68,7 +71,7 @@ module ring_sync (
   logic         snapshot_start;
   logic         snapshot_capture;
   logic         snapshot_clk;
-  logic [159:0] snapshot;
+  logic [191:0] snapshot;
 
   // limit transfer start
   // A handshake takes six ring cycles, as long as the shortest gap between
@@ -161,12 +164,14 @@ module ring_sync (
       pairs_killed <= 32'd0;
       vectors_outside <= 32'd0;
       descriptor_drops <= 32'd0;
+      refine_wins <= 32'd0;
     end else begin
       cu_count <= cu_count + {31'd0, ev_cu_done};
       pairs_completed <= pairs_completed + {31'd0, ev_pair_completed};
       pairs_killed <= pairs_killed + {31'd0, ev_pair_killed};
       vectors_outside <= vectors_outside + {31'd0, ev_vector_outside};
       descriptor_drops <= descriptor_drops + {31'd0, ev_descriptor_drop};
+      refine_wins <= refine_wins + {31'd0, ev_refine_win};
     end
   end
 
@@ -194,7 +199,7 @@ module ring_sync (
   );
 
   always_ff @(posedge shadow_clk) begin
-    shadow <= {descriptor_drops, vectors_outside, pairs_killed, pairs_completed, cu_count};
+    shadow <= {refine_wins, descriptor_drops, vectors_outside, pairs_killed, pairs_completed, cu_count};
   end
 
   // snapshot request
@@ -236,7 +241,7 @@ module ring_sync (
 
   always_ff @(posedge snapshot_clk) begin
     if (ring_rst) begin
-      snapshot <= 160'd0;
+      snapshot <= 192'd0;
     end else begin
       snapshot <= shadow;
     end
@@ -247,5 +252,6 @@ module ring_sync (
   assign ring_pairs_killed = snapshot[95:64];
   assign ring_vectors_outside = snapshot[127:96];
   assign ring_descriptor_drops = snapshot[159:128];
+  assign ring_refine_wins = snapshot[191:160];
 
 endmodule

@@ -25,6 +25,7 @@ module bipred_eval_tb;
   localparam logic [7:0] ADDRESS_PAIRS_KILLED = 8'h12;
   localparam logic [7:0] ADDRESS_VECTORS_OUTSIDE = 8'h13;
   localparam logic [7:0] ADDRESS_DESCRIPTOR_DROPS = 8'h14;
+  localparam logic [7:0] ADDRESS_REFINE_WINS = 8'h15;
 
   // ports of the block
   logic clk = 1'b0;
@@ -60,14 +61,14 @@ module bipred_eval_tb;
   int cand_open = 0;
 
   // case contents
-  logic [31:0] info [10];
+  logic [31:0] info [11];
   int cand_count = 0;
   int win_count = 0;
   int orig_count = 0;
   int expect_count = 0;
   int win_gate [CAND_DEPTH + 1];
   string path_names [4] = '{"cand.hex", "win.hex", "orig.hex", "expect.hex"};
-  logic [7:0] unmapped [6] = '{8'h04, 8'h0F, 8'h15, 8'h1F, 8'h80, 8'hFF};
+  logic [7:0] unmapped [6] = '{8'h04, 8'h0F, 8'h16, 8'h1F, 8'h80, 8'hFF};
   int win_limit;
 
   int cand_sent;
@@ -322,8 +323,9 @@ module bipred_eval_tb;
     end
     u_ring.expect_register(ADDRESS_VECTORS_OUTSIDE, info[7], "VECTORS_OUTSIDE");
     u_ring.expect_register(ADDRESS_DESCRIPTOR_DROPS, info[8], "DESCRIPTOR_DROPS");
-    $display("counters: CU_COUNT %0d PAIRS_COMPLETED %0d PAIRS_KILLED %0d VECTORS_OUTSIDE %0d DESCRIPTOR_DROPS %0d",
-             info[9], completed, killed, info[7], info[8]);
+    u_ring.expect_register(ADDRESS_REFINE_WINS, info[10], "REFINE_WINS");
+    $display("counters: CU_COUNT %0d PAIRS_COMPLETED %0d PAIRS_KILLED %0d VECTORS_OUTSIDE %0d DESCRIPTOR_DROPS %0d REFINE_WINS %0d",
+             info[9], completed, killed, info[7], info[8], info[10]);
   endtask
 
   task automatic check_packet(input logic [7:0] header, input logic [7:0] address, input logic [31:0] data,
@@ -736,6 +738,8 @@ module bipred_eval_tb;
     if (test_name == "ring_regs") begin
       u_ring.write_register(ADDRESS_CU_COUNT, 32'h0);
       u_ring.expect_register(ADDRESS_CU_COUNT, info[9], "CU_COUNT after a write");
+      u_ring.write_register(ADDRESS_REFINE_WINS, 32'hFFFFFFFF);
+      u_ring.expect_register(ADDRESS_REFINE_WINS, info[10], "REFINE_WINS after a write");
     end
 
     if (test_name == "workload") begin
