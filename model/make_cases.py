@@ -458,6 +458,24 @@ def sparse():
         noise = 0 if n == 5 else 10
         original = run.noisy(run.bi(position, *truth), noise)
         run.add(position, l0_lines, l1_lines, l0, l1, pairwise, original)
+
+    # A refinement pair wins, then every vector of the next CU is outside.
+    # Rank 0 keeps the refinement pair's index through that CU with valid
+    # low, which the count must not take.
+    position = row.position(cus - 1)
+    a = random_vector(random)
+    b = random_vector(random)
+    plans = [
+        ([(a, 10)], [((b[0] + 4, b[1]), 20)], 0),
+        ([(far, 10), ((far[0] + 32, far[1]), 10)], [((-far[0], far[1]), 20), ((-far[0] - 32, far[1]), 24)], 10),
+    ]
+    for l0, l1, noise in plans:
+        l0_lines, l1_lines = row.words(cus - 1)
+        original = run.noisy(run.bi(position, a, b), noise)
+        run.add(position, l0_lines, l1_lines, l0, l1, (12, 30, 0, 1, 0, 1), original)
+
+    outcomes, _ = model.run_stream(run.cand, run.win, run.orig)
+    assert outcomes[-2].ranked[0][1] >= model.REFINE_BASE and not outcomes[-1].ranked
     return [run]
 
 
