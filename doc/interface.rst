@@ -500,6 +500,10 @@ Ring reset alone (``ring_rst_n`` low, ``rst_n`` high):
 
 The first byte after a ring reset ends may be a header.
 
+A ``SNAPSHOT`` whose copy meets a core reset returns all six status counters
+either as they were before the reset or as zero, and one that meets a ring
+reset returns zero until the next ``SNAPSHOT``.
+
 Requests that meet
 ------------------
 

@@ -328,6 +328,22 @@ module bipred_eval_tb;
              info[9], completed, killed, info[7], info[8], info[10]);
   endtask
 
+  // all six status counters, in the order of the snapshot
+  task automatic read_counters(output logic [191:0] values);
+    u_ring.read_register(ADDRESS_CU_COUNT, values[31:0]);
+    u_ring.read_register(ADDRESS_PAIRS_COMPLETED, values[63:32]);
+    u_ring.read_register(ADDRESS_PAIRS_KILLED, values[95:64]);
+    u_ring.read_register(ADDRESS_VECTORS_OUTSIDE, values[127:96]);
+    u_ring.read_register(ADDRESS_DESCRIPTOR_DROPS, values[159:128]);
+    u_ring.read_register(ADDRESS_REFINE_WINS, values[191:160]);
+  endtask
+
+  task automatic snapshot_counters(output logic [191:0] values);
+    u_ring.write_register(ADDRESS_SNAPSHOT, 32'h0);
+    repeat (10) @(posedge ring_clk);
+    read_counters(values);
+  endtask
+
   task automatic check_packet(input logic [7:0] header, input logic [7:0] address, input logic [31:0] data,
                               input logic [7:0] header_expected, input logic [31:0] data_expected);
     logic [7:0] header_back;
@@ -494,6 +510,76 @@ module bipred_eval_tb;
     u_ring.expect_register(ADDRESS_COST_LIMIT, 32'h00FFFFFF, "COST_LIMIT after ring reset");
     u_ring.expect_register(ADDRESS_CONTROL, 32'h00000001, "CONTROL after ring reset");
     u_ring.expect_register(ADDRESS_CU_COUNT, 32'h0, "CU_COUNT after ring reset");
+  endtask
+
+  // SNAPSHOT with the core reset falling as byte 5 lands, so that the shadow
+  // load meets the reset
+  task automatic core_reset_snapshot_step();
+    logic [191:0] previous;
+    logic [191:0] seen;
+    logic [7:0] header_back;
+    logic [7:0] address_back;
+    logic [31:0] data_back;
+    int landed_base;
+    snapshot_counters(previous);
+    if (previous[31:0] == 32'd0) begin
+      fail("snapshot against core reset: the counters are zero before the reset");
+    end
+
+    landed_base = writes_landed;
+    u_ring.push_packet(8'hC0, ADDRESS_SNAPSHOT, 32'h0);
+    while (writes_landed == landed_base) begin
+      @(negedge clk);
+    end
+    rst_n = 1'b0;
+    u_ring.pull_packet(header_back, address_back, data_back);
+    repeat (10) @(posedge ring_clk);
+    read_counters(seen);
+    if (seen !== previous && seen !== 192'd0) begin
+      fail($sformatf("snapshot against core reset: expected all six %h or zero, seen %h", previous, seen));
+    end
+    $display("snapshot against core reset: all six %s", seen === 192'd0 ? "zero" : "from before the reset");
+
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    snapshot_counters(seen);
+    if (seen !== 192'd0) begin
+      fail($sformatf("status counters after core reset: expected zero, seen %h", seen));
+    end
+  endtask
+
+  // SNAPSHOT with the ring reset falling after byte 5 lands, so that the
+  // reset meets the capture
+  task automatic ring_reset_snapshot_step();
+    logic [191:0] previous;
+    logic [191:0] seen;
+    logic [7:0] header_back;
+    logic [7:0] address_back;
+    logic [31:0] data_back;
+    int landed_base;
+    snapshot_counters(previous);
+
+    landed_base = writes_landed;
+    u_ring.push_packet(8'hC0, ADDRESS_SNAPSHOT, 32'h0);
+    while (writes_landed == landed_base) begin
+      @(negedge ring_clk);
+    end
+    ring_rst_n = 1'b0;
+    u_ring.pull_packet(header_back, address_back, data_back);
+    repeat (6) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+
+    repeat (3) @(posedge ring_clk);
+    read_counters(seen);
+    if (seen !== 192'd0) begin
+      fail($sformatf("status counters after ring reset: expected zero, seen %h", seen));
+    end
+    snapshot_counters(seen);
+    if (seen !== previous) begin
+      fail($sformatf("snapshot after ring reset: expected %h seen %h", previous, seen));
+    end
   endtask
 
   // descriptors sent before the header of CU n
@@ -740,6 +826,11 @@ module bipred_eval_tb;
       u_ring.expect_register(ADDRESS_CU_COUNT, info[9], "CU_COUNT after a write");
       u_ring.write_register(ADDRESS_REFINE_WINS, 32'hFFFFFFFF);
       u_ring.expect_register(ADDRESS_REFINE_WINS, info[10], "REFINE_WINS after a write");
+    end
+    if (test_name == "core_reset") begin
+      core_reset_snapshot_step();
+    end else if (test_name == "ring_reset") begin
+      ring_reset_snapshot_step();
     end
 
     if (test_name == "workload") begin
