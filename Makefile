@@ -145,6 +145,14 @@ xcheck:
 	$(call run_xcheck,build/xcheck/xcheck.log,) || { tail -20 build/xcheck/xcheck.log; exit 1; }
 	@grep "XCHECK PASS" build/xcheck/xcheck.log
 
+# proof that CU_COUNT and REFINE_WINS wrap at 2^32 and that a snapshot
+# carries them, on ring_sync from any counter value
+.PHONY: wrap_proof
+wrap_proof:
+	@mkdir -p build/wrap_proof
+	sby -f --prefix build/wrap_proof/ring_wrap tb/ring_wrap.sby > build/wrap_proof/sby.log 2>&1 || { grep -E "summary|DONE" build/wrap_proof/sby.log; exit 1; }
+	@grep -E "DONE" build/wrap_proof/sby.log
+
 FORCE:
 
 clean:
