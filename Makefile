@@ -38,7 +38,7 @@ build/stamps/floorplan: FORCE
 	$(call stamp,flow/config.mk flow/cells.mk flow/outline.json flow/floorplan.py flow/macro_place.tcl flow/io.tcl flow/pdn.tcl flow/scan_swap.tcl flow/measure_floorplan.tcl,$(FLOW_DONT_USE))
 
 build/stamps/place: FORCE
-	$(call stamp,flow/scan_procs.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/dont_use.tcl flow/write_views.tcl,)
+	$(call stamp,flow/scan_procs.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/write_views.tcl,)
 
 # synthesis
 SYNTH_NETLIST = build/synth/$(TOP).v
@@ -74,7 +74,9 @@ PLACE_DEF = $(PLACE_DIR)/$(TOP).def
 place: $(PLACE_DEF) checks picture
 $(PLACE_DEF): $(GLOBAL_PLACE_DB)
 	@mkdir -p $(PLACE_DIR)
-	$(FLOW_RUN) place_repair_timing > build/flow/place.log 2>&1 || { tail -30 build/flow/place.log; exit 1; }
+	$(FLOW_RUN) $(RESULTS)/3_5_place_dp.odb $(RESULTS)/3_place.sdc > build/flow/place.log 2>&1 || { tail -30 build/flow/place.log; exit 1; }
+	$(FLOW_RUN) run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing \
+		>> build/flow/place.log 2>&1 || { tail -30 build/flow/place.log; exit 1; }
 	STAGE_DB=$(PLACE_DB) VIEW_DIR=$(PLACE_DIR) VIEW_SDC=$(RESULTS)/3_place.sdc VIEW_LIBS="$(SLOW_LIBS)" DESIGN_NAME=$(TOP) \
 		PLATFORM_DIR=$(PLATFORM_DIR) $(call run_pnr,flow/write_views.tcl,$(PLACE_DIR)/views.log)
 	cp $(REPORTS)/scan_chains.txt $(PLACE_DIR)/scan_chains.txt
