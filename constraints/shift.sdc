@@ -12,9 +12,6 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 
-# shift mode holds the scan enable high, so every flop loads its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -49,9 +46,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings
-# the two clocks stay asynchronous in shift mode. Chains never cross between them,
-# and the functional crossings through ring_sync keep their bound with hold cut.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# the registers of the two clocks stay asynchronous in shift mode. Chains never
+# cross between them, and the functional crossings through ring_sync keep their
+# bound with hold cut. scan_en is left free here and counts from clk, so its
+# paths to the ring_clk registers are timed at the shift period, hold included.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [all_registers -clock clk]
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock ring_clk]
+set_false_path -hold -from [all_registers -clock ring_clk] -to [all_registers -clock clk]

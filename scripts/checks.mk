@@ -13,7 +13,7 @@ $(SCAN_DIR)/cells.v: $(CELL_MODELS)
 	for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CELL_MODELS); done > $@.new
 	mv $@.new $@
 
-.PHONY: scan_shift loop_report port_skew
+.PHONY: scan_shift loop_report port_skew scan_enable_report
 scan_shift: $(SCAN_DIR)/cells.v
 	test -s $(SCAN_NETLIST)
 	python3 scripts/scan_lengths.py $(SCAN_CHAINS) > $(SCAN_DIR)/lengths.args
@@ -44,6 +44,14 @@ loop_report:
 	CHECK_CORNERS=ss $(CHECK_ENV) $(call run_pnr,scripts/loop_report.tcl,$(CHECK_DIR)/loop_report.log)
 	@sed -n '/^E7 loop/,$$p' $(CHECK_DIR)/loop_report.log
 	@grep -q "^PASS loop" $(CHECK_DIR)/loop_report.log
+
+# scan_en's arrival at the scan enables in the shift mode, at the slow corner
+scan_enable_report:
+	@mkdir -p $(CHECK_DIR)
+	test -s $(CHECK_DEF)
+	CHECK_CORNERS=ss $(CHECK_ENV) CHECK_SDC=constraints/shift.sdc $(call run_pnr,scripts/scan_enable_report.tcl,$(CHECK_DIR)/scan_enable_report.log)
+	@sed -n '/^scan_en at/,$$p' $(CHECK_DIR)/scan_enable_report.log
+	@grep -q "^PASS scan_en" $(CHECK_DIR)/scan_enable_report.log
 
 # clock arrival of the port registers against the mean of their clock
 # Before the clock tree the clocks stay ideal, and the check only proves that it runs.

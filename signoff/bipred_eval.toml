@@ -31,13 +31,11 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
 reason = "the core reset enters only its own two-flop synchronizer, which takes both of its edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-modes = ["func"]
 reason = "the ring reset enters only its own two-flop synchronizer, which takes both of its edges"
 
 [[crossing]]
