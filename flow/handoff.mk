@@ -1,10 +1,11 @@
 HANDOFF_DIR ?= build/handoff
-HANDOFF_DB ?= $(RESULTS)/6_final.odb
-HANDOFF_SPEF ?= $(RESULTS)/6_final.spef
-HANDOFF_NETLIST ?= $(RESULTS)/6_final.v
-HANDOFF_GDS ?= $(RESULTS)/6_final.gds
+HANDOFF_DB ?= $(FINAL_RESULTS)/6_final.odb
+HANDOFF_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+HANDOFF_GDS ?= $(FINAL_RESULTS)/6_final.gds
 HANDOFF_CHAINS ?= $(FINAL_DIR)/scan_chains.txt
 HANDOFF_SIGNOFF ?= build/signoff/full
+# sign-off's extraction of each corner, which the views and the SPEF copies take
+signoff_spef = $(HANDOFF_SIGNOFF)/parasitics/$(1).spef
 # the stage that writes the files above; empty where they are given from elsewhere
 HANDOFF_FROM ?= $(FINAL_DEF)
 HANDOFF_MODES = func shift
@@ -17,12 +18,13 @@ handoff_lib = $(HANDOFF_DIR)/$(TOP)_$(1)_$(call lower,$(2)).lib
 HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lib,$(mode),$(corner))))
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 HANDOFF_LEF = $(HANDOFF_DIR)/$(TOP).lef
-HANDOFF_COPIES = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/scan_chains.txt
-HANDOFF_INPUTS = $(HANDOFF_FROM) $(HANDOFF_DB) $(HANDOFF_SPEF) flow/handoff_views.tcl
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(call lower,$(corner)).spef)
+HANDOFF_COPIES = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF_DIR)/scan_chains.txt
+HANDOFF_INPUTS = $(HANDOFF_FROM) $(HANDOFF_DB) $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,$(corner))) flow/handoff_views.tcl
 
 # the environment of a session in a mode at some corners: view_env MODE CORNERS
 view_env = DESIGN_NAME=$(TOP) VIEW_MODE=$(1) VIEW_CORNERS="$(2)" VIEW_CONSTRAINTS=constraints/$(1).sdc \
-	VIEW_DB=$(HANDOFF_DB) VIEW_SPEF=$(HANDOFF_SPEF) $(foreach corner,$(2),VIEW_LIBS_$(corner)="$(call corner_libs,$(corner))")
+	VIEW_DB=$(HANDOFF_DB) $(foreach corner,$(2),VIEW_SPEF_$(corner)=$(call signoff_spef,$(corner)) VIEW_LIBS_$(corner)="$(call corner_libs,$(corner))")
 
 # the abstract and a mode's Liberty views read in a top with the kit's libraries: read_back MODE
 read_back = DESIGN_NAME=$(TOP) VIEW_MODE=$(1) VIEW_CORNERS="$(HANDOFF_CORNERS)" VIEW_DIR=$(HANDOFF_DIR) VIEW_LEFS="$(HANDOFF_LEFS)" \
@@ -65,9 +67,12 @@ $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_FROM) $(HANDOFF_NETLIST)
 	@mkdir -p $(@D)
 	cp $(HANDOFF_NETLIST) $@
 
-$(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_FROM) $(HANDOFF_SPEF)
-	@mkdir -p $(@D)
-	cp $(HANDOFF_SPEF) $@
+define handoff_spef_rule
+$(HANDOFF_DIR)/$(TOP)_$(call lower,$(1)).spef: $(HANDOFF_FROM) $(call signoff_spef,$(1))
+	@mkdir -p $$(@D)
+	cp $(call signoff_spef,$(1)) $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_rule,$(corner))))
 
 $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_FROM) $(HANDOFF_CHAINS)
 	@mkdir -p $(@D)

@@ -22,7 +22,15 @@ foreach corner $corners {
         read_liberty -corner $corner $lib
     }
 }
-read_spef $::env(VIEW_SPEF)
+# Each corner takes sign-off's own extraction of that corner. The flow's
+# single extraction gave every corner the same wires, and read FF hold 1.5 ps
+# above sign-off on route_7.
+proc read_parasitics {corners} {
+    foreach corner $corners {
+        read_spef -corner $corner $::env(VIEW_SPEF_$corner)
+    }
+}
+read_parasitics $corners
 
 # constraints of the mode, on the routed tree
 # The layout flow leaves the scan enable free. The views hold it as the mode does.
@@ -39,7 +47,7 @@ proc set_driving_cell {args} {
 }
 read_sdc $::env(VIEW_CONSTRAINTS)
 set_propagated_clock [all_clocks]
-read_spef $::env(VIEW_SPEF)
+read_parasitics $corners
 
 # The shift mode holds each clock gate's test enable at 1. A timer that passed no
 # edge through a gate held so would leave the registers behind it out of the
@@ -93,7 +101,7 @@ if {[info exists ::env(VIEW_LIB)]} {
     set arrivals [lmap clock [all_clocks] {
         format "%s %.1f ps" [get_name $clock] [mean_clock_arrival [get_name $clock]]
     }]
-    set note "$name in mode $mode at corner $corner, from the routed layout and its SPEF with clocks\
+    set note "$name in mode $mode at corner $corner, from the routed layout and sign-off's extraction at this corner, with clocks\
         propagated and no input driver. Memory timing inside is an estimate: the fakeram macros have a\
         typical view only, derated by 10% early and late. The arcs carry the block's own derates.\
         Port budgets count from the mean register clock arrival after the clock pin: [join $arrivals {, }]."
@@ -110,7 +118,7 @@ if {[info exists ::env(VIEW_LIB)]} {
 foreach call $::held_drivers {
     apply_driving_cell {*}$call
 }
-read_spef $::env(VIEW_SPEF)
+read_parasitics $corners
 
 # worst slacks and port paths at each corner
 set summary [open $::env(VIEW_SUMMARY) w]
