@@ -26,6 +26,7 @@ GROUPS = [
          "signoff run signoff/bipred_eval.toml --only lock,design,bench,coverage,mutants -j 6 "
          "--out build/ci/signoff_function"),
         ("xcheck", "make xcheck"),
+        ("wrap_proof", "make wrap_proof"),
     ],
     [
         ("flowcheck", "make flowcheck"),
