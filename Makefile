@@ -23,7 +23,8 @@ SLOW_LIBS := $(filter-out %FAKE.lib,$(SLOW_LIBS))
 .PHONY: all synth floorplan place picture equiv rtl_equiv early flowcheck checks xcheck ci clean FORCE
 all: place
 
-# each stage's stamp holds the hashes of its inputs and settings, and is
+# each stage's stamp holds the hashes of its inputs and settings, the thread
+# count among them, since a run repeats exactly only at a fixed count. It is
 # rewritten only when they change, so a stage is redone only then.
 define stamp
 @mkdir -p $(@D)
@@ -32,13 +33,13 @@ define stamp
 endef
 
 build/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(SYNTH_DONT_USE))
+	$(call stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(SYNTH_DONT_USE) threads $(THREADS))
 
 build/stamps/floorplan: FORCE
-	$(call stamp,flow/config.mk flow/cells.mk flow/outline.json flow/floorplan.py flow/macro_place.tcl flow/io.tcl flow/pdn.tcl flow/scan_swap.tcl flow/measure_floorplan.tcl,$(FLOW_DONT_USE))
+	$(call stamp,flow/config.mk flow/cells.mk flow/outline.json flow/floorplan.py flow/macro_place.tcl flow/io.tcl flow/pdn.tcl flow/scan_swap.tcl flow/measure_floorplan.tcl,$(FLOW_DONT_USE) threads $(THREADS))
 
 build/stamps/place: FORCE
-	$(call stamp,flow/scan_procs.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/write_views.tcl,)
+	$(call stamp,flow/scan_procs.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/write_views.tcl,threads $(THREADS))
 
 # synthesis
 SYNTH_NETLIST = build/synth/$(TOP).v
@@ -162,4 +163,5 @@ clean:
 include scripts/checks.mk
 
 include flow/layout.mk
+include flow/eco.mk
 include flow/handoff.mk

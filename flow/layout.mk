@@ -3,6 +3,15 @@ GRT_DB = $(RESULTS)/5_1_grt.odb
 ROUTE_DB = $(RESULTS)/5_route.odb
 FINAL_DIR = build/final
 FINAL_DEF = $(FINAL_DIR)/$(TOP).def
+# the layout that sign-off takes: the ECO of release 1.2 (eco), or a whole
+# layout from the netlist (base)
+LAYOUT_VARIANT ?= eco
+FINAL_RESULTS = $(CURDIR)/build/flow/results/asap7/$(TOP)/$(LAYOUT_VARIANT)
+FINAL_REPORTS = $(CURDIR)/build/flow/reports/asap7/$(TOP)/$(LAYOUT_VARIANT)
+FINAL_ROUTE_DB = $(FINAL_RESULTS)/5_route.odb
+FINAL_FLOORPLAN = $(if $(filter eco,$(LAYOUT_VARIANT)),$(START_DIR)/src/build/flow/floorplan,$(FLOORPLAN_DIR))
+FINAL_FLOW_ARGS = $(if $(filter eco,$(LAYOUT_VARIANT)),$(ECO_FLOW_ARGS),FLOW_VARIANT=base)
+FINAL_CHAINS = $(if $(filter eco,$(LAYOUT_VARIANT)),$(FINAL_REPORTS)/scan_chains_eco.txt,$(FINAL_REPORTS)/scan_chains_cts.txt)
 FLOW_LOGS = build/flow/logs/asap7/$(TOP)/base
 NLDM_DIR = $(PLATFORM_DIR)/lib/NLDM
 MEMORY_LIBS = $(NLDM_DIR)/fakeram_256x128.lib $(NLDM_DIR)/fakeram7_64x256.lib
@@ -15,13 +24,13 @@ corner_libs = $(filter-out %FAKE.lib,$(wildcard $(NLDM_DIR)/asap7sc7p5t_*_LVT_$(
 .PHONY: cts grt route final signoff layout_picture
 
 build/stamps/cts: FORCE
-	$(call stamp,flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_procs.tcl flow/scan_restitch.tcl constraints/func.sdc,$(PNR_CTS_ARGS) $(PNR_HOLD_ARGS))
+	$(call stamp,flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_procs.tcl flow/scan_restitch.tcl constraints/func.sdc,$(PNR_CTS_ARGS) $(PNR_HOLD_ARGS) threads $(THREADS))
 
 build/stamps/route: FORCE
-	$(call stamp,flow/config.mk flow/route.tcl,$(PNR_HOLD_ARGS))
+	$(call stamp,flow/config.mk flow/route.tcl,$(PNR_HOLD_ARGS) threads $(THREADS))
 
 build/stamps/final: FORCE
-	$(call stamp,flow/config.mk flow/final.tcl,)
+	$(call stamp,flow/config.mk flow/final.tcl,$(LAYOUT_VARIANT) threads $(THREADS))
 
 # clock tree with timing repair on the propagated clocks; the flow's tree
 # step reads 3_place.odb, so the repaired placement takes that name
@@ -48,16 +57,17 @@ $(ROUTE_DB): $(GRT_DB)
 
 # final report and GDS merged with the cell layouts
 final: $(FINAL_DEF)
-$(FINAL_DEF): $(ROUTE_DB) build/stamps/final
-	@rm -rf $(RESULTS)/6_* $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
-	$(FLOW_RUN) do-finish > build/flow/final.log 2>&1 || { tail -30 build/flow/final.log; exit 1; }
-	$(FLOW_RUN) do-gds > build/flow/gds.log 2>&1 || { tail -30 build/flow/gds.log; exit 1; }
-	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
-	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
-	cp $(RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
-	cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/$(TOP).sdc
-	cp $(REPORTS)/scan_chains_cts.txt $(FINAL_DIR)/scan_chains.txt
-	cp $(RESULTS)/6_final.def $@
+$(FINAL_DEF): $(FINAL_ROUTE_DB) build/stamps/final
+	@rm -rf $(FINAL_RESULTS)/6_* $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
+	$(FLOW_RUN) $(FINAL_FLOW_ARGS) do-finish > build/flow/final.log 2>&1 || { tail -30 build/flow/final.log; exit 1; }
+	$(FLOW_RUN) $(FINAL_FLOW_ARGS) do-gds > build/flow/gds.log 2>&1 || { tail -30 build/flow/gds.log; exit 1; }
+	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
+	cp $(FINAL_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
+	cp $(FINAL_RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
+	cp $(FINAL_RESULTS)/6_final.sdc $(FINAL_DIR)/$(TOP).sdc
+	cp $(FINAL_CHAINS) $(FINAL_DIR)/scan_chains.txt
+	cp $(FINAL_FLOORPLAN)/floorplan.json $(FINAL_DIR)/floorplan.json
+	cp $(FINAL_RESULTS)/6_final.def $@
 
 # the whole sign-off, then the project's own checks of the routed layout
 signoff: $(FINAL_DEF)
@@ -67,8 +77,8 @@ signoff: $(FINAL_DEF)
 		SCAN_CHAINS=$(FINAL_DIR)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	python3 scripts/check_outline.py flow/outline.json --def $(FINAL_DEF) || status=1; \
-	python3 scripts/check_macros.py $(FINAL_DEF) $(FLOORPLAN_DIR)/floorplan.json || status=1; \
-	python3 scripts/check_pins.py $(FINAL_DEF) $(FLOORPLAN_DIR)/floorplan.json || status=1; \
+	python3 scripts/check_macros.py $(FINAL_DEF) $(FINAL_DIR)/floorplan.json || status=1; \
+	python3 scripts/check_pins.py $(FINAL_DEF) $(FINAL_DIR)/floorplan.json || status=1; \
 	python3 scripts/check_layers.py $(FINAL_DEF) flow/config.mk || status=1; \
 	python3 scripts/check_vt.py $(FINAL_DEF) || status=1; \
 	python3 scripts/check_scan.py $(FINAL_DIR)/$(TOP).v || status=1; \

@@ -63,12 +63,15 @@ port_skew:
 	@sed -n '/^port registers/,$$p' $(CHECK_DIR)/port_skew.log
 	@grep -q "^PASS port skew" $(CHECK_DIR)/port_skew.log
 
-# hold slack drift from the estimate of the last repair (global route) to a sign-off run
+# hold slack drift from the estimate of the last repair (global route) to a
+# sign-off run; for the ECO, its repair database and the start's constraints
 DRIFT_SIGNOFF ?= build/signoff/full
+DRIFT_DB ?= $(if $(filter eco,$(LAYOUT_VARIANT)),$(ECO_RESULTS)/eco_5_repair.odb,$(RESULTS)/5_1_grt.odb)
+DRIFT_SDC ?= $(if $(filter eco,$(LAYOUT_VARIANT)),$(ECO_RESULTS)/eco_0_start.sdc,$(RESULTS)/5_1_grt.sdc)
 .PHONY: hold_drift
 hold_drift:
 	@mkdir -p $(CHECK_DIR)
-	STAGE_DB=$(RESULTS)/5_1_grt.odb HOLD_SDC=$(RESULTS)/5_1_grt.sdc HOLD_LIBS="$(FAST_LIBS)" HOLD_LIBS_SLOW="$(SLOW_LIBS)" HOLD_PARASITICS=global_route \
+	STAGE_DB=$(DRIFT_DB) HOLD_SDC=$(DRIFT_SDC) HOLD_LIBS="$(FAST_LIBS)" HOLD_LIBS_SLOW="$(SLOW_LIBS)" HOLD_PARASITICS=global_route \
 		HOLD_TSV=$(CHECK_DIR)/hold_grt_ff.tsv PLATFORM_DIR=$(PLATFORM_DIR) SCAN_EN_FREE=1 \
 		$(call run_pnr,scripts/hold_slacks.tcl,$(CHECK_DIR)/hold_slacks.log)
 	python3 scripts/hold_drift.py $(CHECK_DIR)/hold_grt_ff.tsv $(DRIFT_SIGNOFF) --corner FF

@@ -68,9 +68,18 @@ proc clock_arrival {inst corner} {
     list $clock [expr {($early + $late) / 2.0}]
 }
 
+# spare flops, whose clock pins are tied low, have no clock and are left out
+proc tied_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
 set registers {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] && ![tied_clock $inst]} {
         lappend registers $inst
     }
 }
