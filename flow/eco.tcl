@@ -204,8 +204,9 @@ close $report
 puts "eco: [llength $swept] dead gates swept"
 
 # spare cells
-# A cluster beside the middle of each unit's cells, inputs tied low by one
-# tie cell of its own. The gates are dont_touch, the flop is left free.
+# A cluster beside the middle of the named cells of each unit that has 50 or
+# more, inputs tied low by one tie cell of its own. The gates are dont_touch,
+# the flop is left free.
 set spare_mix {
     NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
     INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L AO22x1_ASAP7_75t_L OA22x2_ASAP7_75t_L
@@ -221,7 +222,7 @@ foreach inst [$block getInsts] {
 set spare_cells {}
 set spare_clusters {}
 dict for {unit places} $unit_cells {
-    if {[llength $places] < 200} continue
+    if {[llength $places] < 50} continue
     set xs [lsort -integer [lmap place $places { lindex $place 0 }]]
     set ys [lsort -integer [lmap place $places { lindex $place 1 }]]
     set x [lindex $xs [expr {[llength $xs] / 2}]]

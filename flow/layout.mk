@@ -84,9 +84,15 @@ signoff: $(FINAL_DEF)
 	python3 scripts/check_scan.py $(FINAL_DIR)/$(TOP).v || status=1; \
 	exit $$status
 
-# picture of the routed layout for the README
+# picture of the routed layout for the README; the ECO's picture marks its
+# patch and spare cells on the GDS
 layout_picture: doc/layout.png
 doc/layout.png: $(FINAL_DEF)
+ifeq ($(LAYOUT_VARIANT),eco)
+	python3 flow/eco_picture.py --gds $(FINAL_DIR)/$(TOP).gds --def $(FINAL_DEF) --out $@ --width 900 \
+		> $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+else
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$@ IMAGE_WIDTH=900 \
 		LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
 		openroad -exit -no_splash flow/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+endif
