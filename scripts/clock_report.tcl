@@ -6,10 +6,20 @@ if {![llength $clocks]} {
     error "no clock defined in $::env(CHECK_SDC)"
 }
 
-# clock pins of the registers and the macros
+# clock pins of the registers and the macros; spare flops, whose clock pins
+# are tied low, have no clock
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
 set sinks {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master] && [tied_low [$inst findITerm CLK]]} continue
     if {[regexp {^(SDFH|DFF)} $master]} {
         lappend sinks [list register [$inst findITerm CLK]]
     } elseif {[regexp {^fakeram} $master]} {

@@ -204,7 +204,7 @@ def main():
             kind = "clock tree"
         elif CLOCK_GATE.match(cell):
             kind = "clock gates"
-        elif REGISTER.match(cell):
+        elif REGISTER.match(cell) and not name.startswith("spare_"):
             kind = "registers"
         elif name.startswith("hold"):
             kind = "hold buffers"
@@ -228,7 +228,8 @@ def main():
             fail(f"{label} sums to {mine:.3f} mW from the table, against {theirs:.3f} mW in report.json")
 
     # clock gating on the workload
-    registers = [name for name, row in instances.items() if REGISTER.match(row[0])]
+    # spare flops have their clocks tied low and count with the other logic
+    registers = [name for name, row in instances.items() if REGISTER.match(row[0]) and not name.startswith("spare_")]
     gated_names = {name for loads in behind.values() for name in loads}
     gated = Counter()
     unit_registers = Counter()
