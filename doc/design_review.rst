@@ -9,7 +9,13 @@ register gates, memory clock insertion) was reviewed before it was built by a
 reader with no part in it, who had the requirements, the specification and
 the proposed change, worked its cases through the RTL and scripts, and ran
 timing on release 1.0's layout and small simulations of the changed units
-(G1 to G8). Bench runs are named by their plusargs (``test=NAME``) and are defined
+(G1 to G8). The change of release 1.2 (the ``REFINE_WINS`` counter) and its
+ECO plan were reviewed in the same way before either was built (E1 to E15):
+the reader worked the cases of a snapshot in the cycle that queues a CU,
+each reset alone in mid-traffic and in mid-snapshot, the wrap, CUs without
+refinement, winner or neighbours, scan through the new registers and hold on
+the new crossing, and ran a small simulation of the changed ``ring_sync``.
+Bench runs are named by their plusargs (``test=NAME``) and are defined
 in tb/ and design.json. Every test and run named below has been run and
 passes on the design as it stands.
 
@@ -219,9 +225,10 @@ passes on the design as it stands.
        modes and never timed.
      - The layout times ``scan_en`` against clk with hold repaired; its setup
        to the ring_clk registers is left out of the layout's view
-       (constraints/func.sdc). No report of ``scan_en`` arrival at the SE
-       pins against the shift period was written.
-     - none
+       (constraints/func.sdc). From release 1.2 the shift mode leaves it
+       free and times it to every scan enable (E9).
+     - sign-off's slack check in shift on the release 1.2 layout;
+       ``make scan_enable_report``
    * - G8
      - note
      - The reset rule did not cover gates in front of registers without a
@@ -230,3 +237,155 @@ passes on the design as it stands.
        gates open in reset; chains are ordered by clock leaf after the tree
        in every run, and make handoff copies the chain report.
      - scan shift check and the chain report of ``route_6`` and ``route_7``
+   * - E1
+     - serious
+     - In the runs that the plan reads 0x15 in (workload, core_reset,
+       ring_reset) no CU has a refinement pair at rank 0, so a counter that
+       never counts, or one without the valid term, passes.
+     - The common counter check of every run reads 0x15 against the model.
+       test=sparse gains a CU won by refinement pair 20 followed by a CU with
+       every vector outside, which leaves rank 0 holding pair 20, and keeps a
+       CU won by the pairwise pair 16. An assertion in ``cu_control``
+       (``refine_win_event``) ties the event to the CU end.
+     - ``test=kills`` (2 wins), ``test=sparse`` (1) and
+       ``test=corner_values`` (1); a counter that never adds, a count
+       without the valid term and a count from pair 16 were each seen to
+       fail them
+   * - E2
+     - moderate
+     - The chains are slices along the long axis, so inserting each new flop
+       next to its nearest neighbours puts 64 of the 65 new clk flops into
+       chain 0 (about 584 flops) against 520 and 521 in the others.
+     - The new clk flops fill the shortest chains first, so every clk chain
+       holds 525 flops and chain 0 holds 526. Each goes in after the flop of
+       its chain nearest to it, and the long links are buffered by the ECO's
+       repair of slew and capacitance.
+     - scripts/check_scan.py and ``make scan_shift`` on the ECO netlist;
+       sign-off's electrical and slack checks in shift
+   * - E3
+     - minor
+     - The ECO would leave scan_chains.txt and the chain table of the
+       integration notes as they were.
+     - The ECO writes the chain report of the patched layout, which becomes
+       build/final/scan_chains.txt, and the integration notes give the new
+       lengths and polarities.
+     - ``make scan_shift`` with the ECO's chain report; the fault
+       ``scan_flop_skipped``
+   * - E4
+     - moderate
+     - The frozen check would count all fill, the old hold cells and any
+       buffer that repair removes, and repair at a 10 ps margin would pad
+       existing ends across the block.
+     - Fill comes back under its own name and place wherever no new cell
+       stands, and the check counts no fill. Start cells are locked and
+       dont_touch during repair, and so are the start nets but for the
+       touched ones and the inputs of registers on a clock leaf that took
+       new registers. Repair removes, clones and swaps nothing. The except
+       list comes from the cells removed in a trial run.
+     - sign-off's frozen check: no start cell moved or resized, 192 removed,
+       each named
+   * - E5
+     - moderate
+     - The plan repaired after detailed routing and started the incremental
+       route after the edits, and the 10 ps margin was not derived for an
+       ECO.
+     - One session opens the incremental route before the edits, then
+       patches, places, hooks up clock and scan, closes the route, repairs
+       on the global-route estimate with start cells held, routes in detail,
+       fills and connects supplies, with a database after each step. The
+       drift of the ECO is measured as for the whole layouts (specification,
+       "Hold repair margin").
+     - sign-off's slack check on the ECO layout; ``make hold_drift`` on the
+       ECO's repair database
+   * - E6
+     - moderate
+     - Leaves matched by register name would hang copied gates on the root
+       of a buffered register output or straight on an input port, past its
+       port buffer (ring_out's cone reads ring_in).
+     - A copied cone reads each register or port where the old cone of the
+       same registers read it (231 such taps), and a port otherwise behind
+       its port buffer. Slew and capacitance of the new nets are repaired.
+     - sign-off's electrical and equiv checks on the ECO layout
+   * - E7
+     - minor
+     - The registers whose next state changes cannot be found by comparing
+       cone structure, which differs for every register after layout.
+     - flow/eco_cones.py takes a register as changed when its cone in the
+       new netlist reads a new register, or when it differs from the start's
+       on 65,536 biased random patterns; that gives read_rest and ring_out.
+       An equivalence run of the start netlist against the 1.2 RTL, the
+       proof that the review proposed, ended without an answer after 833 s,
+       because 97 registers have no partner. Sign-off's equivalence of the
+       patched layout with the 1.2 netlist proves that no change was missed.
+     - sign-off's equiv check on the ECO layout
+   * - E8
+     - moderate
+     - A spare scan flop outside the chains fails scripts/check_scan.py, an
+       unclocked one may fail the constrained check, and a clocked one is a
+       new sink of the tree.
+     - The spare flops are plain DFFHQNx1 cells named ``spare_*``, with
+       clock and data tied low, outside the chains and not counted by the
+       scan check, which takes the scan flops. The frozen check names them
+       as new sinks. The specification lists them as spares outside the
+       chains.
+     - sign-off's structure, constrained and frozen checks;
+       scripts/check_scan.py on the ECO netlist
+   * - E9
+     - moderate
+     - scan_en left free in shift with false paths between the clocks gives
+       crossings without a bound, and the reset crossings were listed for
+       func only.
+     - scan_en counts from clk alone. The shift mode bounds and cuts hold
+       only between the registers of the two clocks, so scan_en is timed to
+       the ring_clk registers at the shift period, hold included. The reset
+       entries apply in both modes. A trial with scan_en counting from both
+       clocks and false paths between them failed the constrained check.
+     - sign-off's crossings, constrained, exceptions, sdc and slack checks
+       in shift; ``make scan_enable_report``
+   * - E10
+     - minor
+     - The nearest clock net to a new register may belong to a memory
+       branch or to another gate's branch.
+     - Leaves are searched from the register's own source: the clk tree
+       through buffers only, which excludes every gate's branch and the
+       memory branches, or the tree behind the register's own gate. A leaf
+       takes new registers up to a quarter of those it drives.
+     - sign-off's clocks check and hold slack at FF on the ECO layout
+   * - E11
+     - minor
+     - What a snapshot that meets a core reset returns is unspecified and
+       untested.
+     - *bipred_eval interface*, section "Resets", says so, and the bench
+       takes a snapshot as each reset begins.
+     - ``test=core_reset`` and ``test=ring_reset``
+   * - E12
+     - minor
+     - test=ring_regs takes 0x15 as its unmapped example.
+     - It uses 0x16, and writes 0xFFFFFFFF to 0x15, which must keep reading
+       its snapshot value.
+     - ``test=ring_regs``
+   * - E13
+     - minor
+     - No test reaches the wrap at 2^32.
+     - A bounded proof on ``ring_sync`` from any counter value that both
+       counters, taken through two snapshots, grow by exactly the events
+       counted, modulo 2^32. It fails on a saturating counter.
+     - ``make wrap_proof`` (also run in CI)
+   * - E14
+     - minor
+     - Writing the views from an SDC without set_driving_cell would undo the
+       hold-back of the driving cells that flow/handoff_views.tcl already
+       has.
+     - The hold-back stays. The 1.5 ps at FF came from the wires: each view
+       read the flow's single extraction, and now reads sign-off's
+       extraction of its own corner.
+     - ``make handoff`` (build/handoff/compare.txt)
+   * - E15
+     - minor
+     - ``make signoff`` could not rebuild the ECO's start from a clean
+       checkout, and the start's equality with route_7 rested on figures.
+     - ``make start`` builds commit 07f72be in build/start at six threads
+       with its own scripts, and its DEF must match the hash in
+       flow/start.sha256. The rebuild's sign-off figures equal route_7's
+       record, and two rebuilds gave the same DEF.
+     - ``make start`` within ``make signoff``; sign-off's frozen check

@@ -494,7 +494,34 @@ reaches it with hops at zero. The block's place in the chain therefore sets
 the hops value that software writes for it. The ring ports leave 4 ns of
 the 10 ns period to the outside in each direction (see "Port budgets"). The
 packet format and the register map are those of doc/interface.rst, section
-"Register ring".
+"Register ring". In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - access
+   * - 0x00
+     - ``ID`` (0x42500106 at six lanes)
+     - RO
+   * - 0x01, 0x02
+     - ``COST_LIMIT``, ``CONTROL``
+     - RW
+   * - 0x03
+     - ``SNAPSHOT``
+     - WO
+   * - 0x10 to 0x14
+     - ``CU_COUNT``, ``PAIRS_COMPLETED``, ``PAIRS_KILLED``,
+       ``VECTORS_OUTSIDE``, ``DESCRIPTOR_DROPS``
+     - RO
+   * - 0x15
+     - ``REFINE_WINS``, from release 1.2: CUs whose rank 0 result is a
+       refinement pair
+     - RO
+
+Before release 1.2, 0x15 was unmapped and read as zero. Software that reads
+``REFINE_WINS`` takes it with the other counters of one ``SNAPSHOT``.
 
 Scan
 ----
@@ -502,7 +529,7 @@ Scan
 The block has full scan in 16 chains. Chains 0 to 14 are on ``clk`` and
 chain 15 on ``ring_clk``, so no chain crosses a clock. Chain ``k`` runs from
 ``scan_in[k]`` to ``scan_out[k]``. The lengths in the final
-scan_chains.txt of ``route_7`` are:
+scan_chains.txt of release 1.2 are:
 
 .. list-table::
    :header-rows: 1
@@ -511,20 +538,25 @@ scan_chains.txt of ``route_7`` are:
      - clock
      - flops per chain
      - scan_out against scan_in
-   * - 0, 3, 7, 11
+   * - 0
      - ``clk``
-     - 520
+     - 526
      - true
-   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+   * - 1 to 14
      - ``clk``
-     - 521
+     - 525
      - inverted
    * - 15
      - ``ring_clk``
-     - 292
+     - 324
      - true
 
-That is 8,103 flops, every register of the block. The scan flops (SDFH) have
+That is 8,200 flops, every register of the block. Release 1.1 had 8,103 in
+chains of 520 and 521 (chains 0, 3, 7 and 11 true, the others inverted) and
+292 in chain 15. The 97 registers of release 1.2 joined the chains in its
+ECO, the 65 of ``clk`` into the shortest chains first, so the polarity of
+chains 0, 3, 7 and 11 and of every flop behind an inserted one changed. The
+ten spare flops of release 1.2 (section "Spare cells") are in no chain. The scan flops (SDFH) have
 only a QN output, and each link takes QN of one flop to the scan input of the
 next, so a chain inverts the data once per flop. A chain of odd length shifts
 out the complement of what it shifted in, and a flop at position ``i``
@@ -537,11 +569,83 @@ and not from an earlier stage.
 
 ``scan_en`` selects the scan input of every flop and also opens every clock
 gate. It must be held low in functional mode, which is how the func
-constraints time the block. The shift constraints hold it high and time both
-clocks at 5 ns (200 MHz) with 150 ps of setup uncertainty, and give every
-port 2 ns in and out. Capture cycles run with ``scan_en`` low and are covered by
-the func timing. Both modes hold ``scan_en`` constant, so a change of it is
-not timed and should be made while both clocks are stopped.
+constraints time the block. The shift constraints time both clocks at 5 ns
+(200 MHz) with 150 ps of setup uncertainty and give every port 2 ns in and
+out. From release 1.2 they leave ``scan_en`` free, counted from ``clk``, so
+the switch between shift and capture is timed to every scan flop and clock
+gate of both clocks at 5 ns, hold included, and capture cycles at 200 MHz are
+timed as well. With the budget's 2,000 ps at the port, ``make
+scan_enable_report`` on run ``eco_1`` gives at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan enables
+     - pins
+     - worst arrival
+     - required
+     - slack
+   * - scan flops of ``clk``
+     - 7,876
+     - 2,385.4 ps
+     - 4,796.7 ps
+     - 2,411.2 ps
+   * - clock gates of ``clk``
+     - 29
+     - 2,262.7 ps
+     - 4,787.5 ps
+     - 2,524.9 ps
+   * - scan flops of ``ring_clk``
+     - 324
+     - 2,407.5 ps
+     - 4,766.3 ps
+     - 2,358.8 ps
+   * - clock gate of ``ring_clk``
+     - 1
+     - 2,348.1 ps
+     - 4,777.8 ps
+     - 2,429.7 ps
+
+Arrivals count from the ``clk`` edge at its source. The top's budget for
+``scan_en`` is therefore 2,000 ps after the block's mean register clock
+arrival, as for every port in shift, and the block leaves 2,358.8 ps beyond
+it: a top that delivers ``scan_en`` up to 4.3 ns after that arrival still
+meets the shift period at SS. The hold of ``scan_en`` at the scan enables is
+timed with a minimum input delay of 0.
+
+Spare cells
+-----------
+
+Release 1.2 carries 17 spare clusters for metal-only changes, one beside the
+middle of each larger unit (``bi_average``, ``cand_skid``,
+``cost_accumulate``, ``cu_control``, ``interp_fetch``, ``interp_filter``,
+``interp_pack``, ``orig_skid``, ``orig_store``, ``pred_store``,
+``rank_three``, ``res_skid``, ``result_out``, ``ring_node``, ``ring_sync``,
+``satd_4x4`` and ``win_skid``), 204 cells and 22.1 um2 in all. The cells of
+a cluster are named ``spare_UNIT_N``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of one cluster
+     - count
+   * - NAND2x1, NOR2x1, INVx1
+     - 2 each
+   * - AO22x1, OA22x2, XOR2x1, BUFx2
+     - 1 each
+   * - DFFHQNx1, clock and data tied low, in no scan chain
+     - 1
+   * - TIELOx1, which ties every input of the cluster low
+     - 1
+
+The gates are dont_touch in the layout database. Their outputs are open and
+their inputs tied, so they draw leakage only. A metal-only change connects
+them by rewiring M1 and above: a 2:1 multiplexer from AO22 and an inverter, an
+enable or a clear on a signal, a bit of a compare, a buffered branch, or a
+one-bit register on the nearest clock leaf. The places of the clusters are in
+the ECO's report build/flow/reports/asap7/bipred_eval/eco/eco_spares.txt. A
+spare flop that is taken into use must also join a scan chain, or be listed
+as a flop outside scan.
 
 Hand-off views
 --------------
@@ -551,9 +655,9 @@ netlist, SPEF and GDS of the current layout, and reads each mode's views back
 in a top that holds the block alone. It compares their worst slacks with
 those of the whole sign-off in build/signoff/full, which must have been run
 on the same layout, because the comparison checks the GDS. Views of a layout
-kept elsewhere are made by setting ``HANDOFF_DB``, ``HANDOFF_SPEF``,
-``HANDOFF_NETLIST`` and ``HANDOFF_GDS`` to its files and ``HANDOFF_FROM`` to
-nothing. The files in build/handoff are:
+kept elsewhere are made by setting ``HANDOFF_DB``, ``HANDOFF_NETLIST``,
+``HANDOFF_GDS`` and ``HANDOFF_SIGNOFF`` (the folder of its sign-off run) to
+its files and ``HANDOFF_FROM`` to nothing. The files in build/handoff are:
 
 .. list-table::
    :header-rows: 1
@@ -566,8 +670,9 @@ nothing. The files in build/handoff are:
      - layout, for the merge of the chip's GDS
    * - bipred_eval.v
      - final netlist, for simulation, LVS and flat timing of the top
-   * - bipred_eval.spef
-     - routed parasitics, for flat timing with the netlist
+   * - bipred_eval_ss.spef, bipred_eval_tt.spef, bipred_eval_ff.spef
+     - sign-off's extraction of the routed layout at each corner, for flat
+       timing with the netlist
    * - scan_chains.txt
      - the flops of each scan chain in shift order, from ``scan_in``
    * - bipred_eval_func_ss.lib, bipred_eval_func_tt.lib,
@@ -584,8 +689,14 @@ nothing. The files in build/handoff are:
    * - compare.txt
      - worst setup and hold of the views against the sign-off's
 
-The timing models are made from the routed layout and its SPEF with clocks
-propagated. They carry the block's derates, and they are characterized
+The timing models are made from the routed layout with clocks propagated,
+each from sign-off's extraction of its own corner. Until release 1.1 they
+read the flow's single extraction at every corner, and the FF views of
+``route_7`` read hold 1.5 ps above sign-off for that reason. On release 1.2
+(run ``eco_1``) every view reads hold within 0.06 ps below sign-off, and
+setup below it, but for the functional model at FF, which reads setup 1.1 ps
+above sign-off (+324.6 against +323.5 ps). A top that takes the block's FF
+setup from that model should keep 1.2 ps of it in hand (runs/handoff_4.rst). They carry the block's derates, and they are characterized
 without an input driver, because the top's own driver takes that place. The
 comment of each model gives the mean clock arrivals from which its port
 budgets count. Each view session stops unless the register or memory behind

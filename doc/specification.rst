@@ -323,8 +323,17 @@ specified in *bipred_eval interface*, section "Resets".
      - constraints/func.sdc
      - scan_en = 0
    * - ``shift``
-     - constraints/shift.sdc, scan shift at 200 MHz
-     - scan_en = 1
+     - constraints/shift.sdc, scan shift and capture at 200 MHz
+     - none: scan_en is timed
+
+The shift mode leaves ``scan_en`` free, with the port budget's input delay
+of 40% of the shift period counted from clk, so that its switch between
+shift and capture is timed to the scan enable of every scan flop and clock
+gate of both clocks. Its bounds between the two clocks (set_max_delay with
+hold cut) are set between their registers, so ``scan_en`` reaches the
+ring_clk registers as a timed path at the shift period, hold included. From
+release 1.2 on, the worst arrival is reported by ``make scan_enable_report``
+and budgeted in *bipred_eval integration notes*, section "Scan".
 
 Full scan uses 16 chains. Chains 0 to 14 are on ``clk`` and chain 15 on
 ``ring_clk``, so no chain crosses a clock and no lockup latch is needed.
@@ -368,7 +377,7 @@ register and memory sees every edge.
      - the memory's chip enable
      - 0.02 to 0.69
    * - ``ring_sync`` shadow
-     - 160 registers
+     - 192 registers (160 before release 1.2)
      - a snapshot request
      - under 0.01
 
@@ -562,7 +571,48 @@ drift is:
 
 The 0.1% point of the register inputs now lies 0.2 ps beyond the margin. The
 two worst drifts are at ends that the repair left with 52 and 59 ps, and the
-worst FF hold slack at sign-off is 8.1 ps, so the margin stays at 10 ps. Scan chains are ordered by clock
+worst FF hold slack at sign-off is 8.1 ps, so the margin stays at 10 ps.
+
+The ECO of release 1.2 (run ``eco_1``) repairs on the router's estimate of
+the patched database (eco_5_repair.odb) with the same margin, and its drift
+to sign-off, over every endpoint, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints under 60 ps
+     - median
+     - 1%
+     - 0.1%
+     - worst
+   * - register inputs (6,556)
+     - -0.1 ps
+     - -7.8 ps
+     - -10.0 ps
+     - -11.9 ps
+   * - scan inputs (8,188)
+     - -0.3 ps
+     - -4.6 ps
+     - -8.1 ps
+     - -12.0 ps
+   * - macro inputs (1,076)
+     - +12.3 ps
+     - -0.5 ps
+     - -2.1 ps
+     - -2.4 ps
+
+Across the runs measured (``route_3``, ``route_5``, ``route_7`` and
+``eco_1``) the 1% point of every class lies within the margin, and the 0.1%
+point of the register and scan inputs lies between 7.0 and 10.2 ps. What
+lies beyond the margin is covered by the slack that those ends keep at the
+repair, not by the margin: drift grows with the length of a path, and the
+ends that drift by more than 10 ps had 33 to 59 ps at the repair. The ends
+that the margin protects, those within 20 ps of hold at the repair, drift by
+at most 5.0 ps on ``route_7`` (5,808 ends) and 5.8 ps on ``eco_1`` (5,715
+ends), half the margin (``python3 scripts/hold_drift.py`` with
+``--below 20``). The margin therefore stays at 10 ps for the whole layouts
+and the ECO alike. A larger margin was not tried: it would pad ends that lie
+just above 10 ps at the repair, which drift by less than 6 ps. Scan chains are ordered by clock
 leaf once the tree stands, so nearly every scan link runs between two flops
 of one leaf and needs no hold buffer (143 scan-link buffers, against 5,906 on
 ``route_3``).
@@ -576,7 +626,7 @@ limits' assumed 4 mW for each window memory and 3 mW for each other memory.
 scripts/power_record.py splits the figures by class and unit, and gives the
 enable duty of each clock gate and the clock activity of each memory
 (runs/power_1.rst for release 1.0, runs/power_2.rst for ``route_6`` and
-runs/power_3.rst for release 1.1).
+runs/power_3.rst for release 1.1, runs/power_4.rst for release 1.2).
 
 .. list-table:: Power at TT on the workload, mW
    :header-rows: 1
@@ -585,15 +635,19 @@ runs/power_3.rst for release 1.1).
      - release 1.0 (``route_5``)
      - ``route_6``
      - release 1.1 (``route_7``)
+     - release 1.2 (``eco_1``)
    * - total
      - 76.03
      - 55.89
      - 55.73
+     - 55.76
    * - memories, Liberty
      - 25.47
      - 9.46
      - 9.46
+     - 9.44
    * - memories, assumed
+     - 31.00
      - 31.00
      - 31.00
      - 31.00
@@ -601,22 +655,27 @@ runs/power_3.rst for release 1.1).
      - 19.56
      - 15.43
      - 15.27
+     - 15.31
    * - of which clock tree
      - 3.61
      - 2.48
      - 2.48
+     - 2.49
    * - of which registers
      - 9.22
      - 6.30
      - 6.28
+     - 6.32
    * - of which hold buffers
      - 0.52
      - 0.13
+     - 0.04
      - 0.04
    * - of which other logic and clock gates
      - 6.22
      - 6.52
      - 6.47
+     - 6.46
 
 Most of the saving comes from the clock gates of section "Clocks, resets and
 modes". The memory gates' share rests on the memory views, which charge the
@@ -657,26 +716,32 @@ buffers only, as for release 1.0. The hold buffers by class:
      - release 1.0 (``route_5``)
      - ``route_6``
      - release 1.1 (``route_7``)
+     - release 1.2 (``eco_1``)
    * - scan links
      - 143
      - 179
      - 100
+     - 122
    * - SRAM inputs
      - 1,528
      - 413
+     - 378
      - 378
    * - other, from input ports
      - 821
      - 860
      - 562
+     - 562
    * - other, register to register and through logic
      - 2,053
      - 1,364
+     - 384
      - 384
    * - total
      - 4,545
      - 2,816
      - 1,424
+     - 1,446
 
 The buffers from input ports are needed: an input counts from the mean
 arrival with a minimum delay of 0, and the early and late derates of the
@@ -834,3 +899,151 @@ assertion pass unknown enables before reset, because the four-state reset
 check failed on it. The netlist of release 1.1 starts at 54.2% in the fixed
 outline (6,665 um2 of standard cells with the scan flops in place, by
 scripts/check_outline.py).
+
+Release 1.2 changes the RTL once more. Commit c995388 adds ``REFINE_WINS``
+at ring address 0x15 (*bipred_eval interface*, "Register ring"). The reason
+is the encoder's: its software reads, picture by picture, how often
+refinement wins, to decide whether to keep ``CONTROL.refine`` set. The change
+adds 97 registers (``ev_refine_win`` in ``cu_control``, the counter and bits
+191 to 160 of the shadow and snapshot in ``ring_sync``) and an arm of
+``ring_node``'s read mux, and is laid out as an ECO on release 1.1's routed
+layout (section "ECO of release 1.2"), so the outline, the macros, the pins
+and every cell of release 1.1 keep their places.
+
+ECO of release 1.2
+------------------
+
+Release 1.2 is built the way a released block takes a late functional
+change: as a scripted stage on the routed database of release 1.1, with the
+start's cells kept in place.
+
+The start is release 1.1's layout ``route_7``, rebuilt by ``make start`` from
+commit 07f72be with its own scripts at six threads in build/start. Its DEF
+must match the hash in flow/start.sha256. Two rebuilds gave the same DEF,
+and the rebuild's sign-off gave every recorded figure of ``route_7`` to the
+digits recorded (runs/eco_1.rst).
+
+``make eco`` then runs the patch in one session of the router
+(flow/eco.tcl), with a database after each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it does
+   * - cones
+     - flow/eco_cones.py compares the synthesized netlists of releases 1.1
+       and 1.2. A register of 1.2 is new when 1.1 lacks it, and changed when
+       its next state reads a new register or differs on 65,536 random
+       patterns biased towards decoded conditions. That gives the 97 new
+       registers and the 32 of ``ring_node``'s ``read_rest`` and
+       ``ring_out``, and the 407 cells of their fan-in cones in the 1.2
+       netlist.
+   * - patch
+     - The new registers are created as scan flops under their own names
+       and the cone cells under new names. A cone reads each register or
+       port where the old cone of the same registers read it, behind the
+       port buffers and repair buffers of the start. The 192 gates of the old
+       read mux that are left without a load are deleted.
+   * - placement
+     - Each new register starts beside the start registers of its own array
+       or unit, and each gate at the mean place of the cells that it shares
+       nets with. Fill is taken out, every start cell is locked, and
+       detailed placement moves only the new cells.
+   * - clock and scan
+     - A new register hangs on the nearest leaf of its own branch of the
+       tree, which takes at most a quarter of the registers it already
+       drives: 33 on leaves of the ungated clk tree, 32 under the shadow gate
+       and 32 under the snapshot gate, on 16 leaves. It takes ``scan_en``
+       from the nearest leaf of the enable tree. The 65 new clk registers
+       join the shortest chains first, each after the flop of its chain
+       nearest to it, and the 32 new ring_clk registers join chain 15.
+   * - route
+     - The wires of the touched nets are removed and routed again by an
+       incremental global route.
+   * - repair
+     - Setup, slew and hold are repaired on the router's estimate with the
+       start cells locked and dont_touch, and with the start nets dont_touch
+       but for those that the patch touched and the inputs of registers on a
+       leaf that took new registers.
+   * - finish
+     - Detailed route, the start's fill back under its own names wherever no
+       new cell stands, new fill in the gaps, and the supply connections.
+       The final report and the GDS are the flow's own steps.
+
+Sign-off's ``frozen`` check holds placement, pins, pin order, outline and
+clock tree to the start, with the new registers and the spare flops named as
+new sinks of the tree and the swept gates as removed cells
+(signoff/bipred_eval.toml). The ECO's figures, from ``frozen`` and the stage's
+own report, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - count
+   * - cells added
+     - 766 (97 registers, 407 cone cells, 204 spare cells, 58 repair
+       cells)
+   * - cells removed
+     - 192, the old read mux
+   * - start cells resized or moved
+     - 0
+   * - nets rerouted
+     - 1,145
+   * - fill cells removed where new cells stand
+     - 815 of 85,686
+
+Timing of the ECO
+~~~~~~~~~~~~~~~~~
+
+Sign-off's slacks before the patch (the rebuilt start, ``route_7``) and
+after it (``eco_1``), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack
+     - before
+     - after
+   * - setup at SS, func
+     - +33.8
+     - +34.1
+   * - setup at SS, shift
+     - +761.9
+     - +751.9
+   * - E7 loop at SS
+     - +53.3
+     - +53.0
+   * - hold at SS / TT / FF
+     - +26.3 / +16.9 / +8.1
+     - +19.9 / +13.0 / +7.3
+
+The worst setup path at SS is still the filter path of release 1.1. Hold at
+FF now ends at ``ring_sync``'s existing shadow registers: the 32 new shadow
+flops load the leaves of the shadow gate, whose clock comes later, and the
+counters that feed the shadow stand on ungated leaves. Hold at SS and TT ends
+at a scan link that the new registers now feed. The repair of the ECO added
+22 hold buffers, all on the new scan links, and 36 buffers for slew and
+setup on the new nets.
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO also places 17 spare clusters for later metal-only changes, one
+beside the middle of the named cells of each unit that has 50 or more:
+``bi_average``, ``cand_skid``, ``cost_accumulate``, ``cu_control``,
+``interp_fetch``, ``interp_filter``, ``interp_pack``, ``orig_skid``,
+``orig_store``, ``pred_store``, ``rank_three``, ``res_skid``,
+``result_out``, ``ring_node``, ``ring_sync``, ``satd_4x4`` and
+``win_skid``. Each cluster holds two NAND2x1, two NOR2x1, two INVx1, one
+AO22x1, one OA22x2, one XOR2x1, one BUFx2 and one DFFHQNx1, with a TIELOx1
+that ties every input low: 204 cells and 22.1 um2 in all. The gates are
+dont_touch, so that no repair takes them. The flops are left free, because a
+dont_touch flop stops the tree builder, and they are plain flops outside the
+scan chains, with clock and data tied low, so that a later change can clock
+one from the nearest leaf by metal alone. From one cluster a metal-only
+change can build, for example, a 2:1 multiplexer (AO22 with an inverter), an
+enable or a clear on a signal, one bit of a compare (XOR2), a buffered
+branch, or a one-bit state or pipeline register. The clusters and their
+places are in the ECO's report eco_spares.txt.

@@ -32,6 +32,7 @@ place_3                        timing repair  +31.2     0         +28.6      0.0
 `hold_2 <hold_repair.rst>`_    timing, power  +39.4     0         +8.6       --        --   37,333 (--)
 `hold_3 <hold_repair.rst>`_    timing, power  +33.8     0         +8.1       --        --   37,333 (--)
 `route_7 <route_7.rst>`_       sign-off       +33.8     0         +8.1       0         0    37,333 (7,138)
+`eco_1 <eco_1.rst>`_           sign-off       +34.1     0         +7.3       --        0    37,333 (7,218)
 =============================  =============  ========  ========  =========  ========  ===  ==============
 
 ``place_3`` is ``place_2``'s flow on later RTL, and decided nothing, so it
@@ -64,6 +65,13 @@ route_7 <release_3.rst>`_, `the hand-off views of route_7 <handoff_3.rst>`_). Po
 `power_1 <power_1.rst>`_ (release 1.0), `power_2 <power_2.rst>`_
 (``route_6``) and `power_3 <power_3.rst>`_ (release 1.1, ``route_7``), the proof against release 1.0's RTL in
 `equiv_3 <equiv_3.rst>`_, and the equivalence runs of two surviving mutants
-in `mutant_equiv_1 <mutant_equiv_1.rst>`_. The equivalence check of the placed netlist gave no
+in `mutant_equiv_1 <mutant_equiv_1.rst>`_. ``eco_1`` is the layout of
+release 1.2, ``route_7`` rebuilt from its commit and patched with the
+``REFINE_WINS`` change by the ECO stage (`the record of eco_1 <eco_1.rst>`_,
+`the recorded sign-off of eco_1 <signoff_6.rst>`_, `the power of eco_1 <power_4.rst>`_, `the
+hand-off views of eco_1 <handoff_4.rst>`_, `the release run of eco_1 <release_4.rst>`_). Its
+incremental global route reported an overflow of 11, then 13, before
+rerouting the nets around it and reported no final figure, so the table
+gives none; detailed routing ended with no violation. The equivalence check of the placed netlist gave no
 answer in its first attempts (`equiv_1 <equiv_1.rst>`_) and a full
 proof once the RTL's unknown values were left free (`equiv_2 <equiv_2.rst>`_).
