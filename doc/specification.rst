@@ -997,6 +997,10 @@ own report, are:
 Timing of the ECO
 ~~~~~~~~~~~~~~~~~
 
+On six threads the ECO stage takes 59 s and its final report 31 s, against
+455 s for a whole layout of release 1.1 from synthesis to the final GDS
+(runs/eco_1.rst, "Run time").
+
 Sign-off's slacks before the patch (the rebuilt start, ``route_7``) and
 after it (``eco_1``), in ps:
 

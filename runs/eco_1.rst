@@ -148,7 +148,14 @@ estimate to sign-off is in doc/specification.rst, "Hold repair margin".
 Run time
 --------
 
-@RUNTIME@
+In a clean clone of commit 6bcbafd, on six threads, with each stage built
+alone: ``make start``, the whole layout of release 1.1 from synthesis to the
+final GDS, took 455 s; ``make synth`` of the 1.2 RTL 126 s; ``make eco``
+(cones and the router's session) 59 s; and ``make final`` (the flow's final
+report and GDS merge) 31 s. The ECO stage therefore took 1.5 minutes with
+its final report, against 7.6 minutes for a whole layout with its
+synthesis. The clone's final DEF was the same, byte for byte, as that of
+the working checkout.
 
 Not checked: the spare cells were not simulated, and no metal-only change
 was tried on them. The patch was not checked by a second tool.
