@@ -68,5 +68,7 @@ top times the ports alone, so its figures lie above the block's own
 Not checked: the Liberty views leave out the exceptions between ``clk`` and
 ``ring_clk``, so a top must declare the two clocks asynchronous itself. No
 view was checked in a tool other than the one that wrote it. The views were
-written in the working checkout, not in a clean checkout of the release
-commit; runs/release_4.rst records the release run.
+written first in the working checkout; the clean clone of release commit
+c05da5f wrote them again after its ``make signoff``, in 1 minute 53
+seconds, and its compare.txt was the same line for line
+(runs/release_4.rst).
