@@ -554,10 +554,11 @@ scan_chains.txt of release 1.2 are:
 That is 8,200 flops, every register of the block. Release 1.1 had 8,103 in
 chains of 520 and 521 (chains 0, 3, 7 and 11 true, the others inverted) and
 292 in chain 15. The 97 registers of release 1.2 joined the chains in its
-ECO, the 65 of ``clk`` into the shortest chains first, so the polarity of
-chains 0, 3, 7 and 11 and of every flop behind an inserted one changed. The
-ten spare flops of release 1.2 (section "Spare cells") are in no chain. The scan flops (SDFH) have
-only a QN output, and each link takes QN of one flop to the scan input of the
+ECO, the 65 of ``clk`` into the shortest chains first. Chains 3, 7 and 11
+therefore now shift out inverted, and a flop behind an odd number of
+inserted flops holds its bit with the other polarity than in release 1.1.
+The 17 spare flops of release 1.2 (section "Spare cells") are in no chain.
+The scan flops (SDFH) have only a QN output, and each link takes QN of one flop to the scan input of the
 next, so a chain inverts the data once per flop. A chain of odd length shifts
 out the complement of what it shifted in, and a flop at position ``i``
 (counted from 1 at ``scan_in``) holds the bit shifted in inverted ``i - 1``

@@ -83,7 +83,7 @@ Sign-off
 
     PASS  frozen       6 of 6 items passed, 309 s
             note: placement: frozen.except allows 192 changes
-            note: clock_tree: frozen.except allows 107 changes
+            note: clock_tree: frozen.except allows 114 changes
     PASS  equiv        6 of 6 items passed, 304 s
     PASS  rtl          7 of 7 items passed, 1201 s
             note: not a full proof: 3 of 26643 compare points rest on 20000 random cycles

@@ -11,7 +11,7 @@ gds = "build/final/bipred_eval.gds"
 [frozen]
 start = "build/start/src/build/final/bipred_eval.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "The 97 registers of REFINE_WINS (ev_refine_win, refine_wins, shadow and snapshot bits 191 to 160) are new sinks of the clock tree, and so are the ten spare flops, whose clock pins are tied low. The 192 gates listed by name are the old read mux of ring_node, left without a load once read_rest and ring_out took the cones of release 1.2, and swept by the ECO stage (build/flow/reports/asap7/bipred_eval/eco/eco_swept.txt). No fill is listed: the check counts none, and the ECO puts back every fill cell that no new cell covers."
+reason = "The 97 registers of REFINE_WINS (ev_refine_win, refine_wins, shadow and snapshot bits 191 to 160) are new sinks of the clock tree, and so are the 17 spare flops, whose clock pins are tied low. The 192 gates listed by name are the old read mux of ring_node, left without a load once read_rest and ring_out took the cones of release 1.2, and swept by the ECO stage (build/flow/reports/asap7/bipred_eval/eco/eco_swept.txt). No fill is listed: the check counts none, and the ECO puts back every fill cell that no new cell covers."
 except = [
     "u_cu_control.ev_refine_win*", "u_ring_sync.refine_wins*", "u_ring_sync.shadow*160*",
     "u_ring_sync.shadow*161*", "u_ring_sync.shadow*162*", "u_ring_sync.shadow*163*",
