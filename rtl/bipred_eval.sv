@@ -140,6 +140,7 @@ module bipred_eval #(
     logic [31:0] ring_vectors_outside;
     logic [31:0] ring_descriptor_drops;
     logic [31:0] ring_refine_wins;
+    logic        ring_limits_pending;
 
     ring_node #(.LANES(LANES)) u_ring_node (
         .ring_clk               (ring_clk),
@@ -156,7 +157,8 @@ module bipred_eval #(
         .ring_pairs_killed      (ring_pairs_killed),
         .ring_vectors_outside   (ring_vectors_outside),
         .ring_descriptor_drops  (ring_descriptor_drops),
-        .ring_refine_wins       (ring_refine_wins)
+        .ring_refine_wins       (ring_refine_wins),
+        .ring_limits_pending    (ring_limits_pending)
     );
 
     ring_sync u_ring_sync (
@@ -184,7 +186,8 @@ module bipred_eval #(
         .ring_pairs_killed      (ring_pairs_killed),
         .ring_vectors_outside   (ring_vectors_outside),
         .ring_descriptor_drops  (ring_descriptor_drops),
-        .ring_refine_wins       (ring_refine_wins)
+        .ring_refine_wins       (ring_refine_wins),
+        .ring_limits_pending    (ring_limits_pending)
     );
 
     // control

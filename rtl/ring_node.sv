@@ -15,10 +15,13 @@ module ring_node #(
   input  logic [31:0] ring_pairs_killed,
   input  logic [31:0] ring_vectors_outside,
   input  logic [31:0] ring_descriptor_drops,
-  input  logic [31:0] ring_refine_wins
+  input  logic [31:0] ring_refine_wins,
+  input  logic        ring_limits_pending
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4250_0100 + 32'(LANES);
+  // bits [15:8] carry the revision: 0x01 in releases 1.0 to 1.2, 0x02 from 1.3
+  localparam logic [7:0]  REVISION = 8'h02;
+  localparam logic [31:0] ID_VALUE = 32'h4250_0000 + {16'd0, REVISION, 8'd0} + 32'(LANES);
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_COST_LIMIT = 8'h01;
@@ -50,7 +53,7 @@ module ring_node #(
     case (address)
       ADDRESS_ID: read_value = ID_VALUE;
       ADDRESS_COST_LIMIT: read_value = {8'h00, cost_limit};
-      ADDRESS_CONTROL: read_value = {31'd0, refine};
+      ADDRESS_CONTROL: read_value = {ring_limits_pending, 30'd0, refine};
       ADDRESS_CU_COUNT: read_value = ring_cu_count;
       ADDRESS_PAIRS_COMPLETED: read_value = ring_pairs_completed;
       ADDRESS_PAIRS_KILLED: read_value = ring_pairs_killed;

@@ -23,7 +23,8 @@ module ring_sync (
   output logic [31:0] ring_pairs_killed,
   output logic [31:0] ring_vectors_outside,
   output logic [31:0] ring_descriptor_drops,
-  output logic [31:0] ring_refine_wins
+  output logic [31:0] ring_refine_wins,
+  output logic        ring_limits_pending
 );
 
   // Limits travel ring to core, the snapshot core to ring, each by a
@@ -105,6 +106,11 @@ module ring_sync (
       hold_fresh <= fetch_ring;
     end
   end
+
+  // CONTROL.LIMITS_PENDING: a written value waits for its transfer, or the
+  // ring's request for a transfer stands (it falls on the edge after the
+  // core's acknowledge reaches the ring, once the core holds the copy)
+  assign ring_limits_pending = limit_pending | limit_request;
 
   sync_bit #(.HAS_RESET(1'b0)) u_limit_ack_sync (
     .clk(ring_clk),

@@ -61,7 +61,8 @@ module ring_wrap_formal (
     .ring_pairs_killed(ring_pairs_killed),
     .ring_vectors_outside(ring_vectors_outside),
     .ring_descriptor_drops(ring_descriptor_drops),
-    .ring_refine_wins(ring_refine_wins)
+    .ring_refine_wins(ring_refine_wins),
+    .ring_limits_pending()
   );
 
   // ring reset, snapshot, events, snapshot
