@@ -1,48 +1,69 @@
-# Release 1.2 is an ECO on the routed layout of release 1.1 (run route_7),
-# rebuilt from that release's commit with its own scripts at six threads.
-START_COMMIT = 07f72be
+# Release 1.3 is a metal-only ECO on the routed layout of release 1.2 (run
+# eco_1), rebuilt from that release's commit with its own scripts at six
+# threads; that build rebuilds release 1.1 from its own commit in turn, from
+# this repository (GIT_DIR).
+START_COMMIT = c05da5f
 START_DIR = build/start
-START_RESULTS = $(START_DIR)/src/build/flow/results/asap7/$(TOP)/base
+START_RESULTS = $(START_DIR)/src/build/flow/results/asap7/$(TOP)/eco
 START_DEF = $(START_DIR)/src/build/final/$(TOP).def
 START_NETLIST = $(START_DIR)/src/build/synth/$(TOP).v
 START_CHAINS = $(START_DIR)/src/build/final/scan_chains.txt
+START_FLOORPLAN = $(START_DIR)/src/build/start/src/build/flow/floorplan
 
 ECO_DIR = build/eco
 ECO_RESULTS = $(CURDIR)/build/flow/results/asap7/$(TOP)/eco
 ECO_REPORTS = $(CURDIR)/build/flow/reports/asap7/$(TOP)/eco
 ECO_ROUTE_DB = $(ECO_RESULTS)/5_route.odb
 # the flow's settings for the ECO's own variant, with the start's floorplan
-ECO_FLOW_ARGS = FLOW_VARIANT=eco FLOORPLAN_DIR=$(CURDIR)/$(START_DIR)/src/build/flow/floorplan
-# hold margin of the repair on the changed paths (specification, "Hold repair margin")
-ECO_HOLD_MARGIN = 10
+ECO_FLOW_ARGS = FLOW_VARIANT=eco FLOORPLAN_DIR=$(CURDIR)/$(START_FLOORPLAN)
+ECO_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+ECO_FUNCTION_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib.gz) \
+                    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib.gz)
+# the touched nets are routed on M2 to M4 only, so that V4 and the masks
+# above it stay as they are
+ECO_BOTTOM_LAYER = M2
+ECO_TOP_LAYER = M4
 
 .PHONY: start eco
 
 build/stamps/start: FORCE
-	$(call stamp,flow/start.sha256,$(START_COMMIT))
+	$(call stamp,/dev/null,$(START_COMMIT) threads 6)
 
 build/stamps/eco: FORCE
-	$(call stamp,flow/eco_cones.py flow/eco.tcl flow/scan_procs.tcl flow/config.mk,$(ECO_HOLD_MARGIN) $(PNR_HOLD_ARGS) threads $(THREADS))
+	$(call stamp,flow/eco_cones.py flow/eco_nets.py flow/eco_metal.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_load.tcl,$(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) threads $(THREADS))
 
-# the start, whose DEF must be the one recorded for route_7 (flow/start.sha256,
-# written by sha256sum from the rebuild of runs/eco_1.rst)
+# the start, whose DEF must be the one recorded for eco_1 (flow/start.sha256);
+# the hash is checked again by every stage that reads the start
 start: $(START_DEF)
+	cd $(START_DIR)/src && sha256sum -c $(CURDIR)/flow/start.sha256
 $(START_DEF): build/stamps/start
 	rm -rf $(START_DIR) && mkdir -p $(START_DIR)/src
 	git archive $(START_COMMIT) | tar -x -C $(START_DIR)/src
-	$(MAKE) --no-print-directory -C $(START_DIR)/src final THREADS=6 > $(START_DIR)/build.log 2>&1 \
+	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(START_DIR)/src final THREADS=6 > $(START_DIR)/build.log 2>&1 \
 		|| { tail -30 $(START_DIR)/build.log; exit 1; }
-	cd $(START_DIR)/src && sha256sum -c $(CURDIR)/flow/start.sha256
 
-# patch, placement, clock and scan hook-up, repair and routing of the change
+# changed registers, the nets that the patch reads, the spare gates wired in,
+# the touched nets routed alone, and their wiring put into the start's
 eco: $(ECO_ROUTE_DB)
 $(ECO_ROUTE_DB): $(START_DEF) $(SYNTH_NETLIST) build/stamps/eco
+	cd $(START_DIR)/src && sha256sum -c --quiet $(CURDIR)/flow/start.sha256
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_DIR) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_DIR)
 	cp $(START_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_start.odb
-	cp $(START_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
+	cp $(START_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(START_CHAINS) $(ECO_REPORTS)/scan_chains_eco.txt
 	python3 flow/eco_cones.py --old $(START_NETLIST) --new $(SYNTH_NETLIST) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
-		--tcl $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/cones.txt
-	ECO_PATCH=$(CURDIR)/$(ECO_DIR)/patch.tcl ECO_CHAINS=$(CURDIR)/$(START_CHAINS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		$(FLOW_RUN) $(ECO_FLOW_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-		> $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
-	@grep "^eco:" $(ECO_DIR)/eco.log
+		--report $(ECO_DIR)/cones.txt
+	python3 flow/eco_nets.py --netlist $(START_DIR)/src/build/final/$(TOP).v --def $(START_DEF) \
+		$(foreach lib,$(ECO_FUNCTION_LIBS),--lib $(lib)) --cluster spare_ring_sync --cones $(ECO_DIR)/cones.txt \
+		--tcl $(ECO_DIR)/nets.tcl > $(ECO_DIR)/nets.txt
+	ECO_START_DB=$(ECO_RESULTS)/eco_0_start.odb ECO_NETS=$(ECO_DIR)/nets.tcl ECO_RESULTS=$(ECO_RESULTS) \
+		ECO_REPORTS=$(ECO_REPORTS) ECO_OPEN_DEF=$(ECO_DIR)/open.def $(call run_pnr,flow/eco_metal.tcl,$(ECO_DIR)/metal.log)
+	ECO_LEFS="$(ECO_LEFS)" ECO_OPEN_DEF=$(ECO_DIR)/open.def ECO_TOUCHED=$(ECO_REPORTS)/eco_touched.txt \
+		ECO_ROUTED_DEF=$(ECO_DIR)/routed.def ECO_REPORTS=$(ECO_REPORTS) ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) \
+		ECO_TOP_LAYER=$(ECO_TOP_LAYER) $(call run_pnr,flow/eco_route.tcl,$(ECO_DIR)/route.log)
+	python3 flow/eco_splice.py --open $(ECO_DIR)/open.def --routed $(ECO_DIR)/routed.def \
+		--touched $(ECO_REPORTS)/eco_touched.txt --out $(ECO_DIR)/spliced.def
+	ECO_LEFS="$(ECO_LEFS)" ECO_SPLICED_DEF=$(ECO_DIR)/spliced.def ECO_ROUTE_DB=$(ECO_RESULTS)/eco_4_spliced.odb \
+		$(call run_pnr,flow/eco_load.tcl,$(ECO_DIR)/load.log)
+	cp $(ECO_RESULTS)/eco_4_spliced.odb $@
+	@grep "^eco" $(ECO_DIR)/metal.log $(ECO_DIR)/route.log

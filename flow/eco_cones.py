@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cones of a functional change, for flow/eco.tcl to copy into a routed layout."""
+"""Cones of a functional change: the registers that are new or whose next state changed between two netlists, and their fan-in cells."""
 
 import argparse
 import gzip
@@ -414,7 +414,7 @@ def main():
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--tcl", help="patch that copies the cones, for a functional ECO")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -492,7 +492,7 @@ def main():
     for name in patched:
         cells.extend(cone(new, new.registers[name]["D"], seen))
 
-    with open(arguments.tcl, "w") as handle:
+    with open(arguments.tcl or "/dev/null", "w") as handle:
         handle.write(f"# written by flow/eco_cones.py from {arguments.old} and {arguments.new}\n")
         handle.write("set ::eco_registers {\n")
         for name in patched:
@@ -527,8 +527,8 @@ def main():
         handle.write(f"changed registers: {len(changed)}\n")
         for name, why in changed:
             handle.write(f"  changed {name} ({why})\n")
-        handle.write(f"cone cells to copy: {len(cells)}\n")
-    print(f"eco cones: {len(added)} new and {len(changed)} changed registers, {len(cells)} cells to copy")
+        handle.write(f"cone cells in the new netlist: {len(cells)}\n")
+    print(f"eco cones: {len(added)} new and {len(changed)} changed registers, {len(cells)} cells in their cones")
 
 
 if __name__ == "__main__":

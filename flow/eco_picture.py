@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of the routed GDS with the cells of the ECO marked: the copied
-cones and new registers in red, the spare clusters in white."""
+"""Picture of the routed GDS with the spare cells marked: those that the
+metal-only ECO wired in red, the others in white."""
 
 import argparse
 import re
@@ -8,13 +8,12 @@ import re
 import klayout.db as db
 import klayout.lay as lay
 
-PATCH = re.compile(r"^(eco_\d+|.*refine_win.*|u_ring_sync\.(shadow|snapshot)\\?\[1[6-9]\d\\?\].*)$")
 SPARE = re.compile(r"^spare_")
 WIRES = {(20, 0): "#3050a0", (30, 0): "#306080", (40, 0): "#407060", (50, 0): "#506040",
          (60, 0): "#604050", (70, 0): "#503060"}
 
 
-def marked_cells(def_path):
+def marked_cells(def_path, used):
     """Places of the marked components, in microns, by kind."""
     found = {"patch": [], "spare": []}
     inside = False
@@ -30,10 +29,10 @@ def marked_cells(def_path):
             if not match:
                 continue
             name, master, x, y = match.group(1), match.group(2), int(match.group(3)), int(match.group(4))
-            if SPARE.match(name):
-                found["spare"].append((master, x / 1000.0, y / 1000.0))
-            elif PATCH.match(name):
+            if name in used:
                 found["patch"].append((master, x / 1000.0, y / 1000.0))
+            elif SPARE.match(name):
+                found["spare"].append((master, x / 1000.0, y / 1000.0))
     return found
 
 
@@ -41,6 +40,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--used", required=True, help="the ECO's gate report, one used spare cell a line")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
     arguments = parser.parse_args()
@@ -51,13 +51,14 @@ def main():
     top = layout.top_cell()
     marks = {"patch": layout.layer(9001, 0), "spare": layout.layer(9002, 0)}
     counts = {}
-    for kind, cells in marked_cells(arguments.def_path).items():
+    used = {line.split()[0] for line in open(arguments.used) if line.strip()}
+    for kind, cells in marked_cells(arguments.def_path, used).items():
         counts[kind] = len(cells)
         for master, x, y in cells:
             cell = layout.cell(master)
             width, height = (cell.dbbox().width(), cell.dbbox().height()) if cell else (1.0, 1.0)
-            # each mark is drawn at least 1.5 um wide, so that it shows at the picture's scale
-            grow = max(0.0, (1.5 - width) / 2)
+            # marks are drawn at least 1.5 um wide (4 um for used cells), so that they show at the picture's scale
+            grow = max(0.0, ((4.0 if kind == "patch" else 1.5) - width) / 2)
             top.shapes(marks[kind]).insert(db.DBox(x - grow, y - grow, x + width + grow, y + height + grow))
 
     view.clear_layers()
@@ -81,7 +82,7 @@ def main():
     box = top.dbbox()
     height = int(arguments.width * box.height() / box.width()) + 1
     view.save_image(arguments.out, arguments.width, height)
-    print(f"eco picture: {counts['patch']} patch cells and {counts['spare']} spare cells marked in {arguments.out}")
+    print(f"eco picture: {counts['patch']} used and {counts['spare']} unused spare cells marked in {arguments.out}")
 
 
 if __name__ == "__main__":

@@ -3,13 +3,13 @@ GRT_DB = $(RESULTS)/5_1_grt.odb
 ROUTE_DB = $(RESULTS)/5_route.odb
 FINAL_DIR = build/final
 FINAL_DEF = $(FINAL_DIR)/$(TOP).def
-# the layout that sign-off takes: the ECO of release 1.2 (eco), or a whole
+# the layout that sign-off takes: the ECO of release 1.3 (eco), or a whole
 # layout from the netlist (base)
 LAYOUT_VARIANT ?= eco
 FINAL_RESULTS = $(CURDIR)/build/flow/results/asap7/$(TOP)/$(LAYOUT_VARIANT)
 FINAL_REPORTS = $(CURDIR)/build/flow/reports/asap7/$(TOP)/$(LAYOUT_VARIANT)
 FINAL_ROUTE_DB = $(FINAL_RESULTS)/5_route.odb
-FINAL_FLOORPLAN = $(if $(filter eco,$(LAYOUT_VARIANT)),$(START_DIR)/src/build/flow/floorplan,$(FLOORPLAN_DIR))
+FINAL_FLOORPLAN = $(if $(filter eco,$(LAYOUT_VARIANT)),$(START_FLOORPLAN),$(FLOORPLAN_DIR))
 FINAL_FLOW_ARGS = $(if $(filter eco,$(LAYOUT_VARIANT)),$(ECO_FLOW_ARGS),FLOW_VARIANT=base)
 FINAL_CHAINS = $(if $(filter eco,$(LAYOUT_VARIANT)),$(FINAL_REPORTS)/scan_chains_eco.txt,$(FINAL_REPORTS)/scan_chains_cts.txt)
 FLOW_LOGS = build/flow/logs/asap7/$(TOP)/base
@@ -84,12 +84,13 @@ signoff: $(FINAL_DEF)
 	python3 scripts/check_scan.py $(FINAL_DIR)/$(TOP).v || status=1; \
 	exit $$status
 
-# picture of the routed layout for the README; the ECO's picture marks its
-# patch and spare cells on the GDS
+# picture of the routed layout for the README; the ECO's picture marks the
+# spare cells, those that the change used in red
 layout_picture: doc/layout.png
 doc/layout.png: $(FINAL_DEF)
 ifeq ($(LAYOUT_VARIANT),eco)
-	python3 flow/eco_picture.py --gds $(FINAL_DIR)/$(TOP).gds --def $(FINAL_DEF) --out $@ --width 900 \
+	python3 flow/eco_picture.py --gds $(FINAL_DIR)/$(TOP).gds --def $(FINAL_DEF) --used $(ECO_REPORTS)/eco_gates.txt \
+		--out $@ --width 900 \
 		> $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 else
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$@ IMAGE_WIDTH=900 \

@@ -6,61 +6,13 @@ synth = "build/synth/bipred_eval.v"
 def = "build/final/bipred_eval.def"
 gds = "build/final/bipred_eval.gds"
 
-# release 1.2 is an ECO on the routed layout of release 1.1 (run route_7),
-# rebuilt by make start from its own commit
+# release 1.3 is a metal-only ECO on the routed layout of release 1.2 (run
+# eco_1), rebuilt by make start from its own commit; the patch uses spare
+# gates and routes the touched nets on M2 to M4, so V4 and above are held
 [frozen]
 start = "build/start/src/build/final/bipred_eval.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "The 97 registers of REFINE_WINS (ev_refine_win, refine_wins, shadow and snapshot bits 191 to 160) are new sinks of the clock tree, and so are the 17 spare flops, whose clock pins are tied low. The 192 gates listed by name are the old read mux of ring_node, left without a load once read_rest and ring_out took the cones of release 1.2, and swept by the ECO stage (build/flow/reports/asap7/bipred_eval/eco/eco_swept.txt). No fill is listed: the check counts none, and the ECO puts back every fill cell that no new cell covers."
-except = [
-    "u_cu_control.ev_refine_win*", "u_ring_sync.refine_wins*", "u_ring_sync.shadow*160*",
-    "u_ring_sync.shadow*161*", "u_ring_sync.shadow*162*", "u_ring_sync.shadow*163*",
-    "u_ring_sync.shadow*164*", "u_ring_sync.shadow*165*", "u_ring_sync.shadow*166*",
-    "u_ring_sync.shadow*167*", "u_ring_sync.shadow*168*", "u_ring_sync.shadow*169*",
-    "u_ring_sync.shadow*170*", "u_ring_sync.shadow*171*", "u_ring_sync.shadow*172*",
-    "u_ring_sync.shadow*173*", "u_ring_sync.shadow*174*", "u_ring_sync.shadow*175*",
-    "u_ring_sync.shadow*176*", "u_ring_sync.shadow*177*", "u_ring_sync.shadow*178*",
-    "u_ring_sync.shadow*179*", "u_ring_sync.shadow*180*", "u_ring_sync.shadow*181*",
-    "u_ring_sync.shadow*182*", "u_ring_sync.shadow*183*", "u_ring_sync.shadow*184*",
-    "u_ring_sync.shadow*185*", "u_ring_sync.shadow*186*", "u_ring_sync.shadow*187*",
-    "u_ring_sync.shadow*188*", "u_ring_sync.shadow*189*", "u_ring_sync.shadow*190*",
-    "u_ring_sync.shadow*191*", "u_ring_sync.snapshot*160*", "u_ring_sync.snapshot*161*",
-    "u_ring_sync.snapshot*162*", "u_ring_sync.snapshot*163*", "u_ring_sync.snapshot*164*",
-    "u_ring_sync.snapshot*165*", "u_ring_sync.snapshot*166*", "u_ring_sync.snapshot*167*",
-    "u_ring_sync.snapshot*168*", "u_ring_sync.snapshot*169*", "u_ring_sync.snapshot*170*",
-    "u_ring_sync.snapshot*171*", "u_ring_sync.snapshot*172*", "u_ring_sync.snapshot*173*",
-    "u_ring_sync.snapshot*174*", "u_ring_sync.snapshot*175*", "u_ring_sync.snapshot*176*",
-    "u_ring_sync.snapshot*177*", "u_ring_sync.snapshot*178*", "u_ring_sync.snapshot*179*",
-    "u_ring_sync.snapshot*180*", "u_ring_sync.snapshot*181*", "u_ring_sync.snapshot*182*",
-    "u_ring_sync.snapshot*183*", "u_ring_sync.snapshot*184*", "u_ring_sync.snapshot*185*",
-    "u_ring_sync.snapshot*186*", "u_ring_sync.snapshot*187*", "u_ring_sync.snapshot*188*",
-    "u_ring_sync.snapshot*189*", "u_ring_sync.snapshot*190*", "u_ring_sync.snapshot*191*",
-    "spare_*", "_46902_", "_46949_", "_46953_", "_46958_", "_46962_", "_46968_", "_46972_",
-    "_46975_", "_46979_", "_46982_", "_46985_", "_46912_", "_46988_", "_46991_", "_46995_",
-    "_46998_", "_46916_", "_46920_", "_46924_", "_46928_", "_46932_", "_46937_", "_46941_",
-    "_46945_", "_46796_", "_46808_", "_46847_", "_46857_", "_46866_", "_46876_", "_46884_",
-    "_46891_", "_46901_", "_46948_", "_46952_", "_46957_", "_46961_", "_46967_", "_46971_",
-    "_46974_", "_46978_", "_46981_", "_46984_", "_46911_", "_46987_", "_46990_", "_46994_",
-    "_46997_", "_46915_", "_46919_", "_46923_", "_46927_", "_46931_", "_46936_", "_46940_",
-    "rebuffer3860", "_46944_", "_46795_", "_46807_", "_46846_", "_46856_", "_46865_", "_46872_",
-    "_46875_", "_46883_", "_46887_", "_46890_", "_46894_", "_46903_", "_46946_", "_46947_",
-    "_46951_", "_46950_", "_46956_", "_46959_", "_46960_", "_46965_", "_46969_", "_46970_",
-    "_46973_", "_46977_", "_46976_", "_46980_", "_46983_", "_46910_", "_46907_", "_46986_",
-    "_46989_", "_46993_", "_46992_", "_46996_", "_46913_", "_46914_", "_46918_", "_46917_",
-    "_46922_", "_46921_", "_46926_", "_46925_", "_46930_", "_46929_", "_46934_", "_46933_",
-    "_46939_", "_46938_", "_46900_", "_46942_", "_46943_", "_46762_", "_46765_", "_46769_",
-    "_46794_", "_46806_", "_46845_", "_46855_", "_46771_", "_46853_", "_46854_", "_46864_",
-    "_46862_", "_46863_", "_46871_", "_46873_", "_46874_", "_46880_", "_46881_", "_46882_",
-    "_46886_", "_46888_", "_46889_", "_46804_", "_46892_", "_46893_", "_46904_", "_46905_",
-    "_46906_", "_46908_", "_46909_", "_46954_", "_46955_", "_46963_", "_46964_", "_46770_",
-    "_46786_", "_46791_", "_46802_", "_46803_", "_46805_", "_46815_", "_46816_", "_46817_",
-    "_46852_", "rebuffer1194", "_46780_", "_46783_", "_46788_", "rebuffer3600", "rebuffer3601",
-    "_46861_", "_46870_", "_46879_", "_46885_", "_46787_", "_46789_", "_46790_", "_46761_",
-    "_46801_", "_46814_", "_46850_", "_46851_", "_46849_", "_46782_", "_46777_", "_46860_",
-    "_46859_", "_46868_", "_46878_", "_46800_", "_46799_", "_46813_", "_46848_", "_46858_",
-    "_46867_", "_46877_", "_46775_", "rebuffer708", "_46811_", "_46812_", "_46810_", "_46809_",
-    "_46759_", "_46758_"
-]
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 
 [[mode]]
 name = "func"
