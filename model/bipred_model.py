@@ -385,6 +385,154 @@ def kill_points(outcome, cost_limit=COST_LIMIT_RESET):
     return points
 
 
+# ring registers
+
+ID_BASE = 0x42500000
+# ID bits [15:8]: 0x01 in releases 1.0 to 1.2, 0x02 from release 1.3
+REVISION = 0x02
+LIMITS_PENDING = 1 << 31
+
+
+def id_value(lanes, revision=REVISION):
+    """ID register: 0x42500200 + LANES from release 1.3."""
+    return ID_BASE + (revision << 8) + lanes
+
+
+def control_value(refine, pending):
+    """CONTROL as read: bit 31 LIMITS_PENDING, bit 0 refine, the rest zero."""
+    return (LIMITS_PENDING if pending else 0) | (1 if refine else 0)
+
+
+def control_written(value):
+    """The refine bit that a write of value to CONTROL sets; bit 31 is read-only."""
+    return value & 1
+
+
+# Ring-edge model of the limit transfer of ring_sync. Edges are rising
+# ring_clk edges, numbered from 0, with the ring quiet before edge 0. The
+# timing holds while clk runs at least five times as fast as ring_clk:
+# - the core's acknowledge reaches the ring two edges after it samples the
+#   request, so the ring sees on edge n the request as it stood after n - 3;
+# - a transfer starts on edge n when the ring reset does not act, the request
+#   and that acknowledge are low, and either a limit write lands on n, or a
+#   written value waits (pending) or the core's fetch stands and no write to
+#   this node is due (its header or bytes 1 to 4 arrive on n);
+# - the request falls on the edge on which the acknowledge is seen high;
+# - a limit write that does not start a transfer sets pending;
+# - the core's fetch after a core reset is sampled by the ring on the first
+#   edge after it rises (R1) and seen by the start logic from R1 + 2 (R3); a
+#   transfer that starts while it is seen serves it, and the core lowers it
+#   before the next edge;
+# - the ring reset, on the edges on which it acts, clears the request and
+#   pending and starts nothing, and limit writes on those edges do not land.
+# LIMITS_PENDING after an edge is request | pending. A read takes it as it
+# stands after the edge before the one that brings byte 2 of the read.
+
+def header_to_byte2(header_edge):
+    """Edge that brings byte 2 of a packet whose header arrives on header_edge."""
+    return header_edge + 2
+
+
+def header_to_byte5(header_edge):
+    """Edge that brings byte 5 of a packet whose header arrives on header_edge."""
+    return header_edge + 5
+
+
+def ring_reset_edges(port_low_edge, port_high_edge):
+    """Edges on which the ring reset acts, as an inclusive (first, last) pair.
+
+    port_low_edge is the first edge after ring_rst_n falls, port_high_edge the
+    first edge after it rises again: the two-flop synchronizer makes the
+    reset act from the third edge after the fall to the second after the rise.
+    """
+    return (port_low_edge + 2, port_high_edge + 1)
+
+
+def fetch_rise_ns(release_ns, clk_period_ns, clk_first_rise_ns):
+    """Time at which the core raises its fetch after rst_n rises at release_ns.
+
+    The two-flop synchronizer of rst_n samples it on rising clk edges; the core
+    leaves reset after the second rising edge that sees rst_n high and raises
+    the fetch on the third. release_ns must lie between clk edges.
+    """
+    k = 0
+    seen = 0
+    while True:
+        edge = clk_first_rise_ns + k * clk_period_ns
+        if edge > release_ns:
+            seen += 1
+            if seen == 3:
+                return edge
+        k += 1
+
+
+def first_ring_edge_after(time_ns, ring_period_ns, ring_first_rise_ns):
+    """Index of the first rising ring_clk edge later than time_ns."""
+    n = 0
+    while ring_first_rise_ns + n * ring_period_ns <= time_ns:
+        n += 1
+    return n
+
+
+def limit_transfer(last_edge, limit_writes=(), other_writes=(), fetches=(), ring_resets=(), ack_edges=3):
+    """Request and pending after each edge 0 to last_edge.
+
+    limit_writes: edges that bring byte 5 of a write to COST_LIMIT or CONTROL.
+    other_writes: edges that bring byte 5 of a write to another address of this
+    node (such a write is only due, it starts no transfer).
+    fetches: R1 of each fetch of the core after a core reset.
+    ring_resets: (first, last) edges on which the ring reset acts.
+    ack_edges: the ring sees on edge n the request as it stood after edge
+    n - ack_edges; 3 while clk runs at least five times as fast as ring_clk,
+    more with a slower clk (which also delays the end of a fetch).
+    Returns a list of (request, pending) indexed by edge.
+    """
+    limit_writes = set(limit_writes)
+    writes = sorted(limit_writes | set(other_writes))
+    request = pending = False
+    history = []
+    served = set()
+    served_edge = {}
+    for n in range(last_edge + 1):
+        acting = any(first <= n <= last for first, last in ring_resets)
+        due = any(landing - 5 <= n <= landing - 1 for landing in writes)
+        limit_write = n in limit_writes and not acting
+        ack = n >= ack_edges and history[n - ack_edges][0]
+        # the fetch as the start logic sees it on edge n: the core's level at n - 2
+        fetch = False
+        for index, r1 in enumerate(fetches):
+            level_edge = n - 2
+            if level_edge >= r1 and (index not in served or level_edge <= served_edge[index]):
+                fetch = True
+        start = not acting and not request and not ack and (limit_write or ((pending or fetch) and not due))
+        if start and fetch:
+            for index, r1 in enumerate(fetches):
+                if index not in served and n - 2 >= r1:
+                    served.add(index)
+                    served_edge[index] = n
+        if acting:
+            request = pending = False
+        else:
+            if start:
+                request = True
+            elif ack:
+                request = False
+            if start:
+                pending = False
+            elif limit_write:
+                pending = True
+        history.append((request, pending))
+    return history
+
+
+def limits_pending(byte2_edge, **events):
+    """LIMITS_PENDING returned by a read whose byte 2 arrives on byte2_edge."""
+    if byte2_edge < 1:
+        return 0
+    request, pending = limit_transfer(byte2_edge - 1, **events)[byte2_edge - 1]
+    return int(request or pending)
+
+
 # case files
 
 def read_hex(path):

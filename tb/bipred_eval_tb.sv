@@ -3,9 +3,11 @@ module bipred_eval_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // the identity register carries the lane count of the default build
+  // the identity register carries the revision in bits [15:8] (0x02 from
+  // release 1.3) and the lane count of the default build
   localparam int LANES = 6;
-  localparam logic [31:0] ID_VALUE = 32'h42500100 + LANES;
+  localparam logic [31:0] ID_VALUE = 32'h42500200 + LANES;
+  localparam logic [31:0] ID_RELEASE_1_3 = 32'h42500206;
 
   localparam int CAND_DEPTH = 16384;
   localparam int WIN_DEPTH = 65536;
@@ -15,6 +17,7 @@ module bipred_eval_tb;
   localparam int HOLD_CYCLES = 6000;
   localparam int LIMIT_TRIALS = 12;
   localparam int LIMIT_WRITES = 4;
+  localparam string REFINE_CASE = "kills";
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_COST_LIMIT = 8'h01;
@@ -79,6 +82,9 @@ module bipred_eval_tb;
   int packets_returned;
   int writes_landed;
   realtime landed_time;
+  int control_reads;
+  logic last_pending;
+  logic pending_rule = 1'b1;
 
   string test_name = "";
   string case_name = "";
@@ -133,9 +139,11 @@ module bipred_eval_tb;
   );
 
   ring_master u_ring (
-    .ring_clk(ring_clk), .ring_rst_n(ring_rst_n), .random_idle(random_idle), .seed(seed ^ 32'h5555),
-    .ring_in(ring_in), .ring_out(ring_out), .packets_returned(packets_returned),
-    .writes_landed(writes_landed), .landed_time(landed_time)
+    .ring_clk(ring_clk), .ring_rst_n(ring_rst_n), .clk(clk), .rst_n(rst_n), .pending_rule(pending_rule),
+    .random_idle(random_idle),
+    .seed(seed ^ 32'h5555), .ring_in(ring_in), .ring_out(ring_out), .packets_returned(packets_returned),
+    .writes_landed(writes_landed), .landed_time(landed_time), .control_reads(control_reads),
+    .last_pending(last_pending)
   );
 
   bipred_eval dut (
@@ -301,11 +309,119 @@ module bipred_eval_tb;
   endtask
 
   // ring steps
+
+  // CONTROL reads {LIMITS_PENDING, 30'b0, refine}. The ring master checks
+  // every CONTROL read against its model of both bits (last_pending is the
+  // bit 31 it expected for the packet just pulled); these check the refine
+  // the caller expects, and a LIMITS_PENDING the caller states
+  task automatic check_control(input logic [31:0] seen, input logic refine, input string name);
+    if (seen !== {last_pending, 30'd0, refine}) begin
+      fail($sformatf("%s (CONTROL): expected %h seen %h", name, {last_pending, 30'd0, refine}, seen));
+    end
+  endtask
+
+  task automatic check_pending(input logic [31:0] seen, input logic refine, input logic pending, input string name);
+    if (last_pending !== pending) begin
+      fail($sformatf("%s: the bench's rule gives LIMITS_PENDING %b where %b is stated", name, last_pending, pending));
+    end
+    if (seen !== {pending, 30'd0, refine}) begin
+      fail($sformatf("%s (CONTROL): expected %h seen %h", name, {pending, 30'd0, refine}, seen));
+    end
+  endtask
+
+  task automatic expect_control(input logic refine, input string name);
+    logic [31:0] seen;
+    u_ring.read_register(ADDRESS_CONTROL, seen);
+    check_control(seen, refine, name);
+  endtask
+
+  task automatic pull_write(input logic [7:0] header, input logic [7:0] address, input logic [31:0] value);
+    logic [7:0] header_expected;
+    logic [7:0] header_back;
+    logic [7:0] address_back;
+    logic [31:0] data_back;
+    header_expected = header;
+    if (!header[5] && header[4:0] == 5'd0) begin
+      header_expected = header | 8'h20;
+    end else if (!header[5]) begin
+      header_expected = {header[7:5], header[4:0] - 5'd1};
+    end
+    u_ring.pull_packet(header_back, address_back, data_back);
+    if (header_back !== header_expected || address_back !== address || data_back !== value) begin
+      fail($sformatf("write %h %h %h: expected %h %h %h back, seen %h %h %h", header, address, value,
+                     header_expected, address, value, header_back, address_back, data_back));
+    end
+  endtask
+
+  task automatic pull_control(input logic refine, input logic pending, input string name);
+    logic [7:0] header_back;
+    logic [7:0] address_back;
+    logic [31:0] data_back;
+    u_ring.pull_packet(header_back, address_back, data_back);
+    if (header_back !== 8'hA0 || address_back !== ADDRESS_CONTROL) begin
+      fail($sformatf("%s: expected a read of CONTROL back (a0 02), seen %h %h", name, header_back, address_back));
+    end
+    check_pending(data_back, refine, pending, name);
+  endtask
+
+  // A write and a read of CONTROL queued together, with idle bytes between:
+  // the write's byte 5 arrives on edge E and the read's byte 2 on E + idle + 3.
+  // LIMITS_PENDING stands after E, E + 1 and E + 2, so it reads 1 with no
+  // idle byte and 0 with one or more, unless a transfer was running.
+  task automatic write_then_control(input logic [7:0] header, input logic [7:0] address, input logic [31:0] value,
+                                    input int idle, input logic refine, input logic pending, input string name);
+    u_ring.push_packet(header, address, value);
+    u_ring.push_idle(idle);
+    u_ring.push_packet(8'h80, ADDRESS_CONTROL, 32'h0);
+    pull_write(header, address, value);
+    pull_control(refine, pending, name);
+  endtask
+
+  // Core reset released at a chosen time: rst_n rises at the first falling
+  // clk edge after a rising ring_clk edge T (0.3 ns after it with the
+  // bench's clocks), so the synchronizer's two edges and the fetch's one put
+  // the fetch 2.8 ns after T, and the ring samples it first on T + 1 (R1)
+  // whether the synchronizer takes two or three clk cycles; the transfer can
+  // start on R3. The bytes arrive from edge R1 + lead on (a negative lead
+  // queues them before T, with the core still in reset): lead idle bytes, an
+  // optional write (header not zero), gap idle bytes, then two reads of
+  // CONTROL whose LIMITS_PENDING is stated.
+  task automatic release_with_reads(input int lead, input logic [7:0] write_header, input logic [7:0] write_address,
+                                    input logic [31:0] write_value, input int gap, input logic refine,
+                                    input logic first_pending, input logic second_pending, input logic start_links,
+                                    input string name);
+    realtime edge_time;
+    @(posedge ring_clk);
+    u_ring.push_idle(lead > 0 ? lead : 0);
+    if (write_header != 8'h00) begin
+      u_ring.push_packet(write_header, write_address, write_value);
+    end
+    u_ring.push_idle(gap);
+    u_ring.push_packet(8'h80, ADDRESS_CONTROL, 32'h0);
+    u_ring.push_packet(8'h80, ADDRESS_CONTROL, 32'h0);
+    repeat (lead < 0 ? -lead : 0) @(posedge ring_clk);
+    edge_time = $realtime;
+    @(negedge clk);
+    rst_n = 1'b1;
+    if (start_links) begin
+      start_traffic();
+    end
+    if (write_header != 8'h00) begin
+      pull_write(write_header, write_address, write_value);
+    end
+    pull_control(refine, first_pending, {name, ", first read"});
+    pull_control(refine, second_pending, {name, ", second read"});
+    if (u_ring.fetch_rise_time <= edge_time || u_ring.fetch_rise_time >= edge_time + ring_period_ns - period_ns) begin
+      fail($sformatf("%s: the fetch rose %0.1f ns after the ring edge, outside the cycle before R1", name,
+                     u_ring.fetch_rise_time - edge_time));
+    end
+  endtask
+
   task automatic program_limits();
     u_ring.write_register(ADDRESS_COST_LIMIT, info[4]);
     u_ring.write_register(ADDRESS_CONTROL, info[5]);
     u_ring.expect_register(ADDRESS_COST_LIMIT, info[4] & 32'h00FFFFFF, "COST_LIMIT");
-    u_ring.expect_register(ADDRESS_CONTROL, info[5] & 32'h00000001, "CONTROL");
+    expect_control(info[5][0], "CONTROL");
   endtask
 
   task automatic check_counters();
@@ -362,14 +478,15 @@ module bipred_eval_tb;
 
     // identity and read-write registers
     u_ring.expect_register(ADDRESS_ID, ID_VALUE, "ID");
+    u_ring.expect_register(ADDRESS_ID, ID_RELEASE_1_3, "ID of release 1.3 at six lanes");
     u_ring.expect_register(ADDRESS_COST_LIMIT, 32'h00FFFFFF, "COST_LIMIT after reset");
-    u_ring.expect_register(ADDRESS_CONTROL, 32'h00000001, "CONTROL after reset");
+    expect_control(1'b1, "CONTROL after reset");
     u_ring.write_register(ADDRESS_COST_LIMIT, 32'hFF123456);
     u_ring.expect_register(ADDRESS_COST_LIMIT, 32'h00123456, "COST_LIMIT");
     u_ring.write_register(ADDRESS_CONTROL, 32'hFFFFFFFE);
-    u_ring.expect_register(ADDRESS_CONTROL, 32'h00000000, "CONTROL");
+    expect_control(1'b0, "CONTROL");
     u_ring.write_register(ADDRESS_CONTROL, 32'h80000001);
-    u_ring.expect_register(ADDRESS_CONTROL, 32'h00000001, "CONTROL");
+    expect_control(1'b1, "CONTROL");
     u_ring.write_register(ADDRESS_COST_LIMIT, 32'h00A5005A);
     u_ring.expect_register(ADDRESS_COST_LIMIT, 32'h00A5005A, "COST_LIMIT");
 
@@ -386,7 +503,7 @@ module bipred_eval_tb;
       u_ring.expect_register(unmapped[i], 32'h0, "unmapped address");
     end
     u_ring.expect_register(ADDRESS_COST_LIMIT, 32'h00A5005A, "COST_LIMIT after unmapped writes");
-    u_ring.expect_register(ADDRESS_CONTROL, 32'h00000001, "CONTROL after unmapped writes");
+    expect_control(1'b1, "CONTROL after unmapped writes");
 
     // packets for other nodes
     check_packet(8'hC1, ADDRESS_COST_LIMIT, 32'hDEADBEEF, 8'hC0, 32'hDEADBEEF);
@@ -398,7 +515,7 @@ module bipred_eval_tb;
     check_packet(8'hA0, ADDRESS_ID, 32'h55AA55AA, 8'hA0, 32'h55AA55AA);
     check_packet(8'hBF, ADDRESS_ID, 32'h01020304, 8'hBF, 32'h01020304);
     u_ring.expect_register(ADDRESS_COST_LIMIT, 32'h00A5005A, "COST_LIMIT after passing packets");
-    u_ring.expect_register(ADDRESS_CONTROL, 32'h00000001, "CONTROL after passing packets");
+    expect_control(1'b1, "CONTROL after passing packets");
 
     // packets back to back
     u_ring.push_packet(8'hC0, ADDRESS_COST_LIMIT, 32'h00345678);
@@ -416,6 +533,68 @@ module bipred_eval_tb;
     if (header_back !== 8'hA0 || data_back !== ID_VALUE) begin
       fail($sformatf("back-to-back read of ID: expected a0 %h seen %h %h", ID_VALUE, header_back, data_back));
     end
+
+    pending_register_checks();
+  endtask
+
+  // CONTROL bit 31 LIMITS_PENDING, with the core out of reset and idle: a
+  // write to COST_LIMIT or CONTROL whose byte 5 arrives on edge E raises it
+  // after E, E + 1 and E + 2; a read whose byte 2 arrives on E + 3 (header
+  // right after the write) returns 1, one on E + 4 or later 0
+  task automatic pending_register_checks();
+    write_then_control(8'hC0, ADDRESS_CONTROL, 32'h00000000, 0, 1'b0, 1'b1, "read right after a write of CONTROL");
+    write_then_control(8'hC0, ADDRESS_CONTROL, 32'h00000001, 1, 1'b1, 1'b0, "read one idle byte after a write of CONTROL");
+    write_then_control(8'hC0, ADDRESS_COST_LIMIT, 32'h00123456, 0, 1'b1, 1'b1, "read right after a write of COST_LIMIT");
+    write_then_control(8'hC0, ADDRESS_COST_LIMIT, 32'h00A5005A, 1, 1'b1, 1'b0, "read one idle byte after a write of COST_LIMIT");
+    write_then_control(8'hC0, ADDRESS_COST_LIMIT, 32'h00A5005A, 4, 1'b1, 1'b0, "read four idle bytes after a write of COST_LIMIT");
+    u_ring.expect_register(ADDRESS_COST_LIMIT, 32'h00A5005A, "COST_LIMIT after the pending checks");
+
+    // bit 31 of a write to CONTROL is ignored
+    write_then_control(8'hC0, ADDRESS_CONTROL, 32'h80000000, 1, 1'b0, 1'b0, "CONTROL written 80000000");
+    write_then_control(8'hC0, ADDRESS_CONTROL, 32'h80000001, 0, 1'b1, 1'b1, "CONTROL written 80000001, read right after");
+    expect_control(1'b1, "CONTROL after writes with bit 31 set");
+
+    // writes to other addresses of this node, and to other nodes, start no transfer
+    write_then_control(8'hC0, ADDRESS_ID, 32'hFFFFFFFF, 0, 1'b1, 1'b0, "read right after a write of ID");
+    u_ring.expect_register(ADDRESS_ID, ID_RELEASE_1_3, "ID after a write");
+    write_then_control(8'hC0, ADDRESS_SNAPSHOT, 32'h00000000, 0, 1'b1, 1'b0, "read right after a write of SNAPSHOT");
+    write_then_control(8'hC0, ADDRESS_REFINE_WINS, 32'hFFFFFFFF, 0, 1'b1, 1'b0, "read right after a write of REFINE_WINS");
+    write_then_control(8'hC0, 8'h04, 32'hFFFFFFFF, 0, 1'b1, 1'b0, "read right after a write of an unmapped address");
+    write_then_control(8'hC1, ADDRESS_CONTROL, 32'h00000000, 0, 1'b1, 1'b0, "read right after a write of another node's CONTROL");
+    write_then_control(8'hE0, ADDRESS_CONTROL, 32'h00000000, 0, 1'b1, 1'b0, "read right after a done write of CONTROL");
+
+    // writes back to back: the second's byte 5 arrives on E + 6, as the
+    // acknowledge of the first has fallen, and starts at once
+    u_ring.push_packet(8'hC0, ADDRESS_COST_LIMIT, 32'h00345678);
+    u_ring.push_packet(8'hC0, ADDRESS_CONTROL, 32'h00000000);
+    u_ring.push_packet(8'h80, ADDRESS_CONTROL, 32'h0);
+    pull_write(8'hC0, ADDRESS_COST_LIMIT, 32'h00345678);
+    pull_write(8'hC0, ADDRESS_CONTROL, 32'h00000000);
+    pull_control(1'b0, 1'b1, "read right after two writes back to back");
+    u_ring.push_packet(8'hC0, ADDRESS_CONTROL, 32'h00000001);
+    u_ring.push_packet(8'hC0, ADDRESS_COST_LIMIT, 32'h00A5005A);
+    u_ring.push_idle(1);
+    u_ring.push_packet(8'h80, ADDRESS_CONTROL, 32'h0);
+    pull_write(8'hC0, ADDRESS_CONTROL, 32'h00000001);
+    pull_write(8'hC0, ADDRESS_COST_LIMIT, 32'h00A5005A);
+    pull_control(1'b1, 1'b0, "read one idle byte after two writes back to back");
+
+    // three writes back to back, then two reads back to back: the first read
+    // (byte 2 on E + 3 of the last write) returns 1, the second (E + 9) 0
+    u_ring.push_packet(8'hC0, ADDRESS_CONTROL, 32'h00000000);
+    u_ring.push_packet(8'hC0, ADDRESS_COST_LIMIT, 32'h00123456);
+    u_ring.push_packet(8'hC0, ADDRESS_CONTROL, 32'h00000001);
+    u_ring.push_packet(8'h80, ADDRESS_CONTROL, 32'h0);
+    u_ring.push_packet(8'h80, ADDRESS_CONTROL, 32'h0);
+    pull_write(8'hC0, ADDRESS_CONTROL, 32'h00000000);
+    pull_write(8'hC0, ADDRESS_COST_LIMIT, 32'h00123456);
+    pull_write(8'hC0, ADDRESS_CONTROL, 32'h00000001);
+    pull_control(1'b1, 1'b1, "first read right after three writes back to back");
+    pull_control(1'b1, 1'b0, "second read right after three writes back to back");
+
+    u_ring.write_register(ADDRESS_COST_LIMIT, 32'h00A5005A);
+    u_ring.expect_register(ADDRESS_COST_LIMIT, 32'h00A5005A, "COST_LIMIT after the pending checks");
+    expect_control(1'b1, "CONTROL after the pending checks");
   endtask
 
   // traffic
@@ -469,6 +648,12 @@ module bipred_eval_tb;
     if (limit_seen !== (info[4] & 32'h00FFFFFF)) begin
       fail($sformatf("COST_LIMIT during core reset: expected %h seen %h", info[4] & 32'h00FFFFFF, limit_seen));
     end
+
+    // a transfer that starts during the core reset ends as usual (the same
+    // values, so the copy the core holds does not change)
+    write_then_control(8'hC0, ADDRESS_COST_LIMIT, info[4], 0, info[5][0], 1'b1, "read right after a write during core reset");
+    write_then_control(8'hC0, ADDRESS_CONTROL, info[5], 1, info[5][0], 1'b0, "read one idle byte after a write during core reset");
+
     limits_before = {info[4], info[5]};
     load_case({"tests/cases/", case_name, "_after"});
     if ({info[4], info[5]} != limits_before) begin
@@ -476,9 +661,64 @@ module bipred_eval_tb;
     end
     repeat (8) @(posedge clk);
 
+    // the fetch's transfer runs R3 to R5: the first read (byte 2 on R4)
+    // returns 1, the second (byte 2 on R10) 0
+    release_with_reads(1, 8'h00, 8'h00, 32'h0, 0, info[5][0], 1'b1, 1'b0, 1'b1, "core reset in mid-traffic");
+  endtask
+
+  // Core resets at rest, released at a chosen time (release_with_reads): the
+  // fetch's transfer starts on R3 unless a write to this node is due there,
+  // which then carries it or holds it back until its byte 5; LIMITS_PENDING
+  // stands after the start edge and the two after it
+  task automatic fetch_window_step(input int lead, input logic [7:0] write_header, input logic [7:0] write_address,
+                                   input logic [31:0] write_value, input int gap, input logic first_pending,
+                                   input logic second_pending, input string name);
+    @(posedge clk);
+    flush = 1'b1;
+    active = 1'b0;
     @(negedge clk);
-    rst_n = 1'b1;
-    start_traffic();
+    rst_n = 1'b0;
+    repeat (5) @(posedge ring_clk);
+    release_with_reads(lead, write_header, write_address, write_value, gap, info[5][0], first_pending, second_pending,
+                       1'b0, name);
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  task automatic fetch_window_checks();
+    logic [31:0] limit;
+    limit = info[4] & 32'h00FFFFFF;
+    // reads alone: byte 2 on R3 to R7, then six edges later
+    fetch_window_step(0, 8'h00, 8'h00, 32'h0, 0, 1'b0, 1'b0, "fetch, read on R3");
+    fetch_window_step(1, 8'h00, 8'h00, 32'h0, 0, 1'b1, 1'b0, "fetch, read on R4");
+    fetch_window_step(2, 8'h00, 8'h00, 32'h0, 0, 1'b1, 1'b0, "fetch, read on R5");
+    fetch_window_step(3, 8'h00, 8'h00, 32'h0, 0, 1'b1, 1'b0, "fetch, read on R6");
+    fetch_window_step(4, 8'h00, 8'h00, 32'h0, 0, 1'b0, 1'b0, "fetch, read on R7");
+    // a limit write with its header on R1 is due on R3 and carries the fetch:
+    // transfer R6 to R8, reads with byte 2 on R9 (1) and R10 (0)
+    fetch_window_step(0, 8'hC0, ADDRESS_COST_LIMIT, limit, 0, 1'b1, 1'b0, "fetch carried by a write of COST_LIMIT, read on R9");
+    fetch_window_step(0, 8'hC0, ADDRESS_COST_LIMIT, limit, 1, 1'b0, 1'b0, "fetch carried by a write of COST_LIMIT, read on R10");
+    fetch_window_step(0, 8'hC0, ADDRESS_CONTROL, info[5], 0, 1'b1, 1'b0, "fetch carried by a write of CONTROL, read on R9");
+    // header on R3: due on R3, the write lands on R8 and carries the fetch
+    fetch_window_step(2, 8'hC0, ADDRESS_COST_LIMIT, limit, 0, 1'b1, 1'b0, "write header on R3, read on R11");
+    fetch_window_step(2, 8'hC0, ADDRESS_COST_LIMIT, limit, 1, 1'b0, 1'b0, "write header on R3, read on R12");
+    // header on R4: the fetch starts on R3, the write lands on R9 as the
+    // acknowledge has fallen and starts at once (transfer R9 to R11)
+    fetch_window_step(3, 8'hC0, ADDRESS_COST_LIMIT, limit, 0, 1'b1, 1'b0, "write header on R4, read on R12");
+    fetch_window_step(3, 8'hC0, ADDRESS_COST_LIMIT, limit, 1, 1'b0, 1'b0, "write header on R4, read on R13");
+    // a write whose byte 5 arrives on R2 starts a transfer that the fetch,
+    // seen from R3, cannot join: the fetch waits for the acknowledge and runs
+    // R8 to R10 (reads with byte 2 on R5, R11 and on R9, R15); byte 5 on R3
+    // carries the fetch (reads on R5 and R11)
+    fetch_window_step(-4, 8'hC0, ADDRESS_COST_LIMIT, limit, 0, 1'b1, 1'b1, "write landing on R2, reads on R5 and R11");
+    fetch_window_step(-4, 8'hC0, ADDRESS_COST_LIMIT, limit, 4, 1'b1, 1'b0, "write landing on R2, reads on R9 and R15");
+    fetch_window_step(-3, 8'hC0, ADDRESS_COST_LIMIT, limit, 0, 1'b1, 1'b0, "write landing on R3, reads on R5 and R11");
+    // writes that start no transfer: one due at this node holds the fetch
+    // back to its byte 5 on R6, one for another node does not
+    fetch_window_step(0, 8'hC0, ADDRESS_SNAPSHOT, 32'h0, 0, 1'b1, 1'b0, "fetch held by a write of SNAPSHOT, read on R9");
+    fetch_window_step(0, 8'hC0, ADDRESS_ID, 32'h0, 0, 1'b1, 1'b0, "fetch held by a write of ID, read on R9");
+    fetch_window_step(0, 8'hC1, ADDRESS_COST_LIMIT, 32'h0, 0, 1'b0, 1'b0, "write to another node, read on R9");
+    u_ring.expect_register(ADDRESS_COST_LIMIT, limit, "COST_LIMIT after the fetch checks");
+    $display("fetch after core reset: LIMITS_PENDING checked in 18 core resets");
   endtask
 
   // ring reset in mid-traffic
@@ -496,25 +736,100 @@ module bipred_eval_tb;
     end
     $display("ring reset at cycle %0d after %0d beats", cycle, beats);
 
+    // a write of the same COST_LIMIT whose byte 5 arrives on edge E, with
+    // ring_rst_n falling before E - 1, so that the reset acts from E + 1 and
+    // clears the request that E raised
+    @(posedge ring_clk);
+    u_ring.push_packet(8'hC0, ADDRESS_COST_LIMIT, info[4]);
+    repeat (4) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
+    pull_write(8'hC0, ADDRESS_COST_LIMIT, info[4]);
     repeat (4) @(posedge ring_clk);
     u_ring.push_packet(8'hC0, ADDRESS_COST_LIMIT, 32'h00000001);
     repeat (8) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
 
-    // header in the first cycle after the reset has ended
-    repeat (3) @(posedge ring_clk);
+    // header in the first cycle after the reset has ended (the reset acts up
+    // to the second edge after ring_rst_n rises): LIMITS_PENDING reads 0
+    repeat (2) @(posedge ring_clk);
+    u_ring.push_packet(8'h80, ADDRESS_CONTROL, 32'h0);
+    u_ring.push_packet(8'h80, ADDRESS_CONTROL, 32'h0);
+    pull_control(1'b1, 1'b0, "first read after ring reset");
+    pull_control(1'b1, 1'b0, "second read after ring reset");
     u_ring.expect_register(ADDRESS_ID, ID_VALUE, "ID after ring reset");
     u_ring.expect_register(ADDRESS_COST_LIMIT, 32'h00FFFFFF, "COST_LIMIT after ring reset");
-    u_ring.expect_register(ADDRESS_CONTROL, 32'h00000001, "CONTROL after ring reset");
+    expect_control(1'b1, "CONTROL after ring reset");
     u_ring.expect_register(ADDRESS_CU_COUNT, 32'h0, "CU_COUNT after ring reset");
+  endtask
+
+  // after a ring reset the ring holds the reset values while the core keeps
+  // its copy: software writes the limits again and polls LIMITS_PENDING
+  task automatic limits_again_step();
+    logic [31:0] seen;
+    int polls;
+    u_ring.push_packet(8'hC0, ADDRESS_COST_LIMIT, info[4]);
+    u_ring.push_packet(8'hC0, ADDRESS_CONTROL, info[5]);
+    u_ring.push_packet(8'h80, ADDRESS_CONTROL, 32'h0);
+    pull_write(8'hC0, ADDRESS_COST_LIMIT, info[4]);
+    pull_write(8'hC0, ADDRESS_CONTROL, info[5]);
+    pull_control(info[5][0], 1'b1, "read right after the limits are written again");
+    polls = 0;
+    do begin
+      u_ring.read_register(ADDRESS_CONTROL, seen);
+      check_control(seen, info[5][0], "polling CONTROL");
+      polls = polls + 1;
+    end while (seen[31] && polls < 4);
+    if (seen[31] || polls != 1) begin
+      fail($sformatf("LIMITS_PENDING: expected 0 at the first poll, seen %b after %0d polls", seen[31], polls));
+    end
+    u_ring.expect_register(ADDRESS_COST_LIMIT, info[4] & 32'h00FFFFFF, "COST_LIMIT written again");
+  endtask
+
+  // a core reset during a ring reset: the fetch waits in the synchronizer,
+  // and its transfer starts on the first edge after the ring reset (Q3,
+  // ring_rst_n rising before Q1): a read with its header on Q3 (byte 2 on
+  // Q5) returns 1, the one after it 0. The ring reset acts from E + 2, as the
+  // request raised by a write whose byte 5 arrives on E stands, and clears it.
+  task automatic core_reset_in_ring_reset_step();
+    @(posedge clk);
+    flush = 1'b1;
+    active = 1'b0;
+    @(posedge ring_clk);
+    u_ring.push_packet(8'hC0, ADDRESS_COST_LIMIT, info[4]);
+    repeat (5) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    pull_write(8'hC0, ADDRESS_COST_LIMIT, info[4]);
+    repeat (3) @(posedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    u_ring.push_packet(8'h80, ADDRESS_CONTROL, 32'h0);
+    u_ring.push_packet(8'h80, ADDRESS_CONTROL, 32'h0);
+    pull_control(1'b1, 1'b1, "first read after a core reset within a ring reset");
+    pull_control(1'b1, 1'b0, "second read after a core reset within a ring reset");
+    u_ring.expect_register(ADDRESS_COST_LIMIT, 32'h00FFFFFF, "COST_LIMIT after a core reset within a ring reset");
+  endtask
+
+  // LIMITS_PENDING with the core busy: writes of the values it holds
+  task automatic workload_pending_step();
+    wait_for_beats(expect_count / 2);
+    write_then_control(8'hC0, ADDRESS_COST_LIMIT, info[4], 0, info[5][0], 1'b1, "read right after a write in mid-traffic");
+    write_then_control(8'hC0, ADDRESS_CONTROL, info[5], 0, info[5][0], 1'b1, "read right after a write of CONTROL in mid-traffic");
+    write_then_control(8'hC0, ADDRESS_CONTROL, info[5], 1, info[5][0], 1'b0, "read one idle byte after a write in mid-traffic");
   endtask
 
   // SNAPSHOT with the core reset falling as byte 5 lands, so that the shadow
   // load meets the reset
-  task automatic core_reset_snapshot_step();
+  task automatic core_reset_snapshot_step(input logic need_refine_wins);
     logic [191:0] previous;
     logic [191:0] seen;
     logic [7:0] header_back;
@@ -524,6 +839,9 @@ module bipred_eval_tb;
     snapshot_counters(previous);
     if (previous[31:0] == 32'd0) begin
       fail("snapshot against core reset: the counters are zero before the reset");
+    end
+    if (need_refine_wins && previous[191:160] == 32'd0) begin
+      fail("snapshot against core reset: REFINE_WINS is zero before the reset");
     end
 
     landed_base = writes_landed;
@@ -551,7 +869,7 @@ module bipred_eval_tb;
 
   // SNAPSHOT with the ring reset falling after byte 5 lands, so that the
   // reset meets the capture
-  task automatic ring_reset_snapshot_step();
+  task automatic ring_reset_snapshot_step(input logic need_refine_wins);
     logic [191:0] previous;
     logic [191:0] seen;
     logic [7:0] header_back;
@@ -559,6 +877,10 @@ module bipred_eval_tb;
     logic [31:0] data_back;
     int landed_base;
     snapshot_counters(previous);
+    if (previous[31:0] == 32'd0 || (need_refine_wins && previous[191:160] == 32'd0)) begin
+      fail($sformatf("snapshot against ring reset: counters before the reset %h, expected CU_COUNT%s nonzero",
+                     previous, need_refine_wins ? " and REFINE_WINS" : ""));
+    end
 
     landed_base = writes_landed;
     u_ring.push_packet(8'hC0, ADDRESS_SNAPSHOT, 32'h0);
@@ -580,6 +902,128 @@ module bipred_eval_tb;
     if (seen !== previous) begin
       fail($sformatf("snapshot after ring reset: expected %h seen %h", previous, seen));
     end
+  endtask
+
+  // A stream with refinement wins after a core reset, so that REFINE_WINS
+  // holds a nonzero snapshot: the read-only rule of address 0x15 against it,
+  // then a SNAPSHOT against a ring reset and one against a core reset, with
+  // every counter nonzero but VECTORS_OUTSIDE and DESCRIPTOR_DROPS (which the
+  // case leaves at zero), then the same stream again after that core reset,
+  // whose counters must count from zero
+  task automatic refine_counters_step();
+    @(posedge clk);
+    flush = 1'b1;
+    active = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    load_case({"tests/cases/", REFINE_CASE});
+    if (info[10] == 32'd0) begin
+      fail($sformatf("case %s has no refinement wins", REFINE_CASE));
+    end
+    program_limits();
+    repeat (8) @(posedge clk);
+    release_with_reads(1, 8'h00, 8'h00, 32'h0, 0, info[5][0], 1'b1, 1'b0, 1'b1, "core reset before the refinement stream");
+    finish_traffic();
+    check_counters();
+
+    // read-only rule of REFINE_WINS against a nonzero value
+    u_ring.write_register(ADDRESS_REFINE_WINS, 32'hFFFFFFFF);
+    u_ring.expect_register(ADDRESS_REFINE_WINS, info[10], "REFINE_WINS after a write of ffffffff");
+    u_ring.write_register(ADDRESS_REFINE_WINS, 32'h00000000);
+    u_ring.expect_register(ADDRESS_REFINE_WINS, info[10], "REFINE_WINS after a write of 0");
+    u_ring.write_register(ADDRESS_CU_COUNT, 32'h00000000);
+    u_ring.expect_register(ADDRESS_CU_COUNT, info[9], "CU_COUNT after a write of 0");
+    $display("REFINE_WINS %0d kept through writes", info[10]);
+
+    // resets against nonzero counters
+    ring_reset_snapshot_step(1'b1);
+    core_reset_snapshot_step(1'b1);
+
+    // after the core reset the counters count from zero
+    @(posedge clk);
+    flush = 1'b1;
+    active = 1'b0;
+    repeat (2) @(posedge clk);
+    load_case({"tests/cases/", REFINE_CASE});
+    program_limits();
+    start_traffic();
+    finish_traffic();
+    check_counters();
+  endtask
+
+  // LIMITS_PENDING with clk at 50 MHz against ring_clk at 100 MHz, slower
+  // than the five times ring_clk that the rule's edge numbers need: the
+  // acknowledge then stands beyond the six edges between two writes, so the
+  // second of two writes back to back finds the handshake running and waits
+  // as pending, with the bit set, after the first's request has fallen and
+  // until the acknowledge has too. The rule's edge numbers are not checked
+  // meanwhile (pending_rule low); what holds at any ratio is: 1 right after
+  // the second write, then 0 within a bounded number of polls, the values
+  // written, and 0 after a ring reset that meets a waiting write.
+  task automatic slow_clock_pending_step();
+    logic [7:0] header_back;
+    logic [7:0] address_back;
+    logic [31:0] seen;
+    int polls;
+    int landed_base;
+    @(posedge clk);
+    pending_rule = 1'b0;
+    period_ns = 20.0;
+    repeat (4) @(posedge clk);
+    u_ring.push_packet(8'hC0, ADDRESS_COST_LIMIT, 32'h00654321);
+    u_ring.push_packet(8'hC0, ADDRESS_CONTROL, 32'h00000000);
+    u_ring.push_packet(8'h80, ADDRESS_CONTROL, 32'h0);
+    pull_write(8'hC0, ADDRESS_COST_LIMIT, 32'h00654321);
+    pull_write(8'hC0, ADDRESS_CONTROL, 32'h00000000);
+    u_ring.pull_packet(header_back, address_back, seen);
+    if (header_back !== 8'hA0 || address_back !== ADDRESS_CONTROL || seen !== 32'h80000000) begin
+      fail($sformatf("slow clk: CONTROL right after two writes back to back: expected a0 02 80000000 seen %h %h %h",
+                     header_back, address_back, seen));
+    end
+    polls = 0;
+    do begin
+      u_ring.read_register(ADDRESS_CONTROL, seen);
+      if (seen[30:0] !== 31'd0) begin
+        fail($sformatf("slow clk: CONTROL while polling: expected refine 0 seen %h", seen));
+      end
+      polls = polls + 1;
+    end while (seen[31] && polls < 16);
+    if (seen[31]) begin
+      fail("slow clk: LIMITS_PENDING still set after 16 polls");
+    end
+    u_ring.expect_register(ADDRESS_COST_LIMIT, 32'h00654321, "slow clk: COST_LIMIT");
+    $display("slow clk: LIMITS_PENDING read 1 right after two writes back to back, 0 at poll %0d", polls);
+
+    // the ring reset clears a waiting write: ring_rst_n falls right after
+    // the second write's byte 5 lands on E, so the reset acts from E + 3
+    // while that write still waits, and the first read after the reset
+    // returns CONTROL's reset value with LIMITS_PENDING 0
+    landed_base = writes_landed;
+    u_ring.push_packet(8'hC0, ADDRESS_COST_LIMIT, 32'h00123456);
+    u_ring.push_packet(8'hC0, ADDRESS_CONTROL, 32'h00000000);
+    while (writes_landed < landed_base + 2) begin
+      @(posedge ring_clk);
+    end
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    pull_write(8'hC0, ADDRESS_COST_LIMIT, 32'h00123456);
+    pull_write(8'hC0, ADDRESS_CONTROL, 32'h00000000);
+    repeat (6) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    u_ring.read_register(ADDRESS_CONTROL, seen);
+    if (seen !== 32'h00000001) begin
+      fail($sformatf("slow clk: first CONTROL read after a ring reset that met a waiting write: expected 00000001 seen %h", seen));
+    end
+    u_ring.expect_register(ADDRESS_COST_LIMIT, 32'h00FFFFFF, "slow clk: COST_LIMIT after ring reset");
+
+    @(posedge clk);
+    period_ns = 1.0;
+    repeat (20) @(posedge ring_clk);
+    pending_rule = 1'b1;
+    write_then_control(8'hC0, ADDRESS_CONTROL, info[5], 0, info[5][0], 1'b1, "read right after a write, clk at 1 GHz again");
+    write_then_control(8'hC0, ADDRESS_COST_LIMIT, info[4], 1, info[5][0], 1'b0, "read one idle byte after a write, clk at 1 GHz again");
   endtask
 
   // descriptors sent before the header of CU n
@@ -801,6 +1245,8 @@ module bipred_eval_tb;
 
     if (test_name == "core_reset") begin
       core_reset_step();
+    end else if (test_name == "workload") begin
+      workload_pending_step();
     end else if (test_name == "ring_reset") begin
       ring_reset_step();
     end else if (test_name == "backpressure") begin
@@ -826,17 +1272,26 @@ module bipred_eval_tb;
       u_ring.expect_register(ADDRESS_CU_COUNT, info[9], "CU_COUNT after a write");
       u_ring.write_register(ADDRESS_REFINE_WINS, 32'hFFFFFFFF);
       u_ring.expect_register(ADDRESS_REFINE_WINS, info[10], "REFINE_WINS after a write");
+      refine_counters_step();
+      slow_clock_pending_step();
     end
     if (test_name == "core_reset") begin
-      core_reset_snapshot_step();
+      core_reset_snapshot_step(1'b0);
+      fetch_window_checks();
     end else if (test_name == "ring_reset") begin
-      ring_reset_snapshot_step();
+      limits_again_step();
+      ring_reset_snapshot_step(1'b0);
+      core_reset_in_ring_reset_step();
     end
 
     if (test_name == "workload") begin
       $display("FIGURE cycles_per_cu %0d", longest_interval);
     end
     $display("%0d result beats bit-exact", expect_count);
+    if (control_reads == 0) begin
+      fail("no read of CONTROL was checked");
+    end
+    $display("%0d reads of CONTROL checked against the LIMITS_PENDING rule", control_reads);
     $display("BENCH PASS");
     $finish;
   end
