@@ -503,11 +503,14 @@ packet format and the register map are those of doc/interface.rst, section
      - register
      - access
    * - 0x00
-     - ``ID`` (0x42500106 at six lanes)
+     - ``ID`` (0x42500206 at six lanes from release 1.3, whose revision
+       field, bits [15:8], reads 0x02; 0x42500106 before)
      - RO
    * - 0x01, 0x02
-     - ``COST_LIMIT``, ``CONTROL``
-     - RW
+     - ``COST_LIMIT``, ``CONTROL``; ``CONTROL`` bit 31,
+       ``LIMITS_PENDING``, from release 1.3: the core has not yet taken a
+       written limit
+     - RW, bit 31 RO
    * - 0x03
      - ``SNAPSHOT``
      - WO
@@ -522,6 +525,15 @@ packet format and the register map are those of doc/interface.rst, section
 
 Before release 1.2, 0x15 was unmapped and read as zero. Software that reads
 ``REFINE_WINS`` takes it with the other counters of one ``SNAPSHOT``.
+
+From release 1.3, software writes a picture's limits and polls
+``LIMITS_PENDING`` until it reads 0 before it sends that picture's first CU.
+At 1 GHz and 100 MHz the bit is set for three ``ring_clk`` edges after a
+write, so the first poll after one idle byte reads 0. After a ring reset the
+bit reads 0 while the core still holds the limits of before the reset:
+software writes both limits again and polls. Software tells a 1.3 block from
+earlier ones by the revision field of ``ID``; on an earlier block bit 31 of
+``CONTROL`` reads 0 at all times.
 
 Scan
 ----

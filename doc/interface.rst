@@ -397,8 +397,9 @@ unmapped address is ignored. The byte after byte 5 may be the next header.
    * - 0x00
      - ``ID``
      - RO
-     - 0x42500100 + LANES
-     - block identity and lane count
+     - 0x42500200 + LANES
+     - bits [7:0]: lane count; bits [15:8]: revision (0x01 in releases
+       1.0 to 1.2, 0x02 from release 1.3); bits [31:16]: 0x4250
    * - 0x01
      - ``COST_LIMIT``
      - RW
@@ -408,7 +409,8 @@ unmapped address is ignored. The byte after byte 5 may be the next header.
      - ``CONTROL``
      - RW
      - 0x00000001
-     - bit 0 ``refine``: refinement enabled
+     - bit 0 ``refine``: refinement enabled; bit 31 ``LIMITS_PENDING``
+       (read-only): the core has not yet taken a written limit
    * - 0x03
      - ``SNAPSHOT``
      - WO
@@ -451,6 +453,83 @@ limits. The core takes a copy of both within 16 ``clk`` cycles of the
 ``ring_clk`` edge on which byte 5 of the write arrives, and each CU uses the
 copy held when its header is accepted.
 
+Limits pending
+~~~~~~~~~~~~~~
+
+``CONTROL.LIMITS_PENDING`` (bit 31) lets software poll for its limits
+instead of waiting a fixed time. A write to ``CONTROL`` sets bit 0 and
+ignores bit 31. The bit is the ring's view of the transfer that carries both
+limits to the core:
+
+* It is set on the ``ring_clk`` edge that brings byte 5 of a write to
+  ``COST_LIMIT`` or ``CONTROL``.
+* The ring starts the transfer on that edge, unless the previous transfer's
+  handshake has not ended yet. The write then waits, with the bit set, and its
+  transfer starts on the first edge after the handshake ends on which no
+  write to this node is due.
+* The core takes its copy and acknowledges. The acknowledge reaches the ring
+  through a two-flop synchronizer, and the bit clears on the next edge,
+  together with the ring's request, unless another write waits.
+* A read returns the bit as it stands before the edge that brings byte 2 of
+  the read packet.
+
+At the clock rates of normal operation the handshake of one write ends
+before the next write can arrive, so a write waits only where ``clk`` runs
+slower than that.
+
+A read that returns 0 therefore means that the core holds a copy with every
+write to ``COST_LIMIT`` and ``CONTROL`` whose byte 5 arrived before the
+read's byte 2 (since the last ring reset), and every header that the core
+accepts after it is evaluated with those values.
+
+When ``clk`` runs at least five times as fast as ``ring_clk`` (1 GHz and
+100 MHz in normal operation), the acknowledge of a transfer that starts on
+edge E reaches the ring after edge E+2, and the bit clears on edge E+3. Reads
+then return:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``LIMITS_PENDING``
+   * - a read whose byte 2 arrives on the first, second or third edge after
+       byte 5 of a write (the earliest read after a write has its byte 2 on
+       the third)
+     - 1
+   * - a read whose byte 2 arrives on the fourth edge after byte 5 of the last
+       write, or later
+     - 0
+   * - writes back to back (the second write's byte 5 six edges after the
+       first's)
+     - each write starts its transfer at once, since the handshake has ended,
+       and reads after the second write return as after a single write
+   * - a write while the core reset holds the core
+     - as after a single write, because the core's half of the handshake runs
+       during a core reset and takes the copy
+   * - reads in the first edges after a core reset ends
+     - 1 while the core's fetch of a fresh copy is in transfer, 0 before and
+       after it (see below)
+   * - the first read after a ring reset ends
+     - 0, unless a write or a core fetch has started a transfer since
+   * - a read after a ring reset, with no write since
+     - 0, although ``COST_LIMIT`` and ``CONTROL`` read their reset values and
+       the core still holds the copy that it took before the reset
+
+The fetch after a core reset is a transfer like a write's. The core raises it
+one ``clk`` cycle after it leaves reset (two to three ``clk`` cycles after
+``rst_n`` rises), it passes a two-flop synchronizer in the ring on edges R1
+and R2, and the ring starts the transfer on R3, unless a write to this node is
+due, which then carries it. The bit is set after R3, R4 and R5, so reads whose
+byte 2 arrives on R4, R5 or R6 return 1. The core holds its first header
+until the fetched copy is loaded.
+
+After a ring reset, a 0 promises nothing about the limits that the core holds.
+The ring's registers are back at their reset values while the core keeps its
+copy, so software must write both limits again after a ring reset and poll
+the bit before it sends the next CU. A write whose transfer had not started
+when the ring reset acts is lost, and one whose request the core has already
+seen is taken by the core.
+
 The status counters count in the core and wrap at 2^32. Reads return the
 values of the last snapshot, which are consistent with each other: all six
 are copied from the core in one ``clk`` cycle. The copy is complete 8
@@ -481,7 +560,8 @@ Core reset alone (``rst_n`` low, ``ring_rst_n`` high):
 * The status counters return to zero.
 * The ring keeps running and keeps its registers. After the reset ends, the
   core takes a fresh copy of ``COST_LIMIT`` and ``CONTROL`` from the ring,
-  and holds the first header until it has. Every link can accept a beat in
+  and holds the first header until it has. ``LIMITS_PENDING`` is set while that
+  copy is in transfer ("Limits pending"). Every link can accept a beat in
   the first cycle after the reset ends, and up to two descriptors wait in the
   link buffer meanwhile.
 
@@ -492,11 +572,13 @@ boundary with CU 0.
 Ring reset alone (``ring_rst_n`` low, ``rst_n`` high):
 
 * ``ring_out`` carries 0x00, and bytes on ``ring_in`` are ignored.
-* ``COST_LIMIT`` and ``CONTROL`` return to their reset values in the ring, and
-  the snapshot registers to zero. The core keeps the copy of the limits that
-  it holds, and evaluation goes on.
+* ``COST_LIMIT`` and ``CONTROL`` return to their reset values in the ring,
+  the snapshot registers to zero, and ``LIMITS_PENDING`` to 0. The core
+  keeps the copy of the limits that it holds, and evaluation goes on.
 * A core reset during a ring reset leaves the core waiting for the ring's
-  copy of the limits until the ring reset ends.
+  copy of the limits until the ring reset ends. The ring starts that
+  transfer once its synchronized acknowledge is low, and ``LIMITS_PENDING``
+  is set while it runs.
 
 The first byte after a ring reset ends may be a header.
 
