@@ -528,6 +528,10 @@ Before release 1.2, 0x15 was unmapped and read as zero. Software that reads
 
 From release 1.3, software writes a picture's limits and polls
 ``LIMITS_PENDING`` until it reads 0 before it sends that picture's first CU.
+The bit says nothing about headers of the previous picture that wait in the
+link: a header accepted after the transfer is evaluated with the new limits,
+so software writes the next picture's limits only once the core has taken
+the previous picture's last header.
 At 1 GHz and 100 MHz the bit is set for three ``ring_clk`` edges after a
 write, so the first poll after one idle byte reads 0. After a ring reset the
 bit reads 0 while the core still holds the limits of before the reset:

@@ -408,7 +408,7 @@ unmapped address is ignored. The byte after byte 5 may be the next header.
    * - 0x02
      - ``CONTROL``
      - RW
-     - 0x00000001
+     - 0x00000001, bit 31 as in "Limits pending"
      - bit 0 ``refine``: refinement enabled; bit 31 ``LIMITS_PENDING``
        (read-only): the core has not yet taken a written limit
    * - 0x03
@@ -527,8 +527,14 @@ After a ring reset, a 0 promises nothing about the limits that the core holds.
 The ring's registers are back at their reset values while the core keeps its
 copy, so software must write both limits again after a ring reset and poll
 the bit before it sends the next CU. A write whose transfer had not started
-when the ring reset acts is lost, and one whose request the core has already
-seen is taken by the core.
+when the ring reset acts is lost, and one whose transfer had started is taken
+by the core.
+
+After power-up, and after every core reset, the core's fetch sets the bit for
+three edges, so a read of ``CONTROL`` in the first edges after the resets end
+can return 0x80000001. A 0 read before the fetch reaches the ring does not
+mean that the core is ready: the core still holds its first header until the
+fetched copy is loaded.
 
 The status counters count in the core and wrap at 2^32. Reads return the
 values of the last snapshot, which are consistent with each other: all six
@@ -615,3 +621,15 @@ Requests that meet
    * - limits
      - a limit write and a header
      - the header is evaluated with the copy held when it is accepted
+   * - limit transfer
+     - a limit write and a transfer whose handshake has not ended
+     - the write waits with ``LIMITS_PENDING`` set, and its transfer starts
+       on the first edge after the handshake ends on which no write to this
+       node is due
+   * - limit transfer
+     - the core's fetch after a core reset and a write to this node that is
+       due
+     - the fetch waits, and the write's transfer carries it
+   * - ``CONTROL``
+     - a read of ``CONTROL`` and a limit transfer in flight
+     - the read returns ``LIMITS_PENDING`` = 1 ("Limits pending")

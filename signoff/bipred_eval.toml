@@ -11,8 +11,8 @@ gds = "build/final/bipred_eval.gds"
 # gates and routes the touched nets on M2 to M4, so V4 and above are held
 [frozen]
 start = "build/start/src/build/final/bipred_eval.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [[mode]]
 name = "func"
