@@ -15,6 +15,13 @@ the reader worked the cases of a snapshot in the cycle that queues a CU,
 each reset alone in mid-traffic and in mid-snapshot, the wrap, CUs without
 refinement, winner or neighbours, scan through the new registers and hold on
 the new crossing, and ran a small simulation of the changed ``ring_sync``.
+The change of release 1.3 (``LIMITS_PENDING`` and the ``ID`` revision) and
+its metal-only ECO plan were reviewed in the same way (L1 to L12): the reader
+traced each case of the bit through the RTL edge by edge and in a small
+simulation of ``ring_node`` and ``ring_sync`` at several clock ratios,
+evaluated the patched netlist's next-state functions against the 1.3 RTL,
+timed the new read paths on the patched layout in both modes, and compared
+the start's and the result's DEF, netlist and scan chains.
 Bench runs are named by their plusargs (``test=NAME``) and are defined
 in tb/ and design.json. Every test and run named below has been run and
 passes on the design as it stands.
@@ -389,3 +396,98 @@ passes on the design as it stands.
        flow/start.sha256. The rebuild's sign-off figures equal route_7's
        record, and two rebuilds gave the same DEF.
      - ``make start`` within ``make signoff``; sign-off's frozen check
+   * - L1
+     - minor
+     - The bit's edges: set on the edge of byte 5, cleared on the third edge
+       after; a read takes it before the edge of byte 2, so the earliest read
+       after a write returns 1 and one with an idle byte 0; back-to-back
+       writes start at once; the fetch after a core reset sets it after R3
+       to R5. All found as planned at 100 and 50 MHz.
+     - *bipred_eval interface*, "Limits pending", gives the edges and a
+       table of reads.
+     - ``test=ring_regs`` (reads on E+3, E+4, E+7 and back-to-back
+       writes), ``test=core_reset`` (reads over the fetch window),
+       ``test=workload``; the model's tests replay the same cases
+   * - L2
+     - serious
+     - After a ring reset the bit reads 0 while the core keeps its old
+       limits and the ring reads its reset values.
+     - The interface and the integration notes say that a 0 then promises
+       nothing, and that software writes both limits again and polls.
+     - ``test=ring_reset`` (limits written again after the reset, polled to
+       0, core reset inside a ring reset)
+   * - L3
+     - minor
+     - The register table gave ``CONTROL``'s reset value as 0x00000001, but
+       the fetch after power-up or a core reset sets bit 31 for three edges.
+     - The reset column points to "Limits pending", which gives the first
+       reads after each reset.
+     - ``test=core_reset`` (reads on R3 to R7 after the reset ends)
+   * - L4
+     - minor
+     - At the specified clock ratios no write can wait, so the
+       ``limit_pending`` term of the bit is never exercised there.
+     - The interface says so. A last phase of ``test=ring_regs`` runs
+       ``clk`` slower than ``ring_clk``, where the second of two writes
+       waits, and checks what holds at any ratio.
+     - ``test=ring_regs`` (slow-clock phase); line coverage of the pending
+       term
+   * - L5
+     - minor
+     - The patched netlist must compute the 1.3 RTL, with the inverted
+       outputs of the scan flops taken at the right polarity, and add no
+       flop.
+     - The reader found the next states of ``read_rest[23:0]`` equal to the
+       RTL over every address, position and pending value, and only ten
+       instance connections changed, none of them scan.
+     - sign-off's ``equiv``, ``rtl`` and ``frozen`` (``ports``,
+       ``clock_tree``); ``make scan_shift`` on the final netlist
+   * - L6
+     - minor
+     - Setup and hold of the new read paths at ``ring_clk``, in func and in
+       shift.
+     - At most three gates and 25 um of wire. The reader's own timing run
+       on the patched layout found about 8.9 ns of setup in func and 4.1 ns
+       in shift, and more hold on these paths than before.
+     - sign-off's ``slack`` in both modes; ``make scan_enable_report``
+   * - L7
+     - minor
+     - The new wires couple onto the shadow gate's clock leaf and move the
+       block's worst hold at FF.
+     - Accepted: hold at FF fell from +7.3 to +7.1 ps at the same endpoint
+       and is met.
+     - sign-off's ``slack`` at FF (runs/eco_2.rst)
+   * - L8
+     - minor
+     - A net that decodes address 0x00 already existed, so six gates would
+       have done, and the cluster ``spare_ring_node`` is closer to some
+       loads.
+     - Kept as built: that net runs on M5 and M6, and ``spare_ring_node``'s
+       tie net on M5, so either would have touched masks above M4.
+     - sign-off's ``frozen`` with V4 to Pad held
+   * - L9
+     - minor
+     - The held layers left out Pad, and ``keep`` lacked ``ports``.
+     - Both added.
+     - sign-off's ``frozen``
+   * - L10
+     - minor
+     - The table of requests that meet lacked the new meetings: a write and
+       a handshake in progress, the fetch and a due write, a read and a
+       transfer in flight.
+     - Rows added to *bipred_eval interface*, "Requests that meet".
+     - ``test=core_reset`` (writes around the fetch), ``test=ring_regs``
+   * - L11
+     - minor
+     - Polling the bit does not cover headers of the previous picture that
+       still wait in the link.
+     - The integration notes tell software to write a picture's limits only
+       once the previous picture's last header is taken.
+     - ``test=limit_timing`` (a header against a limit write)
+   * - L12
+     - minor
+     - The floorplan table puts the ring logic at the west edge, but the
+       placed ``ring_node`` and ``ring_sync`` stand at x 251 to 296 um.
+     - The specification states where they stand; the ring ports' paths run
+       about 250 um and a metal-only change cannot move them.
+     - sign-off's ``slack`` (every port timed) on ``eco_2``

@@ -802,6 +802,11 @@ another macro's back. From west to east:
      - ``u_orig`` on the north edge, pins toward the evaluator band,
        original intake, result queue on the south edge
 
+The placer did not keep the ring logic at the west edge: ``ring_node`` and
+``ring_sync`` stand at x 251 to 296 um, on the south edge below the
+evaluator band, so the ring ports' paths run about 250 um. They meet the
+ring ports' budgets in sign-off's slack check, which times every port.
+
 Signals route on M1 to M7. The grid has rails on M1 and M2, sparse straps on
 M5 and M6 with M5 straps over every macro to reach its M4 supply pins, and a
 mesh on M8 and M9, where the block's supply pins stand. Static IR drop is at
@@ -910,6 +915,16 @@ adds 97 registers (``ev_refine_win`` in ``cu_control``, the counter and bits
 layout (section "ECO of release 1.2"), so the outline, the macros, the pins
 and every cell of release 1.1 keep their places.
 
+Release 1.3 changes the RTL for the encoder's software, which polls for its
+limits instead of waiting a fixed time, and tells a 1.3 block from earlier
+ones by ``ID``. ``CONTROL`` bit 31, ``LIMITS_PENDING``, reads whether a
+written limit waits for the core (*bipred_eval interface*, "Limits
+pending"), and bits [15:8] of ``ID`` become the revision field, 0x02 from
+this release. The bit is the OR of two existing ring-side registers of
+``ring_sync`` and the revision a constant of ``ring_node``'s read mux, so the
+change adds no register, and it is laid out as a metal-only ECO on release
+1.2's routed layout (section "ECO of release 1.3").
+
 ECO of release 1.2
 ------------------
 
@@ -917,14 +932,14 @@ Release 1.2 is built the way a released block takes a late functional
 change: as a scripted stage on the routed database of release 1.1, with the
 start's cells kept in place.
 
-The start is release 1.1's layout ``route_7``, rebuilt by ``make start`` from
+The start was release 1.1's layout ``route_7``, rebuilt by ``make start`` from
 commit 07f72be with its own scripts at six threads in build/start. Its DEF
-must match the hash in flow/start.sha256. Two rebuilds gave the same DEF,
+had to match the hash then in flow/start.sha256. Two rebuilds gave the same DEF,
 and the rebuild's sign-off gave every recorded figure of ``route_7`` to the
 digits recorded (runs/eco_1.rst).
 
-``make eco`` then runs the patch in one session of the router
-(flow/eco.tcl), with a database after each step:
+Release 1.2's ``make eco`` (flow/eco.tcl at commit c05da5f) then ran the
+patch in one session of the router, with a database after each step:
 
 .. list-table::
    :header-rows: 1
@@ -971,10 +986,10 @@ digits recorded (runs/eco_1.rst).
        new cell stands, new fill in the gaps, and the supply connections.
        The final report and the GDS are the flow's own steps.
 
-Sign-off's ``frozen`` check holds placement, pins, pin order, outline and
+Release 1.2's ``frozen`` check held placement, pins, pin order, outline and
 clock tree to the start, with the new registers and the spare flops named as
 new sinks of the tree and the swept gates as removed cells
-(signoff/bipred_eval.toml). The ECO's figures, from ``frozen`` and the stage's
+(signoff/bipred_eval.toml at commit c05da5f). The ECO's figures, from ``frozen`` and the stage's
 own report, are:
 
 .. list-table::
@@ -1051,3 +1066,162 @@ change can build, for example, a 2:1 multiplexer (AO22 with an inverter), an
 enable or a clear on a signal, one bit of a compare (XOR2), a buffered
 branch, or a one-bit state or pipeline register. The clusters and their
 places are in the ECO's report eco_spares.txt.
+
+ECO of release 1.3
+------------------
+
+Release 1.3 is built the way a block takes a change after its base layers
+are committed: in metal alone, from the spare cells of release 1.2, with
+every cell and every fill cell of release 1.2 in its place.
+
+The start is release 1.2's layout ``eco_1``, rebuilt by ``make start`` from
+commit c05da5f with its own scripts at six threads in build/start. That
+build rebuilds release 1.1 from commit 07f72be in turn. Its DEF must match
+the hash in flow/start.sha256, which is that of ``eco_1``, and ``make eco``
+checks it again before it reads the start.
+
+``make eco`` runs these steps, with a database or DEF after each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it does
+   * - cones
+     - flow/eco_cones.py compares the synthesized netlists of releases 1.2
+       and 1.3 on 65,536 random patterns. No register is new, and three
+       change their next state: ``read_rest[0]``, ``read_rest[1]`` and
+       ``read_rest[23]`` of ``ring_node``, which take bits 8, 9 and 31 of the
+       read value on the edge that brings byte 2 of a read.
+   * - nets
+     - flow/eco_nets.py finds the nets that the patch reads in the start's
+       netlist: decoded conditions by their truth table over ``ring_node``'s
+       address and position registers, the others by register pin. Among
+       equal nets it takes one wired on M4 or below, then the one whose
+       driver is nearest to the spare cluster.
+   * - gates
+     - flow/eco_metal.tcl moves the inputs of seven spare gates from the
+       cluster's tie net to those nets and gives their outputs new nets.
+   * - loads
+     - The three registers' D pins move from their old next-state nets to
+       the new gates' outputs. The old nets keep their drivers and feed the
+       new gates.
+   * - open
+     - The wires of the 17 touched nets are removed, and the patched design
+       is written as DEF.
+   * - route
+     - flow/eco_route.tcl reads that DEF in a scratch session, makes every
+       other net special with its wires as special shapes, so that the
+       router keeps them, and routes the touched nets on M2 to M4.
+   * - splice
+     - flow/eco_splice.py puts the touched nets' wiring into the patched
+       DEF, and flow/eco_load.tcl reads it back as the route database. The
+       final report and the GDS are the flow's own steps.
+
+The gates, all from the cluster ``spare_ring_sync`` beside ``ring_sync``
+and ``ring_node``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare cell
+     - kind
+     - output
+     - function
+   * - ``spare_ring_sync_0``
+     - NAND2
+     - address not 0x00
+     - NAND of the decodes of address bits [3:0] and [7:4] at zero
+   * - ``spare_ring_sync_1``
+     - NAND2
+     - ``LIMITS_PENDING``
+     - ``limit_pending`` or ``limit_request``, from their inverted outputs
+   * - ``spare_ring_sync_2``
+     - NOR2
+     - byte 2 of a read of ``ID``
+     - position 2 and address 0x00
+   * - ``spare_ring_sync_3``
+     - NOR2
+     - byte 2 of a read of ``CONTROL``
+     - position 2 and address 0x02
+   * - ``spare_ring_sync_6``
+     - AO22
+     - ``read_rest[23]`` next
+     - the old next state, or ``LIMITS_PENDING`` in a read of ``CONTROL``
+   * - ``spare_ring_sync_7``
+     - OA22
+     - ``read_rest[1]`` next
+     - the old next state, or 1 in a read of ``ID`` (revision bit 9)
+   * - ``spare_ring_sync_8``
+     - XOR2
+     - ``read_rest[0]`` next
+     - the old next state, inverted in a read of ``ID`` (revision bit 8;
+       the old next state is 1 there)
+
+The mapping keeps every touched net on M4 and below. The start has a
+decode of address 0x00 in one net (``eco_net_10925``), with which six gates
+would have done, but that net runs on M5 and M6, so the patch decodes the
+address again from the two halves' decodes, wired on M3. The cluster
+``spare_ring_node`` lies a few um closer to some loads, but its tie net runs
+on M5, so the patch takes all seven gates from ``spare_ring_sync``, whose tie
+net stays on M4 and below. Both inverters, the buffer and the flop of
+``spare_ring_sync`` stay on the tie net, and ``spare_ring_node`` is left
+whole. No cell is added, removed, moved or resized, the fill stays, and the
+scan chains are those of release 1.2. The read path stays on ``ring_clk``:
+the new gates add at most three gate delays and 25 um of wire to paths with
+about 9 ns of setup slack in func and 4 ns in shift.
+
+Sign-off's ``frozen`` check holds the layout to the start with ``keep`` set
+to ``base_layers``, ``placement``, ``ports``, ``pins``, ``pin_order``,
+``outline`` and ``clock_tree``, and ``layers`` set to every mask above M4
+(V4, M5 to M9, V5 to V9 and Pad), with no exception
+(signoff/bipred_eval.toml). The masks that the change touches are M1 (the
+lower enclosures of the vias at the pins), V1, M2, V2, M3, V3 and M4. The
+figures, from ``frozen`` and the DEFs (runs/eco_2.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - count
+   * - cells added, removed, resized or moved
+     - 0
+   * - spare cells used
+     - 7 of ``spare_ring_sync``: 2 NAND2, 2 NOR2, 1 AO22, 1 OA22, 1 XOR2
+   * - nets rerouted
+     - 17 (7 new, 6 read nets, 3 old next-state nets, the cluster's tie net)
+   * - wire of the rerouted nets
+     - 171 um (8 on M2, 73 on M3, 89 on M4)
+   * - masks touched
+     - M1, V1, M2, V2, M3, V3, M4
+
+On six threads ``make eco`` takes 65 s and ``make final`` 32 s, against
+90 s for release 1.2's ECO with its final report and about 7.6 minutes for a
+whole layout with synthesis (runs/eco_1.rst, "Run time"). Sign-off's slacks
+before the patch (the rebuilt start, ``eco_1``) and after it (``eco_2``), in
+ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack
+     - before
+     - after
+   * - setup at SS, func
+     - +34.1
+     - +34.1
+   * - setup at SS, shift
+     - +751.8
+     - +751.8
+   * - E7 loop at SS
+     - +53.0
+     - +53.0
+   * - hold at SS / TT / FF
+     - +19.9 / +13.0 / +7.3
+     - +19.9 / +13.0 / +7.1
+
+The worst hold path at FF is the same in both, a counter into the shadow
+register ``shadow[69]`` of ``ring_sync``. It lost 0.2 ps because the new
+wires beside ``ring_sync`` couple onto the shadow gate's clock leaf, whose
+capacitance rose by about 0.7 fF, so the capture clock comes later. The
+patched paths themselves gained hold slack, since the new gates add delay.
