@@ -545,7 +545,7 @@ Scan
 The block has full scan in 16 chains. Chains 0 to 14 are on ``clk`` and
 chain 15 on ``ring_clk``, so no chain crosses a clock. Chain ``k`` runs from
 ``scan_in[k]`` to ``scan_out[k]``. The lengths in the final
-scan_chains.txt of release 1.2 are:
+scan_chains.txt of releases 1.2 and 1.3 are:
 
 .. list-table::
    :header-rows: 1
@@ -592,7 +592,7 @@ out. From release 1.2 they leave ``scan_en`` free, counted from ``clk``, so
 the switch between shift and capture is timed to every scan flop and clock
 gate of both clocks at 5 ns, hold included, and capture cycles at 200 MHz are
 timed as well. With the budget's 2,000 ps at the port, ``make
-scan_enable_report`` on run ``eco_1`` gives at SS:
+scan_enable_report`` on run ``eco_2`` gives at SS:
 
 .. list-table::
    :header-rows: 1
@@ -604,31 +604,33 @@ scan_enable_report`` on run ``eco_1`` gives at SS:
      - slack
    * - scan flops of ``clk``
      - 7,876
-     - 2,385.4 ps
-     - 4,796.7 ps
-     - 2,411.2 ps
+     - 2,362.3 ps
+     - 4,771.2 ps
+     - 2,409.0 ps
    * - clock gates of ``clk``
      - 29
      - 2,262.7 ps
      - 4,787.5 ps
-     - 2,524.9 ps
+     - 2,524.8 ps
    * - scan flops of ``ring_clk``
      - 324
-     - 2,407.5 ps
-     - 4,766.3 ps
-     - 2,358.8 ps
+     - 2,398.9 ps
+     - 4,766.5 ps
+     - 2,367.5 ps
    * - clock gate of ``ring_clk``
      - 1
-     - 2,348.1 ps
-     - 4,777.8 ps
-     - 2,429.7 ps
+     - 2,360.3 ps
+     - 4,778.0 ps
+     - 2,417.7 ps
 
-Arrivals count from the ``clk`` edge at its source. The top's budget for
-``scan_en`` is therefore 2,000 ps after the block's mean register clock
-arrival, as for every port in shift, and the block leaves 2,358.8 ps beyond
-it: a top that delivers ``scan_en`` up to 4.3 ns after that arrival still
-meets the shift period at SS. The hold of ``scan_en`` at the scan enables is
-timed with a minimum input delay of 0.
+The same report on the rebuilt start (``eco_1``) gives the same figures
+within 0.1 ps; release 1.2's record gave 2,358.8 ps of slack there, and the
+difference was not traced. Arrivals count from the ``clk`` edge at its
+source. The top's budget for ``scan_en`` is therefore 2,000 ps after the
+block's mean register clock arrival, as for every port in shift, and the
+block leaves 2,367.5 ps beyond it: a top that delivers ``scan_en`` up to
+4.3 ns after that arrival still meets the shift period at SS. The hold of
+``scan_en`` at the scan enables is timed with a minimum input delay of 0.
 
 Spare cells
 -----------
@@ -654,6 +656,11 @@ a cluster are named ``spare_UNIT_N``:
      - 1
    * - TIELOx1, which ties every input of the cluster low
      - 1
+
+Release 1.3 used seven gates of ``spare_ring_sync`` (both NAND2, both
+NOR2, the AO22, the OA22 and the XOR2), so 197 spare cells remain, and
+``spare_ring_sync`` keeps its two inverters, its buffer and its flop
+(doc/specification.rst, "ECO of release 1.3").
 
 The gates are dont_touch in the layout database. Their outputs are open and
 their inputs tied, so they draw leakage only. A metal-only change connects

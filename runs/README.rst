@@ -33,6 +33,7 @@ place_3                        timing repair  +31.2     0         +28.6      0.0
 `hold_3 <hold_repair.rst>`_    timing, power  +33.8     0         +8.1       --        --   37,333 (--)
 `route_7 <route_7.rst>`_       sign-off       +33.8     0         +8.1       0         0    37,333 (7,138)
 `eco_1 <eco_1.rst>`_           sign-off       +34.1     0         +7.3       --        0    37,333 (7,218)
+`eco_2 <eco_2.rst>`_           sign-off       +34.1     0         +7.1       --        0    37,333 (7,218)
 =============================  =============  ========  ========  =========  ========  ===  ==============
 
 ``place_3`` is ``place_2``'s flow on later RTL, and decided nothing, so it
@@ -75,3 +76,7 @@ rerouting the nets around it and reported no final figure, so the table
 gives none; detailed routing ended with no violation. The equivalence check of the placed netlist gave no
 answer in its first attempts (`equiv_1 <equiv_1.rst>`_) and a full
 proof once the RTL's unknown values were left free (`equiv_2 <equiv_2.rst>`_).
+``eco_2`` is the layout of release 1.3, ``eco_1`` rebuilt from its commit
+and patched in metal alone from seven spare gates (`the record of eco_2
+<eco_2.rst>`_). Its 17 touched nets were routed alone, with every other net
+held, so it has no global-route overflow figure of the whole layout either.
