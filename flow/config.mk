@@ -60,7 +60,6 @@ export MEMORY_CLOCK_LEAD = 75
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 
 # fill: the RVT clock gates need RVT fillers beside them
 export FILL_CELLS = $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \

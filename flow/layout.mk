@@ -41,11 +41,12 @@ $(CTS_DB): $(PLACE_DEF) build/stamps/cts
 	$(FLOW_RUN) do-cts > build/flow/cts.log 2>&1 || { tail -30 build/flow/cts.log; exit 1; }
 	@grep -E "^(worst slack|memory clock|clock spine)" $(FLOW_LOGS)/4_1_cts.log
 
-# global route with repair on its parasitics
+# global route with repair on its parasitics, in a step of the project's own
 grt: $(GRT_DB)
 $(GRT_DB): $(CTS_DB) build/stamps/route
 	@rm -f $(RESULTS)/5_* $(RESULTS)/6_*
-	$(FLOW_RUN) do-5_1_grt > build/flow/grt.log 2>&1 || { tail -30 build/flow/grt.log; exit 1; }
+	$(FLOW_RUN) run RUN_SCRIPT=$(CURDIR)/flow/route.tcl RUN_LOG_NAME_STEM=5_1_grt > build/flow/grt.log 2>&1 \
+		|| { tail -30 build/flow/grt.log; exit 1; }
 	@grep -E "GRT-0096|GRT-0101|overflow" $(FLOW_LOGS)/5_1_grt.log | tail -3
 
 # detailed route and fill
