@@ -5,6 +5,8 @@ REPORTS = $(CURDIR)/build/flow/reports/asap7/$(TOP)/base
 FLOORPLAN_DIR = $(CURDIR)/build/flow/floorplan
 PLACE_DIR = build/place
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+# the functional constraints and the files that they read
+FUNC_SDC = constraints/func.sdc constraints/drivers.sdc constraints/func_timing.sdc
 
 include tools/tools.mk
 include flow/cells.mk
@@ -33,7 +35,7 @@ define stamp
 endef
 
 build/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(SYNTH_DONT_USE) threads $(THREADS))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(SYNTH_DONT_USE) threads $(THREADS))
 
 build/stamps/floorplan: FORCE
 	$(call stamp,flow/config.mk flow/cells.mk flow/outline.json flow/floorplan.py flow/macro_place.tcl flow/io.tcl flow/pdn.tcl flow/scan_swap.tcl flow/measure_floorplan.tcl,$(FLOW_DONT_USE) threads $(THREADS))

@@ -378,7 +378,7 @@ reaches the pin at least 400 ps before the next reference edge. Every minimum
 delay is zero, so an input may change from the reference edge on, and an
 output keeps its value until that edge.
 
-.. list-table:: Port delays, constraints/func.sdc and constraints/shift.sdc
+.. list-table:: Port delays, constraints/func_timing.sdc and constraints/shift_timing.sdc
    :header-rows: 1
 
    * - ports

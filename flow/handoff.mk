@@ -20,11 +20,13 @@ HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc
 HANDOFF_LEF = $(HANDOFF_DIR)/$(TOP).lef
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(call lower,$(corner)).spef)
 HANDOFF_COPIES = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF_DIR)/scan_chains.txt
-HANDOFF_INPUTS = $(HANDOFF_FROM) $(HANDOFF_DB) $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,$(corner))) flow/handoff_views.tcl
+HANDOFF_INPUTS = $(HANDOFF_FROM) $(HANDOFF_DB) $(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,$(corner))) flow/handoff_views.tcl \
+	constraints/drivers.sdc
 
 # the environment of a session in a mode at some corners: view_env MODE CORNERS
-view_env = DESIGN_NAME=$(TOP) VIEW_MODE=$(1) VIEW_CORNERS="$(2)" VIEW_CONSTRAINTS=constraints/$(1).sdc \
-	VIEW_DB=$(HANDOFF_DB) $(foreach corner,$(2),VIEW_SPEF_$(corner)=$(call signoff_spef,$(corner)) VIEW_LIBS_$(corner)="$(call corner_libs,$(corner))")
+view_env = DESIGN_NAME=$(TOP) VIEW_MODE=$(1) VIEW_CORNERS="$(2)" VIEW_CONSTRAINTS=constraints/$(1)_timing.sdc \
+	VIEW_DRIVERS=constraints/drivers.sdc VIEW_DB=$(HANDOFF_DB) \
+	$(foreach corner,$(2),VIEW_SPEF_$(corner)=$(call signoff_spef,$(corner)) VIEW_LIBS_$(corner)="$(call corner_libs,$(corner))")
 
 # the abstract and a mode's Liberty views read in a top with the kit's libraries: read_back MODE
 read_back = DESIGN_NAME=$(TOP) VIEW_MODE=$(1) VIEW_CORNERS="$(HANDOFF_CORNERS)" VIEW_DIR=$(HANDOFF_DIR) VIEW_LEFS="$(HANDOFF_LEFS)" \
@@ -41,7 +43,7 @@ handoff: $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_COPIES)
 
 # Liberty views, one corner a session; the first also writes the abstract
 define handoff_lib_rule
-$(call handoff_lib,$(1),$(2)) $(if $(filter func_SS,$(1)_$(2)),$(HANDOFF_LEF)) &: $(HANDOFF_INPUTS) constraints/$(1).sdc
+$(call handoff_lib,$(1),$(2)) $(if $(filter func_SS,$(1)_$(2)),$(HANDOFF_LEF)) &: $(HANDOFF_INPUTS) constraints/$(1)_timing.sdc
 	@mkdir -p $(HANDOFF_REPORTS)
 	VIEW_LIB=$(call handoff_lib,$(1),$(2)).new $(if $(filter func_SS,$(1)_$(2)),VIEW_LEF=$(HANDOFF_LEF).new) \
 		VIEW_SUMMARY=$(HANDOFF_REPORTS)/$(1)_$(call lower,$(2)).slack $(call view_env,$(1),$(2)) \
@@ -53,7 +55,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 
 # constraints of each mode, written with the corners together, so that each port
 # reference is the register nearest the mean arrival at every corner
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_INPUTS) constraints/%.sdc
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_INPUTS) constraints/%_timing.sdc
 	@mkdir -p $(HANDOFF_REPORTS)
 	VIEW_SDC=$@.new VIEW_SUMMARY=$(HANDOFF_REPORTS)/$*.slack $(call view_env,$*,$(HANDOFF_CORNERS)) \
 		$(call run_pnr,flow/handoff_views.tcl,$(HANDOFF_REPORTS)/$*.log)

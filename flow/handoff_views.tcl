@@ -38,13 +38,8 @@ unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
 
 # write_timing_model counts the clock port's driving cell into every arc, so
-# set_driving_cell is held back until the model is written, and applied after it
-# for the slacks and the SDC.
-rename set_driving_cell apply_driving_cell
-set ::held_drivers {}
-proc set_driving_cell {args} {
-    lappend ::held_drivers $args
-}
+# the input drivers are read only once the model is written, for the slacks
+# and the SDC.
 read_sdc $::env(VIEW_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 read_parasitics $corners
@@ -115,9 +110,8 @@ if {[info exists ::env(VIEW_LIB)]} {
     report_worst_slack -min -digits 3
 }
 
-foreach call $::held_drivers {
-    apply_driving_cell {*}$call
-}
+# input drivers
+read_sdc $::env(VIEW_DRIVERS)
 read_parasitics $corners
 
 # worst slacks and port paths at each corner

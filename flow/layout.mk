@@ -24,7 +24,7 @@ corner_libs = $(filter-out %FAKE.lib,$(wildcard $(NLDM_DIR)/asap7sc7p5t_*_LVT_$(
 .PHONY: cts grt route final signoff layout_picture
 
 build/stamps/cts: FORCE
-	$(call stamp,flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_procs.tcl flow/scan_restitch.tcl constraints/func.sdc,$(PNR_CTS_ARGS) $(PNR_HOLD_ARGS) threads $(THREADS))
+	$(call stamp,flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_procs.tcl flow/scan_restitch.tcl $(FUNC_SDC),$(PNR_CTS_ARGS) $(PNR_HOLD_ARGS) threads $(THREADS))
 
 build/stamps/route: FORCE
 	$(call stamp,flow/config.mk flow/route.tcl,$(PNR_HOLD_ARGS) threads $(THREADS))
