@@ -51,19 +51,13 @@ link_design $top
 # The block's constraints, with each port delay counted from the early or late clock
 # arrival, at each corner, of the register inside the block that it referred to: the
 # early one where the port launches for hold or captures for setup, else the late one.
-# The arcs already carry the block's derates, so none is applied again.
-rename set_input_delay apply_input_delay
-rename set_output_delay apply_output_delay
-set ::port_delays {}
-proc set_input_delay {args} {
-    lappend ::port_delays input $args
-}
-proc set_output_delay {args} {
-    lappend ::port_delays output $args
-}
+# The arcs already carry the block's derates, so none is applied again. The
+# port delay lines are taken out of the text and set at each corner.
 set constraints [read_text $dir/${name}_$mode.sdc]
 regsub -all { -reference_pin \[get_pins \{[^\}]*\}\]} $constraints {} constraints
 regsub -all -line {^(current_design|set_timing_derate) .*$} $constraints {} constraints
+set port_delays [regexp -all -inline -line {^set_(?:input|output)_delay .*$} $constraints]
+regsub -all -line {^set_(input|output)_delay .*$} $constraints {} constraints
 uplevel #0 $constraints
 
 set summary [open $::env(VIEW_SUMMARY) w]
@@ -74,22 +68,19 @@ foreach corner $corners {
             dict set origins $clock [dict create early $early late $late]
         }
     }
-    foreach {kind arguments} $::port_delays {
-        set clock [get_name [lindex $arguments [lsearch -exact $arguments -clock]+1]]
-        set sides {}
-        foreach side {-min -max} {
-            if {$side in $arguments} {
-                lappend sides $side
-            }
-        }
+    foreach line $port_delays {
+        regexp {^set_(input|output)_delay (\S+) (.*)$} $line -> kind delay options
+        regexp -- {-clock \[get_clocks \{([^\}]*)\}\]} $options -> clock
+        set words [split $options]
+        set sides [lsearch -all -inline -regexp $words {^-(min|max)$}]
         if {![llength $sides]} {
             set sides {-min -max}
         }
-        set others [lsearch -all -inline -not -regexp [lrange $arguments 1 end] {^-(min|max|add_delay)$}]
+        set options [join [lsearch -all -inline -not -regexp $words {^-(min|max|add_delay)$}]]
         foreach side $sides {
             set origin [dict get $origins $clock [expr {($kind eq "input") == ($side eq "-min") ? "early" : "late"}]]
-            set value [expr {$kind eq "input" ? [lindex $arguments 0] + $origin : [lindex $arguments 0] - $origin}]
-            apply_${kind}_delay $value $side {*}$others
+            set value [expr {$kind eq "input" ? $delay + $origin : $delay - $origin}]
+            uplevel #0 "set_${kind}_delay $value $side $options"
         }
     }
 
