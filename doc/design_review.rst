@@ -15,7 +15,8 @@ the reader worked the cases of a snapshot in the cycle that queues a CU,
 each reset alone in mid-traffic and in mid-snapshot, the wrap, CUs without
 refinement, winner or neighbours, scan through the new registers and hold on
 the new crossing, and ran a small simulation of the changed ``ring_sync``.
-The change of release 1.3 (``LIMITS_PENDING`` and the ``ID`` revision) and
+Two open items of that review, changes to flow commands hidden in the
+scripts, were closed for release 1.3 (E16 and E17). The change of release 1.3 (``LIMITS_PENDING`` and the ``ID`` revision) and
 its metal-only ECO plan were reviewed in the same way (L1 to L12): the reader
 traced each case of the bit through the RTL edge by edge and in a small
 simulation of ``ring_node`` and ``ring_sync`` at several clock ratios,
@@ -396,6 +397,26 @@ passes on the design as it stands.
        flow/start.sha256. The rebuild's sign-off figures equal route_7's
        record, and two rebuilds gave the same DEF.
      - ``make start`` within ``make signoff``; sign-off's frozen check
+   * - E16
+     - minor
+     - flow/route.tcl renamed the flow's ``repair_timing_helper`` so that
+       every stock call took ``HOLD_REPAIR_ARGS``, a change to a flow
+       command that no setting shows.
+     - flow/route.tcl is the global route step itself, run like
+       flow/place_repair.tcl, with the options written out in its repair
+       call.
+     - a whole layout (``LAYOUT_VARIANT=base``) from the same netlist gave
+       the same final DEF byte for byte (runs/flow_steps.rst)
+   * - E17
+     - minor
+     - flow/handoff_views.tcl and flow/read_views.tcl redefined
+       ``set_driving_cell``, ``set_input_delay`` and ``set_output_delay``
+       while reading constraints.
+     - The input drivers stand in constraints/drivers.sdc, which each mode's
+       SDC sources and the hand-off reads after writing its models; the
+       read-back sets the view SDC's port delays from their text.
+     - ``make handoff`` on the same layout gave the same compare.txt line
+       for line (runs/flow_steps.rst)
    * - L1
      - minor
      - The bit's edges: set on the edge of byte 5, cleared on the third edge
