@@ -5,11 +5,11 @@ bipred_eval,core_area_um2,37332.9
 bipred_eval,die_area_um2,39497
 bipred_eval,excepted_endpoints,900
 bipred_eval,exceptions,13
-bipred_eval,hold_slack_ns,0.007341
+bipred_eval,hold_slack_ns,0.007133
 bipred_eval,max_delays_ns,1
 bipred_eval,period_ns,1
-bipred_eval,power_mw,55.7558
+bipred_eval,power_mw,55.7559
 bipred_eval,setup_slack_ns,0.03414
-bipred_eval,synth_cells,41744
+bipred_eval,synth_cells,41565
 bipred_eval,timed_endpoints,44722
-bipred_eval,wire_length_um,377924
+bipred_eval,wire_length_um,378033
