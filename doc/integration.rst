@@ -716,11 +716,13 @@ its files and ``HANDOFF_FROM`` to nothing. The files in build/handoff are:
 The timing models are made from the routed layout with clocks propagated,
 each from sign-off's extraction of its own corner. Until release 1.1 they
 read the flow's single extraction at every corner, and the FF views of
-``route_7`` read hold 1.5 ps above sign-off for that reason. On release 1.2
-(run ``eco_1``) every view reads hold within 0.06 ps below sign-off, and
-setup below it, but for the functional model at FF, which reads setup 1.1 ps
-above sign-off (+324.6 against +323.5 ps). A top that takes the block's FF
-setup from that model should keep 1.2 ps of it in hand (runs/handoff_4.rst). They carry the block's derates, and they are characterized
+``route_7`` read hold 1.5 ps above sign-off for that reason. On release 1.3
+(run ``eco_2``) every view reads hold within 0.06 ps below sign-off, and
+setup below it, but for the functional models at FF and TT, which read
+setup 1.6 ps above sign-off at FF (+324.6 against +323.0 ps) and 1.0 ps at
+TT (+259.6 against +258.6 ps). A top that takes the block's FF or TT setup
+from those models should keep 2 ps of it in hand (runs/handoff_5.rst). On
+release 1.2 only the FF model read above sign-off, by 1.1 ps. They carry the block's derates, and they are characterized
 without an input driver, because the top's own driver takes that place. The
 comment of each model gives the mean clock arrivals from which its port
 budgets count. Each view session stops unless the register or memory behind

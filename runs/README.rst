@@ -78,5 +78,8 @@ answer in its first attempts (`equiv_1 <equiv_1.rst>`_) and a full
 proof once the RTL's unknown values were left free (`equiv_2 <equiv_2.rst>`_).
 ``eco_2`` is the layout of release 1.3, ``eco_1`` rebuilt from its commit
 and patched in metal alone from seven spare gates (`the record of eco_2
-<eco_2.rst>`_). Its 17 touched nets were routed alone, with every other net
+<eco_2.rst>`_, `the recorded sign-off of eco_2 <signoff_7.rst>`_, `the
+hand-off views of eco_2 <handoff_5.rst>`_, `the release run of eco_2
+<release_5.rst>`_; the flow steps changed for it in `flow_steps
+<flow_steps.rst>`_). Its 17 touched nets were routed alone, with every other net
 held, so it has no global-route overflow figure of the whole layout either.

@@ -42,7 +42,16 @@ text, and they equal those of ``make signoff`` on the same layout before the
 split (runs/eco_2.rst) to every digit written, so runs/signoff.csv keeps
 them. The verdict of this run does not count as a sign-off: the release
 run from a clean checkout (runs/release_5.rst) is the sign-off of
-release 1.3.
+release 1.3. Run again on the split files with
+``--only sdc,constrained,exceptions`` in the working checkout, the three
+checks passed (20 minutes):
+
+::
+
+    PASS  exceptions   3 of 3 items passed, 1187 s
+    PASS  constrained  19 of 19 items passed, 1188 s
+    PASS  sdc          21 of 21 items passed, 1188 s
+    figures: timed_endpoints=44722 exceptions=13 excepted_endpoints=900 max_delays_ns=1
 
 Against release 1.2's record, the figures that changed are hold_slack_ns
 (0.007341 to 0.007133, the coupling onto the shadow gate's clock leaf),
