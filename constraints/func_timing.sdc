@@ -1,7 +1,7 @@
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
-set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -19,7 +19,7 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
     # Left free, scan_en counts from clk, so the crossing bound below would
-    # hold it to the ring_clk registers' scan enables at 1 GHz with the clk
+    # hold it to the ring_clk registers' scan enables at the core period with the clk
     # tree's latency spent. Both clocks shift at 5 ns, and neither sign-off
     # mode times scan_en, so the layout leaves that setup out.
     set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
@@ -72,14 +72,14 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 # is cut. The input delays only give the bound a start.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings
 # clk and ring_clk are asynchronous, and every path between them passes a ring_sync
 # synchronizer or its held data. The bound keeps the held data within one core period
 # of its toggle, and hold is cut.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -13,11 +13,12 @@ top_layer = "M7"
 macro_mw = { fakeram_256x128 = 4.0, fakeram7_64x256 = 3.0 }
 
 # clocks by mode
+# the 1.2 GHz grade from release 2.0; releases 1.0 to 1.3 ran clk at 1.0 ns
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.0
-uncertainty_ns = [0.008, 0.03]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
 name = ["ring_clk"]
