@@ -6,7 +6,8 @@ FLOORPLAN_DIR = $(CURDIR)/build/flow/floorplan
 PLACE_DIR = build/place
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 # the functional constraints and the files that they read
-FUNC_SDC = constraints/func.sdc constraints/drivers.sdc constraints/func_timing.sdc
+FUNC_SDC_FILES = constraints/drivers.sdc constraints/func_timing.sdc
+FUNC_SDC = constraints/func.sdc $(FUNC_SDC_FILES)
 
 include tools/tools.mk
 include flow/cells.mk

@@ -98,3 +98,18 @@ else
 		LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
 		openroad -exit -no_splash flow/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 endif
+
+# worst setup paths of a placement stage at SS, triaged by unit and class
+# below TRIAL_SETUP_PS of slack
+# (scripts/timing_triage.py): TRIAL_STAGE is the saved stage, by default the
+# placement before timing repair, which shows the logic as synthesized
+TRIAL_STAGE ?= $(RESULTS)/3_5_place_dp.odb
+TRIAL_DIR ?= build/trial
+TRIAL_SETUP_PS ?= 100
+.PHONY: trial_paths
+trial_paths:
+	@mkdir -p $(TRIAL_DIR)
+	STAGE_DB=$(TRIAL_STAGE) TRIAL_LIBS="$(SLOW_LIBS)" TRIAL_SDC="$(FUNC_SDC_FILES)" TRIAL_DIR=$(TRIAL_DIR) \
+		TRIAL_SLACK_MAX=$(TRIAL_SETUP_PS) PLATFORM_DIR=$(PLATFORM_DIR) $(call run_pnr,flow/trial_paths.tcl,$(TRIAL_DIR)/paths.log)
+	python3 scripts/timing_triage.py --report $(TRIAL_DIR)/setup.rpt --setup $(TRIAL_SETUP_PS) > $(TRIAL_DIR)/triage.txt
+	@head -3 $(TRIAL_DIR)/triage.txt

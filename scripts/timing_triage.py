@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Near-critical endpoints of a sign-off run, grouped by mode, corner, check and unit."""
+"""Near-critical endpoints of a sign-off run, grouped by mode, corner, check and unit.
+
+With --report, the worst paths of one flow stage (report_checks with
+-format full_clock_expanded, one path per endpoint) are grouped instead, by
+start and end unit and by class: what starts the path (port, macro,
+register) and what ends it (port, macro, register, clock gate).
+"""
 
 import argparse
 import os
@@ -18,10 +24,11 @@ NUMBER = r"-?\d+\.\d+"
 POINT = re.compile(r"(Startpoint|Endpoint): (\S+)(?: \((.*)\))?")
 NOTE = re.compile(r"\s+\((.*)\)")
 PORT_NOTE = re.compile(r"(input|output|inout|bidirect) port\b")
+WARNING = re.compile(r"\[WARNING [A-Z]+-\d+\] ")
 HEADER = re.compile(r"Fanout\s+Cap\s+Slew\s+Delay\s+Time\s+Description")
 RULE = re.compile(r"-+")
-PIN_ROW = re.compile(rf"\s*(?:\d+\s+)?(?:{NUMBER}\s+){{2,4}}[\^v] (\S+) \((\S+)\)")
-TEXT_ROW = re.compile(rf"\s*(?:{NUMBER}\s+){{1,2}}(?:[\^v] )?(.+)")
+PIN_ROW = re.compile(rf"\s*(?:\d+\s+)?(?:{NUMBER}\s+){{1,4}}[\^v] (\S+) \((\S+)\)")
+TEXT_ROW = re.compile(rf"\s*(?:{NUMBER}\s+){{1,3}}(?:[\^v] )?(.+)")
 SLACK_ROW = re.compile(rf"\s*({NUMBER})\s+slack \((MET|VIOLATED)\)")
 TEXTS = re.compile(r"clock \S+ \((rise|fall) edge\)|clock source latency|clock network delay \((ideal|propagated)\)"
                    r"|clock uncertainty|clock reconvergence pessimism|library (setup|hold) time|(max|min)_delay"
@@ -114,7 +121,8 @@ def read_report(path, side):
         lines = [line.rstrip("\n") for line in report]
     index = 0
     while index < len(lines):
-        if not lines[index].strip() or lines[index].strip() == "No paths found.":
+        # the timer's warnings stand apart from the paths
+        if not lines[index].strip() or lines[index].strip() == "No paths found." or WARNING.match(lines[index]):
             index += 1
             continue
         path_start = index + 1
@@ -122,6 +130,8 @@ def read_report(path, side):
         end, end_port, index = read_point(lines, index, "Endpoint", path)
 
         end_pin = None
+        end_cell = None
+        start_cell = None
         slack = None
         arrived = False
         while index < len(lines) and slack is None:
@@ -141,7 +151,9 @@ def read_report(path, side):
             found = PIN_ROW.fullmatch(line)
             if found:
                 if not arrived:
-                    end_pin = found.group(1)
+                    if start_cell is None and (split_pin(found.group(1))[0] == start or found.group(1) == start):
+                        start_cell = found.group(2)
+                    end_pin, end_cell = found.group(1), found.group(2)
                 continue
             found = TEXT_ROW.fullmatch(line)
             if found and TEXTS.fullmatch(found.group(1)):
@@ -153,8 +165,41 @@ def read_report(path, side):
 
         known = endpoints.get(end_pin)
         if known is None or slack < known[0]:
-            endpoints[end_pin] = (slack, start, start_port, end, end_port)
+            endpoints[end_pin] = (slack, start, start_port, end, end_port,
+                                  path_class(start_port, start_cell, end_port, end_pin, end_cell))
     return endpoints
+
+
+def path_class(start_port, start_cell, end_port, end_pin, end_cell):
+    """Kind of the path's start and end: port, macro, register or clock gate."""
+    def kind(is_port, cell, pin):
+        if is_port:
+            return "port"
+        if cell.startswith("fakeram"):
+            return "macro"
+        if cell.startswith("ICG"):
+            return "gate"
+        return "reg"
+    _, pin = split_pin(end_pin)
+    return f"{kind(start_port, start_cell or '', '')}>{kind(end_port, end_cell or '', pin)}"
+
+
+def triage_report(path, threshold, side):
+    """Groups of one flow report's endpoints below the threshold, by units and class."""
+    try:
+        endpoints = read_report(path, side)
+    except (Unreadable, OSError, UnicodeDecodeError) as problem:
+        sys.exit(f"error: {problem}")
+    if not endpoints:
+        sys.exit(f"error: {path} holds no path")
+    # the flow reports in the library's time unit, ps for this kit
+    below = [entry for entry in endpoints.values() if entry[0] < threshold]
+    grouped = {}
+    for slack, start, start_port, end, end_port, kind in below:
+        key = (unit_of(start, start_port, set()), unit_of(end, end_port, set()), kind)
+        count, least = grouped.get(key, (0, slack))
+        grouped[key] = (count + 1, min(least, slack))
+    return endpoints, below, sorted(grouped.items(), key=lambda item: item[1][1])
 
 
 def main():
@@ -166,13 +211,36 @@ def main():
                "'port' for a top-level port and the full instance name for an SRAM macro. Each figure "
                "comes from whichever file lists more endpoints below the threshold, sta.tsv on a tie, "
                "because sta.tsv holds every endpoint and the .rpt files the worst paths of each group.")
-    parser.add_argument("folder", help="sign-off folder of a run, holding timing/")
+    parser.add_argument("folder", nargs="?", help="sign-off folder of a run, holding timing/")
+    parser.add_argument("--report", metavar="RPT",
+                        help="one flow stage's setup paths (report_checks -format full_clock_expanded) in place of "
+                             "a sign-off folder, in ps; macros are told by their cell names (fakeram*)")
     parser.add_argument("--setup", type=float, default=50.0, metavar="PS",
                         help="setup slack threshold in ps (default 50)")
     parser.add_argument("--hold", type=float, default=20.0, metavar="PS",
                         help="hold slack threshold in ps (default 20)")
     arguments = parser.parse_args()
     thresholds = {"setup": arguments.setup, "hold": arguments.hold}
+
+    if arguments.report:
+        if arguments.folder:
+            sys.exit("error: give a sign-off folder or --report, not both")
+        endpoints, below, groups = triage_report(arguments.report, arguments.setup, "max")
+        worst = min(entry[0] for entry in endpoints.values())
+        print(f"timing triage of {os.path.abspath(arguments.report)}")
+        print(f"threshold: setup {arguments.setup:g} ps; {len(endpoints)} endpoints in the report, "
+              f"{len(below)} below, worst {worst:.2f} ps")
+        print()
+        rows = [[start_unit, end_unit, kind, str(count), f"{least:.2f}"]
+                for (start_unit, end_unit, kind), (count, least) in groups]
+        header = ["start_unit", "end_unit", "class", "count", "worst_ps"]
+        cells = [header] + rows
+        widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
+        for row in cells:
+            print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+        return
+    if not arguments.folder:
+        sys.exit("error: give a sign-off folder or --report")
 
     timing = os.path.join(arguments.folder, "timing")
     if not os.path.isdir(timing):
@@ -204,7 +272,7 @@ def main():
                                     worst[f"{check}.rpt"], f"{mode}/{corner}/{used}"))
 
                     grouped = {}
-                    for slack, start, start_port, end, end_port in below[used].values():
+                    for slack, start, start_port, end, end_port, *_ in below[used].values():
                         key = (unit_of(start, start_port, macros), unit_of(end, end_port, macros))
                         count, least = grouped.get(key, (0, slack))
                         grouped[key] = (count + 1, min(least, slack))
