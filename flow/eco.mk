@@ -1,8 +1,10 @@
-# Release 1.3 is a metal-only ECO on the routed layout of release 1.2 (run
-# eco_1), rebuilt from that release's commit with its own scripts at six
-# threads; that build rebuilds release 1.1 from its own commit in turn, from
-# this repository (GIT_DIR).
-START_COMMIT = c05da5f
+# The start of the frozen check: release 1.3's routed layout (run eco_2),
+# rebuilt from that release's commit with its own scripts at six threads;
+# that build rebuilds release 1.2, and that one release 1.1, from their own
+# commits in turn, from this repository (GIT_DIR). Release 2.0 keeps its
+# outline, ports, pins and pin order. The ECO stage below made release 1.3
+# from release 1.2's layout and serves a later metal-only change.
+START_COMMIT = 19dc33f
 START_DIR = build/start
 START_RESULTS = $(START_DIR)/src/build/flow/results/asap7/$(TOP)/eco
 START_DEF = $(START_DIR)/src/build/final/$(TOP).def
@@ -32,13 +34,16 @@ build/stamps/start: FORCE
 build/stamps/eco: FORCE
 	$(call stamp,flow/eco_cones.py flow/eco_nets.py flow/eco_metal.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_load.tcl,$(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) threads $(THREADS))
 
-# the start, whose DEF must be the one recorded for eco_1 (flow/start.sha256);
+# the start, whose DEF must be the one recorded for eco_2 (flow/start.sha256);
 # the hash is checked again by every stage that reads the start
 start: $(START_DEF)
 	cd $(START_DIR)/src && sha256sum -c $(CURDIR)/flow/start.sha256
 $(START_DEF): build/stamps/start
 	rm -rf $(START_DIR) && mkdir -p $(START_DIR)/src
 	git archive $(START_COMMIT) | tar -x -C $(START_DIR)/src
+	# release 1.3's scripts hand their own build GIT_DIR=$$CURDIR/.git, so the
+	# exported tree gets a link to this repository's
+	ln -s $(realpath .git) $(START_DIR)/src/.git
 	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(START_DIR)/src final THREADS=6 > $(START_DIR)/build.log 2>&1 \
 		|| { tail -30 $(START_DIR)/build.log; exit 1; }
 
