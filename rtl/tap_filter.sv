@@ -94,68 +94,32 @@ module tap_filter #(
 
   assign operand[15] = CONSTANT;
 
-  function automatic logic [2*SUM_WIDTH-1:0] compress(
-    input logic [SUM_WIDTH-1:0] a,
-    input logic [SUM_WIDTH-1:0] b,
-    input logic [SUM_WIDTH-1:0] c
-  );
-    logic [SUM_WIDTH-1:0] sum;
-    logic [SUM_WIDTH-1:0] carry;
-    sum = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
-    return {carry, sum};
-  endfunction
-
-  // carry-save levels 16, 11, 8, 6 to 4
-  logic [SUM_WIDTH-1:0] level1 [11];
-  logic [SUM_WIDTH-1:0] level2 [8];
-  logic [SUM_WIDTH-1:0] level3 [6];
-  logic [SUM_WIDTH-1:0] level4 [4];
-
-  always_comb begin
-    for (int i = 0; i < 5; i++) begin
-      {level1[2*i+1], level1[2*i]} = compress(operand[3*i], operand[3*i+1], operand[3*i+2]);
-    end
-    level1[10] = operand[15];
-
-    for (int i = 0; i < 3; i++) begin
-      {level2[2*i+1], level2[2*i]} = compress(level1[3*i], level1[3*i+1], level1[3*i+2]);
-    end
-    level2[6] = level1[9];
-    level2[7] = level1[10];
-
-    for (int i = 0; i < 2; i++) begin
-      {level3[2*i+1], level3[2*i]} = compress(level2[3*i], level2[3*i+1], level2[3*i+2]);
-    end
-    level3[4] = level2[6];
-    level3[5] = level2[7];
-
-    for (int i = 0; i < 2; i++) begin
-      {level4[2*i+1], level4[2*i]} = compress(level3[3*i], level3[3*i+1], level3[3*i+2]);
-    end
-  end
-
-  // levels 4, 3 to 2 and the final add
-  logic [SUM_WIDTH-1:0] level5 [3];
-  logic [SUM_WIDTH-1:0] level6 [2];
-  // bits below SHIFT only carry into the result
+  // two halves of the bit planes, each summed and registered; the final add
+  // follows the register and feeds the reader's own register
+  logic [SUM_WIDTH-1:0] first_half;
+  logic [SUM_WIDTH-1:0] second_half;
+  logic [SUM_WIDTH-1:0] first_sum;
+  logic [SUM_WIDTH-1:0] second_sum;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [SUM_WIDTH-1:0] total;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
-    level5[2] = level4[3];
-    {level6[1], level6[0]} = compress(level5[0], level5[1], level5[2]);
+    first_half = '0;
+    second_half = '0;
+    for (int i = 0; i < OPERANDS / 2; i++) begin
+      first_half = first_half + operand[i];
+      second_half = second_half + operand[OPERANDS / 2 + i];
+    end
   end
 
-  assign total = level6[0] + level6[1];
-
-  // The sum is registered after the final add, not as carry-save vectors,
-  // because several bits of those vectors are constant and such a register
-  // never changes.
   always_ff @(posedge clk) begin
-    result <= total[SHIFT +: 16];
+    first_sum <= first_half;
+    second_sum <= second_half;
   end
+
+  // bits below SHIFT only carry into the result
+  assign total = first_sum + second_sum;
+  assign result = total[SHIFT +: 16];
 
 endmodule
