@@ -18,11 +18,11 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 if {![info exists ::env(SCAN_EN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # Left free, scan_en counts from clk, so the crossing bound below would
-    # hold it to the ring_clk registers' scan enables at the core period with the clk
-    # tree's latency spent. Both clocks shift at 5 ns, and neither sign-off
-    # mode times scan_en, so the layout leaves that setup out.
-    set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
+    # Left free, scan_en would be held to the core period at every scan enable
+    # and clock gate. It switches only in shift at 5 ns, which make
+    # scan_enable_report times, so the layout leaves its setup out and keeps
+    # its hold.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # loads
