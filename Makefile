@@ -38,7 +38,7 @@ build/stamps/synth: FORCE
 	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(SYNTH_DONT_USE) threads $(THREADS))
 
 build/stamps/floorplan: FORCE
-	$(call stamp,flow/config.mk flow/cells.mk flow/outline.json flow/floorplan.py flow/macro_place.tcl flow/io.tcl flow/pdn.tcl flow/scan_swap.tcl flow/measure_floorplan.tcl,$(FLOW_DONT_USE) threads $(THREADS))
+	$(call stamp,flow/config.mk flow/cells.mk flow/outline.json flow/floorplan.py flow/macro_place.tcl flow/io.tcl flow/pin_table.txt flow/pdn.tcl flow/scan_swap.tcl flow/measure_floorplan.tcl,$(FLOW_DONT_USE) threads $(THREADS))
 
 build/stamps/place: FORCE
 	$(call stamp,flow/scan_procs.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/write_views.tcl,threads $(THREADS))

@@ -131,6 +131,16 @@ pitch. Neighbours are at least 0.096 um apart and every gap is a multiple of
 0.096 um. The ``orig_`` pins are all at exactly 0.096 um, the ``cand_`` and
 ``res_`` pins mostly so, and the ``win_``, ring and scan pins are spread wider.
 
+From release 2.0 the flow places every signal pin from flow/pin_table.txt,
+with the layer, shape and centre that it has in release 1.3's routed layout,
+and fixes it, so that the pins and their order stay as in release 1.3 with
+any netlist that keeps the ports. The table is written by scripts/pin_table.py::
+
+    python3 scripts/pin_table.py --def REL13.def --out flow/pin_table.txt \
+        --layout "release 1.3's routed layout (run eco_2)"
+
+A port that is missing from the table stops the floorplan.
+
 Supply
 ------
 

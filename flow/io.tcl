@@ -1,20 +1,22 @@
-# pin regions by interface edge
-proc pins_on_edge {edge prefixes low high} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} continue
-        set name [$bterm getName]
-        foreach prefix $prefixes {
-            if {[string first $prefix $name] == 0} {
-                lappend names $name
-                break
-            }
-        }
-    }
-    if {![llength $names]} {
-        error "no port starts with $prefixes"
-    }
-    set_io_pin_constraint -pin_names $names -region $edge:$low-$high
+# signal pins at release 1.3's places
+# place_pin fixes each pin, so the flow's pin placement leaves them where the
+# table puts them. The table is written by scripts/pin_table.py.
+set block [ord::get_db_block]
+set table [open $::env(FLOW_DIR)/pin_table.txt]
+set placed {}
+while {[gets $table line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    dict set placed $name 1
 }
+close $table
 
-source $::env(FLOORPLAN_DIR)/pins.tcl
+# no signal port left out
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $placed [$bterm getName]]} {
+        error "port [$bterm getName] is not in flow/pin_table.txt"
+    }
+}
+puts "pins: [dict size $placed] placed from flow/pin_table.txt"

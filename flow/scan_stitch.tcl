@@ -2,6 +2,16 @@
 # chains 0 to 14 take the clk flops in 15 slices along the long axis, chain 15
 # the ring_clk flops. Each slice is walked in strips that alternate direction.
 source $::env(FLOW_DIR)/scan_procs.tcl
+
+# first placement
+# with every pin fixed the flow skips its placement before this hook, which
+# would leave the chains stitched on unplaced cells, so it is run here
+if {[all_pins_placed]} {
+    global_placement -skip_io -density [place_density_with_lb_addon] \
+        -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+        -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core_chains 15
