@@ -806,6 +806,14 @@ The placer did not keep the ring logic at the west edge: ``ring_node`` and
 ``ring_sync`` stand at x 251 to 296 um, on the south edge below the
 evaluator band, so the ring ports' paths run about 250 um. They meet the
 ring ports' budgets in sign-off's slack check, which times every port.
+From release 2.0 a placement region (``ring_band``, flow/macro_place.tcl)
+holds the registers and clock gates of both units, with the buffers that
+repair puts on their nets, between the core's west edge and
+``u_win_l0_even`` (x 2.16 to 12.528 um), where they fill about 32% of the
+rows. Only these keep the units' names after synthesis. Their gates are not
+held, and the legalizer keeps every cell outside the region out of the band,
+so those gates stand just east of the macro, about 20 um from their
+registers.
 
 Signals route on M1 to M7. The grid has rails on M1 and M2, sparse straps on
 M5 and M6 with M5 straps over every macro to reach its M4 supply pins, and a
