@@ -20,7 +20,9 @@ set_keep_registers
 set_design_rules -same_polarity
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+foreach sdc $::env(SYNTH_SDC) {
+    read_sdc -read_dir /opt/signoff $sdc
+}
 
 synthesize -effort high -stages $::env(SYNTH_STAGES)
 

@@ -21,7 +21,7 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *_ASAP7_75t_
 # RTL to netlist: run_synth NETLIST STAGES REPORTS
 define run_synth
 SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-DESIGN_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+DESIGN_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC="$(FUNC_SDC_FILES)" \
 SYNTH_NETLIST=$(1) SYNTH_STAGES=$(2) SYNTH_REPORTS=$(3) \
 $(SYNTH_EXE) tools/synth.tcl > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
 endef
