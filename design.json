@@ -89,7 +89,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/drivers.sdc",
+      "constraints/func_timing.sdc"
     ]
   },
   "goal": {

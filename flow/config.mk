@@ -11,7 +11,7 @@ export DESIGN_NICKNAME = bipred_eval
 export PLATFORM = asap7
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/bipred_eval.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/build/constraints/func.sdc
 
 # scan_en stays free in the flow's constraints
 export SCAN_EN_FREE = 1
@@ -49,7 +49,7 @@ export SETUP_SLACK_MARGIN = 10
 
 # clock tree: the SDC is read again once the tree stands
 export SKIP_CTS_REPAIR_TIMING = 1
-export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC = $(PROJECT_DIR)/build/constraints/func.sdc
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # the tree's skew bound (CTS_ARGS) and the options of every hold repair after
 # the tree (HOLD_REPAIR_ARGS) come with the router's command line, tools/tools.mk

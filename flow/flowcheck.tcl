@@ -10,7 +10,9 @@ set faults {}
 # constraints: every endpoint is timed; names that match nothing are
 # warnings of read_sdc, which the Makefile finds in the log
 set mode $::env(CHECK_MODE)
-read_sdc $::env(CHECK_SDC)
+foreach sdc $::env(CHECK_SDC) {
+    read_sdc $sdc
+}
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
 if {[string trim $unconstrained] ne ""} {
     lappend faults "$mode: $unconstrained"

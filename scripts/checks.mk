@@ -25,7 +25,7 @@ scan_shift: $(SCAN_DIR)/cells.v
 # a saved layout for the timing checks: the placement DEF now, the routed DEF and SPEF later
 CHECK_DEF ?= $(PLACE_DEF)
 CHECK_SPEF ?=
-CHECK_SDC ?= constraints/func.sdc
+CHECK_SDC ?= $(FUNC_SDC_FILES)
 CHECK_DIR = build/checks
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 FAST_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_*.lib*) \
@@ -34,7 +34,7 @@ FAST_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_*.lib*
             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
             $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 FAST_LIBS := $(filter-out %FAKE.lib,$(FAST_LIBS))
-CHECK_ENV = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF="$(CHECK_SPEF)" CHECK_LEFS="$(CHECK_LEFS)" CHECK_SDC=$(CHECK_SDC) \
+CHECK_ENV = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF="$(CHECK_SPEF)" CHECK_LEFS="$(CHECK_LEFS)" CHECK_SDC="$(CHECK_SDC)" \
             CHECK_LIBS_ss="$(SLOW_LIBS)" CHECK_LIBS_ff="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR)
 
 # E7 loop slack and SLVT share at the slow corner
@@ -49,7 +49,7 @@ loop_report:
 scan_enable_report:
 	@mkdir -p $(CHECK_DIR)
 	test -s $(CHECK_DEF)
-	CHECK_CORNERS=ss $(CHECK_ENV) CHECK_SDC=constraints/shift.sdc $(call run_pnr,scripts/scan_enable_report.tcl,$(CHECK_DIR)/scan_enable_report.log)
+	CHECK_CORNERS=ss $(CHECK_ENV) CHECK_SDC="$(SHIFT_SDC_FILES)" $(call run_pnr,scripts/scan_enable_report.tcl,$(CHECK_DIR)/scan_enable_report.log)
 	@sed -n '/^scan_en at/,$$p' $(CHECK_DIR)/scan_enable_report.log
 	@grep -q "^PASS scan_en" $(CHECK_DIR)/scan_enable_report.log
 
@@ -99,7 +99,7 @@ hold_survey:
 	@test -s "$(CHECK_SPEF)" || { echo "FAIL: hold_survey needs the routed SPEF in CHECK_SPEF"; exit 1; }
 	rm -f $(CHECK_DIR)/hold_survey_*.tsv
 	for mode in func shift; do for corner in $(SURVEY_CORNERS); do \
-		$(CHECK_ENV) CHECK_CORNERS=$$corner CHECK_SDC=constraints/$$mode.sdc SURVEY_NAMES='hold[0-9]+' \
+		$(CHECK_ENV) CHECK_CORNERS=$$corner CHECK_SDC="constraints/drivers.sdc constraints/$${mode}_timing.sdc" SURVEY_NAMES='hold[0-9]+' \
 		SURVEY_TSV=$(CHECK_DIR)/hold_survey_$${mode}_$$corner.tsv \
 		$(call run_pnr,scripts/hold_survey.tcl,$(CHECK_DIR)/hold_survey_$${mode}_$$corner.log) || exit 1; \
 		grep "^hold survey done" $(CHECK_DIR)/hold_survey_$${mode}_$$corner.log || exit 1; \

@@ -5,7 +5,9 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/load_layout.tcl
 set_propagated_clock [all_clocks]
-read_sdc $::env(CHECK_SDC)
+foreach sdc $::env(CHECK_SDC) {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 set corner [lindex $corners 0]

@@ -16,7 +16,9 @@ foreach corner $corners {
         read_liberty -corner $corner $lib
     }
 }
-read_sdc $::env(CHECK_SDC)
+foreach sdc $::env(CHECK_SDC) {
+    read_sdc $sdc
+}
 
 # routed layouts bring their SPEF, placed ones are estimated
 source $::env(PLATFORM_DIR)/setRC.tcl

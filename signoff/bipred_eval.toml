@@ -16,11 +16,11 @@ layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/drivers.sdc", "constraints/func_timing.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/drivers.sdc", "constraints/shift_timing.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -11,4 +11,4 @@ def late(text):
     return text + "\nset_input_delay {*}$core -max 4900 [get_ports scan_en]\n"
 
 
-rewrite("constraints/shift.sdc", late)
+rewrite("constraints/shift_timing.sdc", late)
