@@ -24,9 +24,10 @@ source $::env(FLOORPLAN_DIR)/macros.tcl
 
 # ring band
 # the units' registers and clock gates are kept west of u_win_l0_even, beside
-# the ring pins; their gates have lost the units' names and are not held. The
-# legalizer keeps every other cell out of a region whatever its type, so the
-# region is marked exclusive (a fence in DEF) to say what it does.
+# the ring pins. Their gates have lost the units' names, so a gate joins when
+# every load of its outputs is already in the band. The legalizer keeps every
+# other cell out of a region whatever its type, so the region is marked
+# exclusive (a fence in DEF) to say what it does.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set macro_box [[macro_by_name u_win_l0_even fakeram_256x128] getBBox]
@@ -44,6 +45,45 @@ foreach inst [$block getInsts] {
 if {![llength [$group getInsts]]} {
     error "no instance of u_ring_node or u_ring_sync for the ring band"
 }
+set named [llength [$group getInsts]]
+
+# gates that feed the band alone
+proc feeds_band_alone {inst group} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$inst getGroup] ne "NULL"} { return 0 }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} continue
+            if {[[$load getInst] getGroup] ne $group} { return 0 }
+            incr loads
+        }
+    }
+    expr {$loads > 0}
+}
+set added 1
+while {$added} {
+    set added 0
+    foreach member [$group getInsts] {
+        foreach iterm [$member getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set inst [$driver getInst]
+                if {[feeds_band_alone $inst $group]} {
+                    $group addInst $inst
+                    incr added
+                }
+            }
+        }
+    }
+}
+puts "ring band: [llength [$group getInsts]] instances, [expr {[llength [$group getInsts]] - $named}] gates by their loads"
 set units [expr {double([$block getDbUnitsPerMicron])}]
 puts [format "ring band: %d instances in x %.3f to %.3f um, y %.3f to %.3f um" [llength [$group getInsts]] \
     [expr {[$band xMin] / $units}] [expr {[$band xMax] / $units}] [expr {[$band yMin] / $units}] [expr {[$band yMax] / $units}]]
