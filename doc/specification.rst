@@ -21,10 +21,12 @@ is the plan: throughput, units, memories, clocks, floorplan and budgets.
 Throughput
 ----------
 
-The core clock is 1.0 GHz. At 4K60 the luma rate is 3840 x 2160 x 60 =
-498 Msample/s. At two clocks per sample and with four instances, each
-instance has 256 x 2 x 4 = 2,048 cycles per CU. The target is 1,800 cycles
-per CU in sustained operation.
+The core clock is 1.2 GHz (833 ps) from release 2.0, the block's 1.2 GHz
+grade for encoder cores clocked at that rate. Releases 1.0 to 1.3 ran it at
+1.0 GHz. At 4K60 the luma rate is 3840 x 2160 x 60 = 498 Msample/s. At two
+clocks of 1.0 GHz per sample and with four instances, each instance has
+256 x 2 x 4 = 2,048 cycles per CU, and at 1.2 GHz it has 2,458. The target
+is 1,800 cycles per CU in sustained operation at either clock.
 
 A 16x16 block at a fractional position needs 23 rows of 16 horizontal filter
 outputs. With LANES horizontal outputs per cycle a block takes
@@ -288,7 +290,7 @@ Clocks, resets and modes
      - shift
    * - ``clk``
      - clk
-     - 1.000 ns
+     - 0.833 ns (1.000 ns up to release 1.3)
      - 5.000 ns
    * - ``ring_clk``
      - ring_clk
@@ -320,10 +322,11 @@ specified in *bipred_eval interface*, section "Resets".
      - constraints
      - case analysis
    * - ``func``
-     - constraints/func.sdc
+     - constraints/drivers.sdc, then constraints/func_timing.sdc
      - scan_en = 0
    * - ``shift``
-     - constraints/shift.sdc, scan shift and capture at 200 MHz
+     - constraints/drivers.sdc, then constraints/shift_timing.sdc, scan
+       shift and capture at 200 MHz
      - none: scan_en is timed
 
 The shift mode leaves ``scan_en`` free, with the port budget's input delay
@@ -428,13 +431,24 @@ Timing budget
 
 The E7 loop at SS with LVT cells: clock to Q of a scan flop about 80 ps, one
 full-adder level of 3:2 compression about 95 ps, a 24-bit prefix adder about
-275 ps with the compare in parallel, an AO22 hold mux, setup, 30 ps of
-uncertainty and the 5% derate come to about 575 ps of 1,000. The kill
-register reaches the five issue registers through at most 135 um of buffered
-wire, a 4-bit tag compare and one 2:1 mux, about 340 ps. Window and
-prediction reads are 240 ps plus the operand mux and setup, about 375 ps. The
-256-bit prediction write bus runs about 200 um and needs about 330 ps, so it
-leaves ``interp_pack`` from a register.
+275 ps with the compare in parallel, an AO22 hold mux, setup, 25 ps of
+uncertainty and the 5% derate come to about 570 ps of the 833 ps period
+(575 ps of 1,000 ps up to release 1.3). The kill register reaches the five
+issue registers through at most 135 um of buffered wire, a 4-bit tag compare
+and one 2:1 mux, about 340 ps. Window and prediction reads are 240 ps plus
+the operand mux and setup, about 375 ps. The 256-bit prediction write bus
+runs about 200 um and needs about 330 ps, so it leaves ``interp_pack`` from
+a register.
+
+Each tap filter sums its 16 bit-plane operands in two halves of eight,
+registers both half sums, and adds them after the register. The add feeds
+the reader's own register, the row buffer for a horizontal filter and the
+output register for a vertical one, so the filter keeps its latency. The
+half sums take the fetch's or the row buffer's samples through the pair
+sums, the plane select and an eight-operand adder tree in one cycle, and
+the final add of 18 or 22 bits takes the next. Up to release 1.3 the whole
+filter ran in one cycle into a result register, which the trial at 833 ps
+left 43 ps short before repair (runs/place_4.rst).
 
 Each of the 1,744 driven SRAM inputs needs about 50 ps of hold at every
 corner, and scan adds hold buffers on shift paths. These buffers add
@@ -807,13 +821,12 @@ The placer did not keep the ring logic at the west edge: ``ring_node`` and
 evaluator band, so the ring ports' paths run about 250 um. They meet the
 ring ports' budgets in sign-off's slack check, which times every port.
 From release 2.0 a placement region (``ring_band``, flow/macro_place.tcl)
-holds the registers and clock gates of both units, with the buffers that
-repair puts on their nets, between the core's west edge and
-``u_win_l0_even`` (x 2.16 to 12.528 um), where they fill about 32% of the
-rows. Only these keep the units' names after synthesis. Their gates are not
-held, and the legalizer keeps every cell outside the region out of the band,
-so those gates stand just east of the macro, about 20 um from their
-registers.
+holds both units between the core's west edge and ``u_win_l0_even``
+(x 2.16 to 12.528 um). Synthesis keeps the units' names on their registers
+and clock gates only (743 cells), so the floorplan script also puts into
+the region every gate whose loads all lie in it, repeated until no gate
+joins (1,390 gates). The legalizer keeps every cell outside the region out
+of the band.
 
 Signals route on M1 to M7. The grid has rails on M1 and M2, sparse straps on
 M5 and M6 with M5 straps over every macro to reach its M4 supply pins, and a
@@ -932,6 +945,16 @@ this release. The bit is the OR of two existing ring-side registers of
 ``ring_sync`` and the revision a constant of ``ring_node``'s read mux, so the
 change adds no register, and it is laid out as a metal-only ECO on release
 1.2's routed layout (section "ECO of release 1.3").
+
+Release 2.0 changes the RTL once, for the 1.2 GHz grade. Commit e070248
+registers each tap filter's two half sums in place of its result, with the
+final add after the register (section "Timing budget"). The reason is the
+trial of release 1.3's RTL at 833 ps (run ``place_4``, runs/place_4.rst): the
+filter results were its worst paths, 43.1 ps short for the horizontal
+filters and 35.9 ps for the vertical ones before the placement repair, and
+126 ps short once the tree stood. The interpolator keeps its latency and
+every other unit is unchanged. The change adds 288 registers (8,488 in all),
+and the outline stays the one fixed at bdc9f16 (section "Release 2.0").
 
 ECO of release 1.2
 ------------------
@@ -1233,3 +1256,130 @@ register ``shadow[69]`` of ``ring_sync``. It lost 0.2 ps because the new
 wires beside ``ring_sync`` couple onto the shadow gate's clock leaf, whose
 capacitance rose by about 0.7 fF, so the capture clock comes later. The
 patched paths themselves gained hold slack, since the new gates add delay.
+
+Release 2.0
+-----------
+
+Release 2.0 is the block's 1.2 GHz grade, for chips whose encoder core
+clock runs at 1.2 GHz. It keeps the function, the ring register map (``ID``
+stays 0x42500206), the outline, the ports, the pins and their order of
+release 1.3, so that it takes release 1.3's place in the chip, and it is
+laid out afresh from its RTL with ``clk`` at 833 ps. Every other limit
+stands: setup at SS with 5% OCV and 3% of the period as uncertainty (25 ps),
+hold at SS and FF with 8 ps, the port budgets in absolute time (north
+400 ps, south 450 ps, ring 4 ns), ``ring_clk`` at 100 MHz, shift at
+200 MHz, the E7 loop in one cycle, a kill that stops its pair's reads on
+the next cycle, and at most 10 cycles from a read issue to the accumulator.
+
+Targets of the release, against release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - setup at SS, func
+     - at least +25 ps
+   * - E7 loop at SS
+     - at least +25 ps, one cycle, no multicycle exception
+   * - SLVT share of the block
+     - at most 32%
+   * - energy per CU on the workload
+     - at most 77.3 nJ, that is 70.3 mW at 1,320 cycles of 833 ps (release
+       1.3: 73.6 nJ, 55.76 mW over 1,320 cycles of 1.0 ns)
+   * - cycles per CU on the workload
+     - at most 1,800
+   * - static IR drop
+     - at most 3% per rail
+
+The changes came from a trial of release 1.3's RTL at 833 ps, taken through
+timing-repaired placement and triaged by unit and class
+(runs/place_4.rst). Each expected candidate was confirmed or dropped by its
+figures, before and after the filter change (runs/place_5.rst), at SS in ps
+before the placement repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - trial (``place_4``)
+     - with the filter change (``place_5``)
+     - decision
+   * - tap filter results
+     - -43.1 (horizontal), -35.9 (vertical)
+     - half sums +51.6, final add -0.7
+     - changed: half sums registered, final add after the register
+   * - bi-average into ``satd_4x4``
+     - +5.7
+     - +47.6
+     - dropped
+   * - SATD stages
+     - -3.3
+     - +58.8
+     - dropped
+   * - into the E7 accumulator
+     - -6.5
+     - +69.2
+     - dropped: the sum and the compare are written as additions of three
+       and four operands, which synthesis builds as one adder tree with one
+       carry network, while a carry-save form written as gates would be
+       built as plain logic
+   * - kill to the issue registers
+     - +207.6 (after repair)
+     - +298.5 (after repair)
+     - dropped: no register copies beside the prediction macros
+
+The evaluator therefore keeps its seven cycles from a read issue to the
+accumulator, and the pair-to-pair timing of release 1.3.
+
+The layout's own constraints leave ``scan_en`` free so that shift paths get
+hold repair. From release 2.0 they cut its setup, which they held to the
+core period at every scan enable and clock gate (the trial's worst end,
+326.9 ps short). ``scan_en`` switches only in shift, where ``make
+scan_enable_report`` times it at 5 ns, and sign-off's functional mode holds
+it at 0.
+
+The layout is a whole one, from the 2.0 netlist, with the flow's floorplan,
+grid, clock tree, scan, spare clusters and routing scripts. Its pins are
+fixed from a table of release 1.3's routed layout (flow/pin_table.txt,
+written by scripts/pin_table.py), and ``ring_node`` and ``ring_sync`` stand
+in the planned west band (section "Floorplan"). The repair settings were
+set from the trial's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - release 1.3
+     - release 2.0
+     - reason
+   * - setup margin of the repairs after the tree and at global route
+     - 10 ps
+     - 30 ps
+     - at 10 ps ``route_8`` ended +27.9 ps at sign-off, too close to the
+       +25 ps target
+   * - hold margin
+     - 10 ps
+     - 10 ps
+     - hold does not scale with the period, and ``route_8`` ended +8.9 ps
+       at FF, as release 1.3 did (section "Hold repair margin")
+   * - skew bound of the tree
+     - 20 ps
+     - 20 ps
+     - ``route_8``'s register skew at sign-off was 19.6 ps, 2.4% of the
+       period, and its port registers lie within 10.9 ps of the mean
+   * - memory clock lead at FF
+     - 75 ps
+     - 75 ps
+     - the memories' read paths and setup into them keep slack at 833 ps
+       (no memory path among ``route_8``'s ends under 50 ps)
+   * - scan_en setup in the layout
+     - held to the core period
+     - cut, hold kept
+     - see above
+
+Sign-off's ``frozen`` check takes release 1.3's routed layout as its start,
+rebuilt by ``make start`` from commit 19dc33f with that release's scripts at
+six threads (which rebuild releases 1.2 and 1.1 in turn) and held to
+``eco_2``'s DEF hash (flow/start.sha256), and keeps ``ports``, ``pins``,
+``pin_order`` and ``outline``.

@@ -45,7 +45,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 30
 
 # clock tree: the SDC is read again once the tree stands
 export SKIP_CTS_REPAIR_TIMING = 1
