@@ -3,9 +3,9 @@ GRT_DB = $(RESULTS)/5_1_grt.odb
 ROUTE_DB = $(RESULTS)/5_route.odb
 FINAL_DIR = build/final
 FINAL_DEF = $(FINAL_DIR)/$(TOP).def
-# the layout that sign-off takes: the ECO of release 1.3 (eco), or a whole
-# layout from the netlist (base)
-LAYOUT_VARIANT ?= eco
+# the layout that sign-off takes: a whole layout from the netlist (base), or
+# a metal-only ECO on the start's layout (eco)
+LAYOUT_VARIANT ?= base
 FINAL_RESULTS = $(CURDIR)/build/flow/results/asap7/$(TOP)/$(LAYOUT_VARIANT)
 FINAL_REPORTS = $(CURDIR)/build/flow/reports/asap7/$(TOP)/$(LAYOUT_VARIANT)
 FINAL_ROUTE_DB = $(FINAL_RESULTS)/5_route.odb
@@ -70,8 +70,9 @@ $(FINAL_DEF): $(FINAL_ROUTE_DB) build/stamps/final
 	cp $(FINAL_FLOORPLAN)/floorplan.json $(FINAL_DIR)/floorplan.json
 	cp $(FINAL_RESULTS)/6_final.def $@
 
-# the whole sign-off, then the project's own checks of the routed layout
-signoff: $(FINAL_DEF)
+# the whole sign-off, then the project's own checks of the routed layout;
+# the frozen check reads release 1.3's layout, which make start rebuilds
+signoff: $(FINAL_DEF) start
 	signoff run signoff/$(TOP).toml --out build/signoff/full; status=$$?; \
 	$(MAKE) --no-print-directory loop_report port_skew scan_shift CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_DIR)/$(TOP).spef \
 		CHECK_SDC=$(FINAL_DIR)/$(TOP).sdc CLOCK_TREE=1 SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v \

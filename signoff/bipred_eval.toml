@@ -6,13 +6,12 @@ synth = "build/synth/bipred_eval.v"
 def = "build/final/bipred_eval.def"
 gds = "build/final/bipred_eval.gds"
 
-# release 1.3 is a metal-only ECO on the routed layout of release 1.2 (run
-# eco_1), rebuilt by make start from its own commit; the patch uses spare
-# gates and routes the touched nets on M2 to M4, so V4 and above are held
+# release 2.0 is laid out afresh and takes release 1.3's slot: its outline,
+# ports, pins and pin order are held to release 1.3's layout (run eco_2),
+# rebuilt by make start from its own commit
 [frozen]
 start = "build/start/src/build/final/bipred_eval.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
