@@ -45,7 +45,7 @@ build/stamps/floorplan: FORCE
 	$(call stamp,flow/config.mk flow/cells.mk flow/outline.json flow/floorplan.py flow/macro_place.tcl flow/io.tcl flow/pin_table.txt flow/pdn.tcl flow/scan_swap.tcl flow/measure_floorplan.tcl,$(FLOW_DONT_USE) threads $(THREADS))
 
 build/stamps/place: FORCE
-	$(call stamp,flow/scan_procs.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/write_views.tcl,threads $(THREADS))
+	$(call stamp,flow/scan_procs.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/post_global_place.tcl flow/spares.tcl flow/place_repair.tcl flow/write_views.tcl,threads $(THREADS))
 
 $(FLOW_SDC_FILE): $(FUNC_SDC_FILES)
 	@mkdir -p $(@D)
@@ -92,9 +92,10 @@ $(PLACE_DEF): $(GLOBAL_PLACE_DB)
 	STAGE_DB=$(PLACE_DB) VIEW_DIR=$(PLACE_DIR) VIEW_SDC=$(RESULTS)/3_place.sdc VIEW_LIBS="$(SLOW_LIBS)" DESIGN_NAME=$(TOP) \
 		PLATFORM_DIR=$(PLATFORM_DIR) $(call run_pnr,flow/write_views.tcl,$(PLACE_DIR)/views.log)
 	cp $(REPORTS)/scan_chains.txt $(PLACE_DIR)/scan_chains.txt
+	cp $(REPORTS)/spares.txt $(REPORTS)/spare_cells.txt $(PLACE_DIR)/
 	@head -3 $(PLACE_DIR)/timing.txt
 
-# checks of the placed design against the floorplan and scan targets
+# checks of the placed design against the floorplan, scan and spare targets
 checks: $(PLACE_DEF)
 	python3 scripts/check_outline.py flow/outline.json --measured $(FLOORPLAN_DIR)/measured.json
 	python3 scripts/check_macros.py $(PLACE_DEF) $(FLOORPLAN_DIR)/floorplan.json
@@ -102,6 +103,7 @@ checks: $(PLACE_DEF)
 	python3 scripts/check_layers.py $(PLACE_DEF) flow/config.mk
 	python3 scripts/check_vt.py $(PLACE_DEF)
 	python3 scripts/check_scan.py $(PLACE_DIR)/$(TOP).v
+	python3 scripts/check_spares.py $(PLACE_DIR)/spares.txt $(PLACE_DIR)/spare_cells.txt $(PLACE_DEF) $(PLACE_DIR)/$(TOP).v
 
 # layout picture
 picture: $(PLACE_DIR)/$(TOP).png

@@ -17,9 +17,33 @@ with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endp
 if {[string trim $unconstrained] ne ""} {
     lappend faults "$mode: $unconstrained"
 }
-with_output_to_variable other { check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks }
+with_output_to_variable other { check_setup -verbose -multiple_clock -loops -generated_clocks }
 if {[string trim $other] ne ""} {
     lappend faults "$mode: $other"
+}
+
+# unclocked registers; spare flops, whose clock pins are tied low, have no clock
+with_output_to_variable unclocked { check_setup -verbose -no_clock }
+set spare_clocks 0
+set unclocked_pins {}
+foreach line [lrange [split [string trim $unclocked] \n] 1 end] {
+    set pin [string trim $line]
+    set inst [$block findInst [file dirname $pin]]
+    set tied 0
+    if {$inst ne "NULL" && [string match spare_* [$inst getName]]} {
+        set net [[$inst findITerm [file tail $pin]] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+        }
+    }
+    if {$tied} {
+        incr spare_clocks
+    } else {
+        lappend unclocked_pins $pin
+    }
+}
+if {[llength $unclocked_pins] || ([string trim $unclocked] ne "" && !$spare_clocks)} {
+    lappend faults "$mode: $unclocked"
 }
 
 # macros: fixed, inside the core, on the grid, R0 or MY, apart
@@ -76,4 +100,4 @@ foreach fault $faults {
 if {[llength $faults]} {
     error "flow check: [llength $faults] faults"
 }
-puts "PASS flow check: $mode constraints time every endpoint, [expr {[llength $boxes] / 2}] macros legal, supplies connected"
+puts "PASS flow check: $mode constraints time every endpoint, [expr {[llength $boxes] / 2}] macros legal, supplies connected, $spare_clocks spare flop clocks tied low"
