@@ -2,10 +2,21 @@ bipred_eval integration notes
 =============================
 
 bipred_eval is one flat hard macro on ASAP7 that evaluates bi-prediction
-merge pairs for one wavefront row of a VVC encoder at 1.0 GHz. It holds nine
-SRAM macros and about 50,000 placed cells, and the encoder core places four
+merge pairs for one wavefront row of a VVC encoder. It holds nine SRAM
+macros and about 50,000 placed cells, and the encoder core places four
 instances of it. Its ports and protocols are specified in doc/interface.rst,
 and its plan in doc/specification.rst.
+
+Release 2.0 is the 1.2 GHz grade (``clk`` at 833 ps), for encoder cores
+clocked at 1.2 GHz. Its abstract takes release 1.3's slot: the outline, the
+ports, every pin's layer, shape and place, and the order of the pins are
+those of release 1.3, held by sign-off's ``frozen`` check against release
+1.3's layout, and the function and the register map are unchanged. The port
+budgets are the same absolute times (north 400 ps, south 450 ps, ring 4 ns),
+so at 833 ps the top keeps 433 ps of each cycle for its north paths and
+383 ps for its south paths. The hand-off views of release 2.0 are timed at
+833 ps and replace release 1.3's. Figures in this document name the run that
+they come from; those of release 2.0 are in the section "Release 2.0" below.
 
 Figures come from layout run ``route_7`` of release 1.1 (its final DEF,
 netlist and SPEF),
@@ -417,7 +428,8 @@ output keeps its value until that edge.
      - 2,000 ps (40%)
    * - ``rst_n``, ``ring_rst_n``
      -
-     - at most 1,000 ps from the port to the first synchronizer stage,
+     - at most one core period (833 ps from release 2.0, 1,000 ps before)
+       from the port to the first synchronizer stage,
        clock latency ignored, hold not checked
      - as func
 
@@ -542,7 +554,7 @@ The bit says nothing about headers of the previous picture that wait in the
 link: a header accepted after the transfer is evaluated with the new limits,
 so software writes the next picture's limits only once the core has taken
 the previous picture's last header.
-At 1 GHz and 100 MHz the bit is set for three ``ring_clk`` edges after a
+At 1.2 GHz or 1.0 GHz and 100 MHz the bit is set for three ``ring_clk`` edges after a
 write, so the first poll after one idle byte reads 0. After a ring reset the
 bit reads 0 while the core still holds the limits of before the reset:
 software writes both limits again and polls. Software tells a 1.3 block from
@@ -680,6 +692,17 @@ one-bit register on the nearest clock leaf. The places of the clusters are in
 the ECO's report build/flow/reports/asap7/bipred_eval/eco/eco_spares.txt. A
 spare flop that is taken into use must also join a scan chain, or be listed
 as a flop outside scan.
+
+A whole layout from the netlist (``make place``, and ``LAYOUT_VARIANT=base``
+through the final report) builds the same 17 clusters in its own flow.
+flow/spares.tcl adds them after global placement, once the scan chains are
+stitched and the ``scan_en`` tree is built, so that detailed placement
+legalizes them and the timing repair finds the gates dont_touch. The cluster
+points (name, x and y in um, cell count) are in build/place/spares.txt, and
+``make place`` holds every spare cell of the placed layout to its master, its
+tie net and its open outputs (scripts/check_spares.py). The equivalence check
+of the placed netlist takes the spare cells as they stand: they drive nothing
+and fall out of the comparison.
 
 Hand-off views
 --------------

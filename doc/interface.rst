@@ -25,7 +25,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.2 GHz from release 2.0 (1.0 GHz up to release 1.3)
    * - ``rst_n``
      - in
      - 1
@@ -482,8 +482,8 @@ write to ``COST_LIMIT`` and ``CONTROL`` whose byte 5 arrived before the
 read's byte 2 (since the last ring reset), and every header that the core
 accepts after it is evaluated with those values.
 
-When ``clk`` runs at least five times as fast as ``ring_clk`` (1 GHz and
-100 MHz in normal operation), the acknowledge of a transfer that starts on
+When ``clk`` runs at least five times as fast as ``ring_clk`` (1.2 GHz or
+1.0 GHz and 100 MHz in normal operation), the acknowledge of a transfer that starts on
 edge E reaches the ring after edge E+2, and the bit clears on edge E+3. Reads
 then return:
 
