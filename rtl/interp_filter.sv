@@ -21,6 +21,9 @@ module interp_filter #(
 );
 
   // horizontal filters
+  // The first half of the planes lies between -32,752 and +14,306 for any
+  // samples, and the second, at most 80 x 1023 + 16 by the coefficient
+  // table, below 2^17, so their registers are 16 bits signed and 17 bits.
   logic [15:0] horizontal [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_horizontal
@@ -29,7 +32,9 @@ module interp_filter #(
       .SAMPLE_SIGNED (1'b0),
       .SUM_WIDTH     (18),
       .SHIFT         (2),
-      .OFFSET        (0)
+      .OFFSET        (0),
+      .FIRST_WIDTH   (16),
+      .SECOND_WIDTH  (17)
     ) u_tap_filter (
       .clk    (clk),
       .taps   (in_samples[lane*10 +: 80]),

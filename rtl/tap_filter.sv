@@ -3,7 +3,9 @@ module tap_filter #(
   parameter bit SAMPLE_SIGNED = 1'b0,
   parameter int SUM_WIDTH = 18,
   parameter int SHIFT = 2,
-  parameter int OFFSET = 0
+  parameter int OFFSET = 0,
+  parameter int FIRST_WIDTH = SUM_WIDTH,
+  parameter int SECOND_WIDTH = SUM_WIDTH
 ) (
   input  logic                      clk,
   input  logic [8*SAMPLE_WIDTH-1:0] taps,
@@ -95,14 +97,17 @@ module tap_filter #(
   assign operand[15] = CONSTANT;
 
   // two halves of the bit planes, each summed and registered; the final add
-  // follows the register and feeds the reader's own register
+  // follows the register and feeds the reader's own register. A half is
+  // registered in FIRST_WIDTH bits, signed, or SECOND_WIDTH bits, unsigned,
+  // where its range is known to be smaller than SUM_WIDTH, so that no
+  // register bit is constant or a copy of another.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [SUM_WIDTH-1:0] first_half;
   logic [SUM_WIDTH-1:0] second_half;
-  logic [SUM_WIDTH-1:0] first_sum;
-  logic [SUM_WIDTH-1:0] second_sum;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [SUM_WIDTH-1:0] total;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [FIRST_WIDTH-1:0] first_sum;
+  logic [SECOND_WIDTH-1:0] second_sum;
 
   always_comb begin
     first_half = '0;
@@ -114,12 +119,12 @@ module tap_filter #(
   end
 
   always_ff @(posedge clk) begin
-    first_sum <= first_half;
-    second_sum <= second_half;
+    first_sum <= first_half[FIRST_WIDTH-1:0];
+    second_sum <= second_half[SECOND_WIDTH-1:0];
   end
 
   // bits below SHIFT only carry into the result
-  assign total = first_sum + second_sum;
+  assign total = SUM_WIDTH'(signed'(first_sum)) + SUM_WIDTH'(second_sum);
   assign result = total[SHIFT +: 16];
 
 endmodule
