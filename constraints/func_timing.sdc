@@ -19,8 +19,8 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
     # Left free, scan_en would be held to the core period at every scan enable
-    # and clock gate. It switches only in shift at 5 ns, which make
-    # scan_enable_report times, so the layout leaves its setup out and keeps
+    # and clock gate. It switches only in shift at 5 ns, where the shift
+    # mode's constraints time it, so the layout leaves its setup out and keeps
     # its hold.
     set_false_path -setup -from [get_ports scan_en]
 }
