@@ -74,7 +74,7 @@ $(FINAL_DEF): $(FINAL_ROUTE_DB) build/stamps/final
 # the frozen check reads release 1.3's layout, which make start rebuilds
 signoff: $(FINAL_DEF) start
 	signoff run signoff/$(TOP).toml --out build/signoff/full; status=$$?; \
-	$(MAKE) --no-print-directory loop_report port_skew scan_shift CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_DIR)/$(TOP).spef \
+	$(MAKE) --no-print-directory loop_report port_skew scan_shift LOOP_TARGET=25 CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_DIR)/$(TOP).spef \
 		CHECK_SDC=$(FINAL_DIR)/$(TOP).sdc CLOCK_TREE=1 SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v \
 		SCAN_CHAINS=$(FINAL_DIR)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \

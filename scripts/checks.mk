@@ -37,11 +37,16 @@ FAST_LIBS := $(filter-out %FAKE.lib,$(FAST_LIBS))
 CHECK_ENV = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF="$(CHECK_SPEF)" CHECK_LEFS="$(CHECK_LEFS)" CHECK_SDC="$(CHECK_SDC)" \
             CHECK_LIBS_ss="$(SLOW_LIBS)" CHECK_LIBS_ff="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR)
 
+# a routed layout is timed with its clock tree, a placed one with ideal clocks;
+# the E7 loop's target applies to a routed one
+CLOCK_TREE ?= 0
+LOOP_TARGET ?= 0
+
 # E7 loop slack and SLVT share at the slow corner
 loop_report:
 	@mkdir -p $(CHECK_DIR)
 	test -s $(CHECK_DEF)
-	CHECK_CORNERS=ss $(CHECK_ENV) $(call run_pnr,scripts/loop_report.tcl,$(CHECK_DIR)/loop_report.log)
+	CHECK_CORNERS=ss CLOCK_TREE=$(CLOCK_TREE) LOOP_TARGET=$(LOOP_TARGET) $(CHECK_ENV) $(call run_pnr,scripts/loop_report.tcl,$(CHECK_DIR)/loop_report.log)
 	@sed -n '/^E7 loop/,$$p' $(CHECK_DIR)/loop_report.log
 	@grep -q "^PASS loop" $(CHECK_DIR)/loop_report.log
 
@@ -55,7 +60,6 @@ scan_enable_report:
 
 # clock arrival of the port registers against the mean of their clock
 # Before the clock tree the clocks stay ideal, and the check only proves that it runs.
-CLOCK_TREE ?= 0
 port_skew:
 	@mkdir -p $(CHECK_DIR)
 	test -s $(CHECK_DEF)

@@ -1,5 +1,8 @@
 source [file dirname [info script]]/load_layout.tcl
 set slvt_limit 0.32
+if {$::env(CLOCK_TREE)} {
+    set_propagated_clock [all_clocks]
+}
 
 # registers of the E7 loop
 set accumulator [registers_matching {^u_cost_accumulate\.(cost|live|live_tag|count|kill_valid|kill_tag|done_valid|done_killed|done_index)(\\?\[|\$)}]
@@ -20,7 +23,7 @@ proc leg_slack {name args} {
 }
 
 set corner [lindex $corners 0]
-puts "E7 loop at corner $corner, parasitics $parasitics"
+puts "E7 loop at corner $corner, parasitics $parasitics, [expr {$::env(CLOCK_TREE) ? "propagated" : "ideal"}] clocks"
 puts [format "  %-28s %9s  %s" leg "slack ps" "worst endpoint"]
 set slacks {}
 lappend slacks [leg_slack "accumulator to accumulator" -from [sta_cells $accumulator] -to [sta_cells $accumulator]]
@@ -83,9 +86,11 @@ puts [format "  %-28s %9d %9d %6.1f%%" "E7 loop" $loop_total $loop_slvt [expr {1
 puts [format "  %-28s %9d %9d %6.1f%%" "block" $block_total $block_slvt [expr {100.0 * $block_slvt / $block_total}]]
 puts [format "  issue registers reached by the kill: %d" [dict size $reached]]
 
+# the specification's target on a routed layout, 0 on a placed one
+set target [expr {[info exists ::env(LOOP_TARGET)] ? $::env(LOOP_TARGET) : 0}]
 set faults 0
-if {$worst < 0} {
-    puts "FAIL: the E7 loop has a worst setup slack of [format %.1f $worst] ps"
+if {$worst < $target} {
+    puts "FAIL: the E7 loop has a worst setup slack of [format %.1f $worst] ps, under $target ps"
     incr faults
 }
 if {$block_slvt > $slvt_limit * $block_total} {

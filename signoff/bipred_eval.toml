@@ -76,8 +76,8 @@ says = "XCHECK FAIL"
 
 [[fault]]
 name = "loop_net_detour"
-build = "python3 tests/faults/net_detour.py u_cost_accumulate.live D 30"
-command = "make loop_report CHECK_DEF=build/final/bipred_eval.def CHECK_SPEF=build/final/bipred_eval.spef CHECK_SDC=build/final/bipred_eval.sdc THREADS=4"
+build = "python3 tests/faults/net_detour.py u_cost_accumulate.live D 60"
+command = "make loop_report LOOP_TARGET=25 CLOCK_TREE=1 CHECK_DEF=build/final/bipred_eval.def CHECK_SPEF=build/final/bipred_eval.spef CHECK_SDC=build/final/bipred_eval.sdc THREADS=4"
 says = "FAIL: the E7 loop has a worst setup slack"
 needs = ["build/final/bipred_eval.def", "build/final/bipred_eval.spef"]
 

@@ -10,7 +10,7 @@ from built import rewrite
 
 def move(text):
     top = int(re.search(r"^DIEAREA \( -?\d+ -?\d+ \) \( -?\d+ (-?\d+) \) ;", text, re.M).group(1))
-    pin = re.compile(r"(^\s*- res_valid \+ NET res_valid .*?\+ PLACED \( -?\d+ )(-?\d+)( \) \w+ ;)", re.M | re.S)
+    pin = re.compile(r"(^\s*- res_valid \+ NET res_valid .*?\+ (?:PLACED|FIXED) \( -?\d+ )(-?\d+)( \) \w+ ;)", re.M | re.S)
     found = pin.search(text)
     if not found:
         sys.exit("no placed res_valid pin in the DEF")
