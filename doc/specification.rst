@@ -1292,6 +1292,15 @@ Targets of the release, against release 1.3:
    * - static IR drop
      - at most 3% per rail
 
+Energy per CU is the workload's power times the bench's cycles per CU
+(``FIGURE cycles_per_cu``, the longest interval between the results of two
+CUs, 1,320) times the period, which is how release 1.3's 73.6 nJ was
+reckoned, so the energy target restates a power limit of 70.3 mW. The
+workload run averages 1,379 cycles a CU (24 CUs), and its own energy over
+its CUs is given beside it. The limits' assumed memory power (4 mW for each
+window memory and 3 mW for each other) is a fixed figure and does not scale
+with the clock.
+
 The changes came from a trial of release 1.3's RTL at 833 ps, taken through
 timing-repaired placement and triaged by unit and class
 (runs/place_4.rst). Each expected candidate was confirmed or dropped by its
