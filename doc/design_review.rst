@@ -23,6 +23,15 @@ simulation of ``ring_node`` and ``ring_sync`` at several clock ratios,
 evaluated the patched netlist's next-state functions against the 1.3 RTL,
 timed the new read paths on the patched layout in both modes, and compared
 the start's and the result's DEF, netlist and scan chains.
+The plan of release 2.0 (the 1.2 GHz grade: the filter change, the dropped
+candidates and the layout settings) was reviewed before the release layout
+was built by a reader with no part in it (V1 to V12). The reader had the
+requirements, the specification and the proposal with its trial reports,
+worked the E7 loop, the kill path, the read-issue count, the memory and port
+paths, hold and scan, and power through gate by gate at SS and FF on the
+routed layout of ``place_5`` (``route_8``), compared the old and new tap
+filter in 400,000 cycles of simulation against a direct 8-tap model, and
+read the Liberty tables.
 Bench runs are named by their plusargs (``test=NAME``) and are defined
 in tb/ and design.json. Every test and run named below has been run and
 passes on the design as it stands.
@@ -233,7 +242,7 @@ passes on the design as it stands.
        modes and never timed.
      - The layout times ``scan_en`` against clk with hold repaired; its setup
        to the ring_clk registers is left out of the layout's view
-       (constraints/func.sdc). From release 1.2 the shift mode leaves it
+       (the functional constraints). From release 1.2 the shift mode leaves it
        free and times it to every scan enable (E9).
      - sign-off's slack check in shift on the release 1.2 layout;
        ``make scan_enable_report``
@@ -512,3 +521,97 @@ passes on the design as it stands.
      - The specification states where they stand; the ring ports' paths run
        about 250 um and a metal-only change cannot move them.
      - sign-off's ``slack`` (every port timed) on ``eco_2``
+
+   * - V1
+     - serious
+     - The filter change registers the horizontal half sums in 18 bits, where
+       six flops (``second_sum[17]``) load a constant and twelve copy a sign
+       bit, as the carry-save registers did before commit b891af8.
+     - Each horizontal half is registered in its range, 16 bits signed and
+       17 bits unsigned (commit f3090d3). Sign-off's RTL comparison had
+       passed on ``route_9`` with the 18-bit registers.
+     - sign-off's ``rtl``, ``equiv`` and ``gatesim`` on ``route_11``; every bench
+       run bit-exact
+   * - V2
+     - serious
+     - ``route_8`` leaves +20.8 ps (the reader's timing; +27.9 ps by
+       sign-off) at the row buffer behind the new final add, below or near
+       the +25 ps target, with a 10 ps repair margin.
+     - The setup margin of the repairs after the tree and at global route is
+       30 ps (doc/specification.rst, "Release 2.0").
+     - sign-off's ``slack`` on ``route_9`` (+56.1 ps) and ``route_11`` (+54.0 ps)
+   * - V3
+     - minor
+     - ``make loop_report`` timed the E7 loop with ideal clocks unless the
+       constraints it read set propagated clocks: +72.1 ps ideal against
+       +56.7 ps propagated on ``route_8``.
+     - It propagates the clocks with ``CLOCK_TREE=1``, which ``make signoff``
+       gives, and fails there below the +25 ps target (commit 1c7f1fa).
+     - ``make signoff``'s loop report on ``route_11`` (+63.6 ps); fault
+       ``loop_net_detour``
+   * - V4
+     - minor
+     - Dropping the carry-save E7 form rests on one synthesis result: the
+       loop's placement slack went from +16.3 ps to +96.5 ps with only the
+       filter changed, and it loses about 40 ps to the routed layout.
+     - Accepted, with the loop report failing every ``make signoff`` below
+       +25 ps.
+     - ``make signoff``'s loop report (+63.6 ps on ``route_11``)
+   * - V5
+     - minor
+     - The energy target counts 1,320 cycles a CU, the bench's longest
+       interval, while the workload averages 1,379.
+     - The specification defines energy per CU as release 1.3's figure was
+       reckoned and gives the run's own energy over its 24 CUs beside it;
+       the assumed memory power is fixed.
+     - sign-off's ``power`` on ``route_11`` (61.89 mW, 68.0 nJ a CU by the specification's rule and 71.9 nJ over the run's 24 CUs)
+   * - V6
+     - minor
+     - The SATD column paths (E4) at +25.1 ps on ``route_8`` have no
+       candidate.
+     - The repair margin of V2 covers them; no stage is added.
+     - sign-off's ``slack`` on ``route_11``
+   * - V7
+     - note
+     - The kill path holds (+289.3 ps to the prediction issue registers,
+       +163.5 ps into ``cu_control``), but the specification's 135 um for its
+       wire is wrong: the farthest prediction issue register stands 187 um
+       from the kill register and the original's 230 um.
+     - The timing budget gives the measured distances. The kill's paths into
+       ``cu_control`` lie in the loop report's "out of the accumulator" leg.
+     - ``make loop_report`` ("kill to issue registers" and "out of the
+       accumulator")
+   * - V8
+     - note
+     - The cut of ``scan_en``'s setup in the layout's constraints is sound,
+       but its comment named only the project's report as what times the
+       switch.
+     - The comment names the shift mode's constraints (commit f1ab6f9).
+     - sign-off's ``slack`` in shift; ``make scan_enable_report``
+   * - V9
+     - note
+     - The port budgets hold at 833 ps (north inputs +49.6 ps, ``res_ready``
+       +56.0 ps, outputs +133.4 ps and more), set after the tree, which the
+       placement reports cannot show.
+     - None needed.
+     - sign-off's ``slack`` and ``python3 scripts/port_slacks.py`` on ``route_11``
+   * - V10
+     - note
+     - The memory paths hold at 833 ps (reads +267.8 ps and more, writes
+       +118.4 ps, hold at the macros +15.5 ps), though the prediction row
+       gets no clock lead.
+     - None needed.
+     - sign-off's ``slack`` at the macro pins on ``route_11``
+   * - V11
+     - note
+     - Hold at FF is +5.3 ps by the reader's timing, and the chains now hold
+       544 and 545 flops, so the integration notes' table of which chains
+       shift out inverted is wrong for ten of them.
+     - The integration notes take the chains of the release layout.
+     - sign-off's ``slack`` at FF; ``make scan_shift`` through all 16 chains
+   * - V12
+     - note
+     - SLVT is quoted at placement (11.4%) where the routed layout has
+       20.8%; IR drop at 70 mW would be about 2.1%.
+     - The release figures come from the routed layout.
+     - sign-off's ``ir`` and ``scripts/check_vt.py`` on ``route_11``

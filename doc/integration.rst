@@ -567,7 +567,7 @@ Scan
 The block has full scan in 16 chains. Chains 0 to 14 are on ``clk`` and
 chain 15 on ``ring_clk``, so no chain crosses a clock. Chain ``k`` runs from
 ``scan_in[k]`` to ``scan_out[k]``. The lengths in the final
-scan_chains.txt of releases 1.2 and 1.3 are:
+scan_chains.txt of release 2.0 (run ``route_11``) are:
 
 .. list-table::
    :header-rows: 1
@@ -576,26 +576,24 @@ scan_chains.txt of releases 1.2 and 1.3 are:
      - clock
      - flops per chain
      - scan_out against scan_in
-   * - 0
+   * - 0 to 13
      - ``clk``
-     - 526
-     - true
-   * - 1 to 14
-     - ``clk``
-     - 525
+     - 543
      - inverted
+   * - 14
+     - ``clk``
+     - 544
+     - true
    * - 15
      - ``ring_clk``
      - 324
      - true
 
-That is 8,200 flops, every register of the block. Release 1.1 had 8,103 in
-chains of 520 and 521 (chains 0, 3, 7 and 11 true, the others inverted) and
-292 in chain 15. The 97 registers of release 1.2 joined the chains in its
-ECO, the 65 of ``clk`` into the shortest chains first. Chains 3, 7 and 11
-therefore now shift out inverted, and a flop behind an odd number of
-inserted flops holds its bit with the other polarity than in release 1.1.
-The 17 spare flops of release 1.2 (section "Spare cells") are in no chain.
+That is 8,470 flops, every register of the block. Releases 1.2 and 1.3 had
+8,200, in chains of 526 (chain 0, true) and 525 (chains 1 to 14, inverted)
+and 324 in chain 15. The 17 spare flops (section "Spare cells") are in no
+chain.
+
 The scan flops (SDFH) have only a QN output, and each link takes QN of one flop to the scan input of the
 next, so a chain inverts the data once per flop. A chain of odd length shifts
 out the complement of what it shifted in, and a flop at position ``i``
@@ -614,7 +612,7 @@ out. From release 1.2 they leave ``scan_en`` free, counted from ``clk``, so
 the switch between shift and capture is timed to every scan flop and clock
 gate of both clocks at 5 ns, hold included, and capture cycles at 200 MHz are
 timed as well. With the budget's 2,000 ps at the port, ``make
-scan_enable_report`` on run ``eco_2`` gives at SS:
+scan_enable_report`` on run ``route_11`` (release 2.0) gives at SS:
 
 .. list-table::
    :header-rows: 1
@@ -625,29 +623,31 @@ scan_enable_report`` on run ``eco_2`` gives at SS:
      - required
      - slack
    * - scan flops of ``clk``
-     - 7,876
-     - 2,362.3 ps
-     - 4,771.2 ps
-     - 2,409.0 ps
+     - 8,146
+     - 3,304.8 ps
+     - 4,777.6 ps
+     - 1,472.8 ps
    * - clock gates of ``clk``
      - 29
-     - 2,262.7 ps
-     - 4,787.5 ps
-     - 2,524.8 ps
+     - 3,304.8 ps
+     - 4,766.4 ps
+     - 1,461.6 ps
    * - scan flops of ``ring_clk``
      - 324
-     - 2,398.9 ps
-     - 4,766.5 ps
-     - 2,367.5 ps
+     - 2,840.5 ps
+     - 4,807.1 ps
+     - 1,966.5 ps
    * - clock gate of ``ring_clk``
      - 1
-     - 2,360.3 ps
-     - 4,778.0 ps
-     - 2,417.7 ps
+     - 2,440.4 ps
+     - 4,783.8 ps
+     - 2,343.4 ps
 
-The same report on the rebuilt start (``eco_1``) gives the same figures
-within 0.1 ps; release 1.2's record gave 2,358.8 ps of slack there, and the
-difference was not traced. Arrivals count from the ``clk`` edge at its
+In release 1.3 (``eco_2``) the worst arrival was 2,398.9 ps, with
+2,367.5 ps of slack. From release 2.0 the layout no longer repairs
+``scan_en``'s setup, which its constraints would hold to the 833 ps core
+period, so the tree from the port is slower and keeps 1,461.6 ps of the
+5 ns shift period. Arrivals count from the ``clk`` edge at its
 source. The top's budget for ``scan_en`` is therefore 2,000 ps after the
 block's mean register clock arrival, as for every port in shift, and the
 block leaves 2,367.5 ps beyond it: a top that delivers ``scan_en`` up to
@@ -793,3 +793,63 @@ Some figures of the block rest on assumptions and are estimates:
    * - clock insertion delay
      - measured on the router's SPEF, which gives ``clk`` about 4 ps less
        at SS than the sign-off's own extraction
+
+Release 2.0
+-----------
+
+Release 2.0 (layout ``route_11``) clocks ``clk`` at 833 ps. Its figures from
+the recorded sign-off of that layout (runs/route_11.rst) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+   * - clock latency of ``clk`` at SS / TT / FF (mean register arrival)
+     - 312 / 233 / 188 ps
+   * - clock latency of ``ring_clk`` at SS / TT / FF
+     - 203 / 148 / 118 ps
+   * - register clock skew, clock slew at TT
+     - 19.8 ps, 24.4 ps
+   * - port registers from the mean arrival, worst
+     - 11.6 ps
+   * - power at TT on the workload
+     - 61.89 mW (42.02 mW in the memories, estimates)
+   * - static IR drop at TT, VDD / VSS
+     - 2.09% / 1.50%
+
+The worst port slacks in func, each the worst slack of an endpoint whose
+worst path starts or ends at the port (``python3 scripts/port_slacks.py`` on
+the sign-off folder), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input setup, SS
+     - input hold, FF
+     - output setup, SS
+     - output hold, FF
+   * - north links
+     - 99.6 (``win_valid``)
+     - 13.0 (``cand_data[63]``)
+     - 130.0 (``orig_ready``)
+     - 47.5 (``orig_ready``)
+   * - ``res_*``
+     - 82.5 (``res_ready``)
+     - 38.8 (``res_ready``)
+     - 152.9 (``res_data[19]``)
+     - 48.1 (``res_data[48]``)
+   * - ring
+     - 5,198.2 (``ring_in[6]``)
+     - 11.9 (``ring_in[1]``)
+     - 5,442.5 (``ring_out[1]``)
+     - 82.0 (``ring_out[4]``)
+   * - scan
+     - 130.6 (``scan_in[12]``)
+     - 9.4 (``scan_in[15]``)
+     - 131.2 (``scan_out[8]``)
+     - 50.5 (``scan_out[1]``)
+
+The figures of the sections above that name ``route_7`` or ``eco_2`` are
+those of releases 1.1 and 1.3 at 1.0 GHz.

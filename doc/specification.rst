@@ -434,8 +434,11 @@ full-adder level of 3:2 compression about 95 ps, a 24-bit prefix adder about
 275 ps with the compare in parallel, an AO22 hold mux, setup, 25 ps of
 uncertainty and the 5% derate come to about 570 ps of the 833 ps period
 (575 ps of 1,000 ps up to release 1.3). The kill register reaches the five
-issue registers through at most 135 um of buffered wire, a 4-bit tag compare
-and one 2:1 mux, about 340 ps. Window and prediction reads are 240 ps plus
+issue registers through a 4-bit tag compare, one 2:1 mux and buffered wire,
+about 340 ps. The wire was planned at 135 um, but on the layout of release
+2.0 the farthest prediction issue register stands 187 um from the kill
+register and the original's 230 um (Manhattan distance, ``route_11``), and
+the path keeps over 200 ps of slack at SS. Window and prediction reads are 240 ps plus
 the operand mux and setup, about 375 ps. The 256-bit prediction write bus
 runs about 200 um and needs about 330 ps, so it leaves ``interp_pack`` from
 a register.
@@ -953,8 +956,11 @@ trial of release 1.3's RTL at 833 ps (run ``place_4``, runs/place_4.rst): the
 filter results were its worst paths, 43.1 ps short for the horizontal
 filters and 35.9 ps for the vertical ones before the placement repair, and
 126 ps short once the tree stood. The interpolator keeps its latency and
-every other unit is unchanged. The change adds 288 registers (8,488 in all),
-and the outline stays the one fixed at bdc9f16 (section "Release 2.0").
+every other unit is unchanged. After review finding V1, commit f3090d3
+registers the horizontal filters' halves in their ranges, 16 bits signed
+and 17 bits, so that no half-sum register is constant or a copy of another.
+The change adds 270 registers (8,470 in all), and the outline stays the one
+fixed at bdc9f16 (section "Release 2.0").
 
 ECO of release 1.2
 ------------------
@@ -1392,3 +1398,41 @@ rebuilt by ``make start`` from commit 19dc33f with that release's scripts at
 six threads (which rebuild releases 1.2 and 1.1 in turn) and held to
 ``eco_2``'s DEF hash (flow/start.sha256), and keeps ``ports``, ``pins``,
 ``pin_order`` and ``outline``.
+
+The release layout is run ``route_11`` (runs/route_11.rst). Its recorded
+sign-off passed, with ``frozen`` holding the outline, ports, pins and pin
+order to release 1.3's layout, and against the targets it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (``eco_2``, 1.0 GHz)
+     - release 2.0 (``route_11``, 833 ps)
+   * - setup at SS, func
+     - +34.1 ps
+     - +54.0 ps
+   * - E7 loop at SS
+     - +53.0 ps
+     - +63.6 ps
+   * - hold at FF
+     - +7.1 ps
+     - +5.85 ps
+   * - SLVT share of the block, of the E7 loop
+     - 8.5%, 2.7%
+     - 21.6%, 16.4%
+   * - power at TT on the workload
+     - 55.76 mW
+     - 61.89 mW
+   * - energy per CU (1,320 cycles), over the workload's CUs
+     - 73.6 nJ, --
+     - 68.0 nJ, 71.9 nJ
+   * - cycles per CU on the workload; read issue to accumulator
+     - 1,320; 7 cycles
+     - 1,320; 7 cycles
+   * - static IR drop, VDD / VSS
+     - 1.63% / 1.41%
+     - 2.09% / 1.50%
+   * - placed cells, registers
+     - 46,662, 8,200
+     - 47,870, 8,470

@@ -34,6 +34,12 @@ place_3                        timing repair  +31.2     0         +28.6      0.0
 `route_7 <route_7.rst>`_       sign-off       +33.8     0         +8.1       0         0    37,333 (7,138)
 `eco_1 <eco_1.rst>`_           sign-off       +34.1     0         +7.3       --        0    37,333 (7,218)
 `eco_2 <eco_2.rst>`_           sign-off       +34.1     0         +7.1       --        0    37,333 (7,218)
+`place_4 <place_4.rst>`_       timing repair  +8.6      0         --         --        --   37,333 (--)
+`place_5 <place_5.rst>`_       timing repair  +36.4     0         --         --        --   37,333 (--)
+`route_8 <place_5.rst>`_       slack, power   +27.9     0         +8.9       6         --   37,333 (--)
+`route_9 <route_9.rst>`_       sign-off       +56.1     0         +8.0       5         0    37,333 (7,264)
+`route_10 <route_9.rst>`_      slack          +50.1     0         +6.2       --        --   37,333 (--)
+`route_11 <route_11.rst>`_     sign-off       +54.0     0         +5.9       4         0    37,333 (7,390)
 =============================  =============  ========  ========  =========  ========  ===  ==============
 
 ``place_3`` is ``place_2``'s flow on later RTL, and decided nothing, so it
@@ -83,3 +89,18 @@ hand-off views of eco_2 <handoff_5.rst>`_, `the release run of eco_2
 <release_5.rst>`_; the flow steps changed for it in `flow_steps
 <flow_steps.rst>`_). Its 17 touched nets were routed alone, with every other net
 held, so it has no global-route overflow figure of the whole layout either.
+
+From ``place_4`` on, ``clk`` runs at 833 ps (release 2.0, the 1.2 GHz
+grade). ``place_4`` is release 1.3's RTL at that period, the trial that
+chose the change (`the record of place_4 <place_4.rst>`_). ``place_5`` adds the
+registered filter half sums and the cut of ``scan_en``'s setup in the
+layout, and ``route_8`` is ``place_5`` routed and timed by sign-off's slack,
+electrical, power and clock checks (`the record of place_5 and route_8
+<place_5.rst>`_). ``route_9`` and ``route_10`` raise the repairs' setup
+margin to 30 ps and keep release 1.3's pins; ``route_10`` adds the spare
+clusters (`the record of route_9 and route_10 <route_9.rst>`_). ``route_11`` is the layout of
+release 2.0, with the half sums registered in their ranges, and its
+recorded sign-off passed (`the record of route_11 <route_11.rst>`_).
+Overflow for these runs is the total congestion of the global route's last
+report (gcell edges over their adjusted capacity, all with free tracks).
+

@@ -1,15 +1,15 @@
 name,figure,value
 bipred_eval,bench_cycles_per_cu,1320
-bipred_eval,cell_area_um2,7217.92
+bipred_eval,cell_area_um2,7390.47
 bipred_eval,core_area_um2,37332.9
 bipred_eval,die_area_um2,39497
 bipred_eval,excepted_endpoints,900
 bipred_eval,exceptions,13
-bipred_eval,hold_slack_ns,0.007133
-bipred_eval,max_delays_ns,1
-bipred_eval,period_ns,1
-bipred_eval,power_mw,55.7559
-bipred_eval,setup_slack_ns,0.03414
-bipred_eval,synth_cells,41565
-bipred_eval,timed_endpoints,44722
-bipred_eval,wire_length_um,378033
+bipred_eval,hold_slack_ns,0.00585
+bipred_eval,max_delays_ns,1.833
+bipred_eval,period_ns,0.833
+bipred_eval,power_mw,61.8852
+bipred_eval,setup_slack_ns,0.05404
+bipred_eval,synth_cells,43254
+bipred_eval,timed_endpoints,46072
+bipred_eval,wire_length_um,422208
