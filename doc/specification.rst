@@ -1104,6 +1104,13 @@ enable or a clear on a signal, one bit of a compare (XOR2), a buffered
 branch, or a one-bit state or pipeline register. The clusters and their
 places are in the ECO's report eco_spares.txt.
 
+From release 2.0 the whole layout builds the same 17 clusters itself
+(flow/spares.tcl), after global placement, once the scan chains are
+stitched and the ``scan_en`` tree is built, so that detailed placement
+legalizes them. ``make place`` holds every spare cell to its master, its tie
+net and its open outputs (scripts/check_spares.py), and the cluster points
+are in build/place/spares.txt.
+
 ECO of release 1.3
 ------------------
 

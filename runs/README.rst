@@ -100,7 +100,9 @@ electrical, power and clock checks (`the record of place_5 and route_8
 margin to 30 ps and keep release 1.3's pins; ``route_10`` adds the spare
 clusters (`the record of route_9 and route_10 <route_9.rst>`_). ``route_11`` is the layout of
 release 2.0, with the half sums registered in their ranges, and its
-recorded sign-off passed (`the record of route_11 <route_11.rst>`_).
+recorded sign-off passed (`the record of route_11 <route_11.rst>`_, `the
+release run of route_11 <release_6.rst>`_, `the hand-off views of route_11
+<handoff_6.rst>`_).
 Overflow for these runs is the total congestion of the global route's last
 report (gcell edges over their adjusted capacity, all with free tracks).
 
