@@ -1443,3 +1443,178 @@ order to release 1.3's layout, and against the targets it gives:
    * - placed cells, registers
      - 46,662, 8,200
      - 47,870, 8,470
+
+Release 2.1: the 3:1 derivative
+-------------------------------
+
+A second chip places each instance in a slot of about 3:1, with the same
+neighbours as release 2.0: motion estimation along the north long edge, mode
+decision along the south, and clocks and the ring on the west edge. Release
+2.1 adds that derivative as the sign-off level ``bipred_eval_3x1``
+(signoff/bipred_eval_3x1.toml, limits signoff/bipred_eval_3x1.limits.toml).
+It is release 2.0's RTL and synthesized netlist, ring register map (``ID``
+0x42500206), ports, constraints and ``clk`` at 833 ps, laid out in a die of
+at most 39,500 um2 whose width over height lies between 2.9 and 3.1. Every
+other limit of release 2.0 holds. Release 2.0's 5:1 layout, ``bipred_eval``,
+is built and signed off from the same checkout as before.
+
+One flow serves both outlines. The make variable ``OUTLINE`` selects the
+plan, ``5x1`` (the default, release 2.0) or ``3x1``, and each outline builds
+in a folder of its own, build/5x1 or build/3x1, from the one synthesized
+netlist in build/synth. A plan (flow/plan_5x1.toml, flow/plan_3x1.toml)
+gives the outline file, the columns from west to east and the pin stretches,
+and flow/floorplan.py writes the die, the macro places and the pin table from
+it. The layout scripts find every macro, unit and net by query.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die keeps release 2.0's area bar. With 2.16 um from core to die on each
+side, a core of 6,294 sites by 409 rows (339.876 x 110.43 um) gives a die of
+344.196 x 114.75 um, 39,496.5 um2 at 3.00:1. A die rounded to 344 x 115 um
+would be 39,560 um2 and fail the bar. The core is 3.8 um2 larger than
+release 2.0's, and the netlist's cells, taps and macros start at an
+estimated 54.5% of it, against 54.8% in release 2.0's core (flow/floorplan.py
+before the flop swap; the measured figure after the swap and taps is in the
+trial's record). flow/outline_3x1.json holds the outline, and
+scripts/check_outline.py holds the floorplan and the final DEF to it.
+
+The windows' 84 um and two prediction macros' 93.6 um leave 26.4 and
+16.8 um of the 110.43 um core height. A window pair therefore gets a row
+region above it, and a stacked column a row region between its two macros.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The order from west to east follows the data as in release 2.0: ring, window
+reads, horizontal filters, vertical filters and packing, prediction macros
+and evaluator, original intake. The logic bands share what the macros and
+channels leave, in proportion to their nominal widths, and the original
+intake keeps its least width. The evaluator band replaces release 2.0's
+evaluator band and both prediction channels (11.5 + 2 x 10 um), so its
+nominal width was set at 36 um, which the sharing brings to 32.3 um. The
+other bands then keep nearly release 2.0's widths, and each gains 18 um of
+height. In die coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - contents
+   * - 2.16 to 12.53
+     - ring band: ``ring_node``, ``ring_sync``, reset synchronizers (placement
+       region ``ring_band``, as in release 2.0)
+   * - 12.53 to 56.36
+     - ``u_win_l0_even`` (MY, pins east), channel with the even-bank list
+       mux, ``u_win_l1_even`` (R0, pins west), both on the south edge, with
+       26.4 um of rows above them under the window pins
+   * - 56.36 to 95.47
+     - ``interp_fetch`` and horizontal filters (39.5 um)
+   * - 95.47 to 139.27
+     - ``u_win_l1_odd`` (MY), channel with the odd-bank list mux,
+       ``u_win_l0_odd`` (R0), on the south edge, rows above them
+   * - 139.27 to 189.22
+     - vertical filters, ``interp_pack``, ``cu_control`` (50.2 um)
+   * - 189.22 to 222.47
+     - column of ``u_pred_0`` (MY, north edge) over ``u_pred_1`` (R180,
+       south edge), pins east, 16.8 um of rows between them
+   * - 222.47 to 254.88
+     - evaluator band (32.4 um between the pin faces): the prediction issue
+       registers, read capture and operand muxes, ``bi_average``,
+       ``satd_4x4``, ``cost_accumulate``, ``pair_issue``, ``rank_three``,
+       ``result_out`` and the result link buffer
+   * - 254.88 to 288.13
+     - column of ``u_pred_2`` (R0, north edge) over ``u_pred_3`` (MX, south
+       edge), pins west, 16.8 um of rows between them
+   * - 288.13 to 308.45
+     - original intake: link buffer and ``orig_store``'s write path and
+       issue register (20.3 um, two channels clear of the column's back)
+   * - 308.45 to 341.70
+     - ``u_orig`` (R0, north edge, pins west), with 63.6 um of rows below it
+
+The two macros of a column face the same way, so no pin face meets another
+macro's back, and the faces of the two columns meet across the evaluator
+band. The lower macro of each column is turned upside down (R180 or MX),
+which keeps its pins on the same face but reverses their order along it.
+The read data pins (the lowest 12.3 um of the macro) then lie on both sides
+of the rows between the two macros, and the address, enable and clock pins
+at the column's ends. The four 256-bit read buses reach the evaluator near
+the band's middle, where ``bi_average`` stands, with at most about 20 um of
+vertical run, and the 256-bit write bus from ``interp_pack`` reaches the
+evaluator band through the rows between ``u_pred_0`` and ``u_pred_1``.
+Orientations R180 and MX keep the M4 pins on a vertical face like R0 and MY.
+
+The kill register in ``cost_accumulate`` stands near the evaluator band's
+middle (about x 239, y 57). The prediction issue registers stand beside the
+address pins, at about y 105 and y 10 on each face, about 64 um away. The
+original's issue register beside ``u_orig``'s address pins is about 116 um
+away, against 187 and 230 um in release 2.0's layout (section "Timing
+budget").
+
+Pins
+~~~~
+
+The derivative keeps release 2.0's ports and the order of its pins along each
+edge, so that the chip's wiring to the neighbours keeps its order. Each
+interface keeps its pins' layers, shapes and spacing from release 2.0's
+table (flow/pin_table.txt) and is moved whole along its edge, on the
+0.048 um track grid, by flow/floorplan.py. The window and candidate pins
+move with the interpolation band and the vertical filter band (0.4 and
+1.0 um). The original pins move with ``u_orig`` (64.4 um west), so that they
+stand over the original intake and ``u_orig`` as before. The result pins move
+to the middle of the evaluator band on the south edge, under ``result_out``.
+The west edge's pins move 9.0 um north to the middle of the taller edge,
+which puts ``clk`` at y 45.4 um. The script stops if a move changes the
+order along any edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - pins
+     - stretch in the derivative (um)
+   * - window writes
+     - north
+     - 132
+     - x 59.8 to 116.9
+   * - candidate descriptors
+     - north
+     - 66
+     - x 139.6 to 189.1
+   * - original blocks
+     - north
+     - 162
+     - x 298.2 to 313.7
+   * - ranked results
+     - south
+     - 66
+     - x 235.5 to 242.2
+   * - clocks, resets, ring, scan
+     - west
+     - 53
+     - y 11.3 to 103.5
+
+The north edge carries 360 pins in stretches of 122 um in all, at least
+0.096 um apart as in release 2.0.
+
+Grid, clock and Vt use
+~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is release 2.0's (flow/pdn.tcl): rails on M1 and M2, M5 and
+M6 straps every 10.8 um, M5 straps every 2.16 um over each macro to its M4
+supply pins, M7 straps under the M9 ones, and the M8 and M9 mesh every
+21.6 um with the block's supply pins. A stacked column draws 6 mW over
+33.25 x 110.4 um (1.6 uW/um2), below a window macro's 4 mW over its own
+16.72 x 84 um (2.8 uW/um2), which release 2.0 already carries.
+
+``clk`` enters on the west edge at y 45.4 um. Its spine runs along the long
+axis near y 57 um on M6 and M7, over the window macros, which block only M1
+to M4, and through the rows between the stacked prediction macros, with the
+local trees below it. The tree, the memory clock branches (one for each row
+of memories by their lower edge) and the 30 ps bound on port-register skew
+are release 2.0's. The core is 64 um shorter and 18 um taller than release
+2.0's, so the spine is shorter and its farthest leaf about as far.
+
+Vt use is release 2.0's: LVT from synthesis, SLVT only by repair, at most
+32% of the cells.
