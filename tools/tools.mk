@@ -38,7 +38,7 @@ PNR_HOLD_ARGS = -hold_missed_only
 # the stock flow Makefile with the router as its OpenROAD; the copied netlist
 # and constraints count as made, so that no stage synthesizes again
 FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(LAYOUT_DIR)/flow FLOORPLAN_DIR=$(FLOORPLAN_DIR) \
            OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
            CTS_ARGS="$(PNR_CTS_ARGS)" HOLD_REPAIR_ARGS="$(PNR_HOLD_ARGS)" \
            -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
