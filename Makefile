@@ -1,9 +1,18 @@
 TOP = bipred_eval
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-RESULTS = $(CURDIR)/build/flow/results/asap7/$(TOP)/base
-REPORTS = $(CURDIR)/build/flow/reports/asap7/$(TOP)/base
-FLOORPLAN_DIR = $(CURDIR)/build/flow/floorplan
-PLACE_DIR = build/place
+
+# the outline: 5x1, release 2.0's, or 3x1, the derivative; each has its own
+# plan, sign-off level and build folder, and both share the synthesized netlist
+OUTLINE ?= 5x1
+LEVEL = $(if $(filter 5x1,$(OUTLINE)),$(TOP),$(TOP)_$(OUTLINE))
+PLAN = flow/plan_$(OUTLINE).toml
+OUTLINE_FILE = $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(PLAN)", "rb"))["outline"])')
+LAYOUT_DIR = build/$(OUTLINE)
+RESULTS = $(CURDIR)/$(LAYOUT_DIR)/flow/results/asap7/$(TOP)/base
+REPORTS = $(CURDIR)/$(LAYOUT_DIR)/flow/reports/asap7/$(TOP)/base
+FLOORPLAN_DIR = $(CURDIR)/$(LAYOUT_DIR)/flow/floorplan
+PLACE_DIR = $(LAYOUT_DIR)/place
+STAMPS = $(LAYOUT_DIR)/stamps
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 # the constraint files of each mode, in the order that sign-off reads them
 FUNC_SDC_FILES = constraints/drivers.sdc constraints/func_timing.sdc
@@ -41,10 +50,10 @@ endef
 build/stamps/synth: FORCE
 	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(SYNTH_DONT_USE) threads $(THREADS))
 
-build/stamps/floorplan: FORCE
-	$(call stamp,flow/config.mk flow/cells.mk flow/outline.json flow/floorplan.py flow/macro_place.tcl flow/io.tcl flow/pin_table.txt flow/pdn.tcl flow/scan_swap.tcl flow/measure_floorplan.tcl,$(FLOW_DONT_USE) threads $(THREADS))
+$(STAMPS)/floorplan: FORCE
+	$(call stamp,flow/config.mk flow/cells.mk $(PLAN) flow/plan_5x1.toml $(OUTLINE_FILE) flow/floorplan.py flow/macro_place.tcl flow/io.tcl flow/pin_table.txt flow/pdn.tcl flow/scan_swap.tcl flow/measure_floorplan.tcl,$(FLOW_DONT_USE) threads $(THREADS))
 
-build/stamps/place: FORCE
+$(STAMPS)/place: FORCE
 	$(call stamp,flow/scan_procs.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/post_global_place.tcl flow/spares.tcl flow/place_repair.tcl flow/write_views.tcl,threads $(THREADS))
 
 $(FLOW_SDC_FILE): $(FUNC_SDC_FILES)
@@ -61,24 +70,24 @@ $(SYNTH_NETLIST): build/stamps/synth
 	@mv $@.new $@
 	@grep -E "FLOW-040" build/synth/synth.log || true
 
-# floorplan on the outline fixed at RTL freeze
+# floorplan on the outline's plan
 FLOORPLAN_DB = $(RESULTS)/2_floorplan.odb
 floorplan: $(FLOORPLAN_DB)
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOW_SDC_FILE) build/stamps/floorplan
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOW_SDC_FILE) $(STAMPS)/floorplan
 	@mkdir -p $(RESULTS) $(FLOORPLAN_DIR)
 	@rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC_FILE) $(RESULTS)/1_2_yosys.sdc
-	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) $(foreach lef,$(LEFS),--lef $(lef)) --outline flow/outline.json --out $(FLOORPLAN_DIR)
-	$(FLOW_RUN) floorplan > build/flow/floorplan.log 2>&1 || { tail -30 build/flow/floorplan.log; exit 1; }
-	FLOORPLAN_DB=$@ MEASURED_JSON=$(FLOORPLAN_DIR)/measured.json $(call run_pnr,flow/measure_floorplan.tcl,build/flow/measure.log)
-	python3 scripts/check_outline.py flow/outline.json --measured $(FLOORPLAN_DIR)/measured.json
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) $(foreach lef,$(LEFS),--lef $(lef)) --plan $(PLAN) --out $(FLOORPLAN_DIR)
+	$(FLOW_RUN) floorplan > $(LAYOUT_DIR)/flow/floorplan.log 2>&1 || { tail -30 $(LAYOUT_DIR)/flow/floorplan.log; exit 1; }
+	FLOORPLAN_DB=$@ MEASURED_JSON=$(FLOORPLAN_DIR)/measured.json $(call run_pnr,flow/measure_floorplan.tcl,$(LAYOUT_DIR)/flow/measure.log)
+	python3 scripts/check_outline.py $(OUTLINE_FILE) --measured $(FLOORPLAN_DIR)/measured.json
 
 # global placement with the scan chains stitched
 GLOBAL_PLACE_DB = $(RESULTS)/3_3_place_gp.odb
-$(GLOBAL_PLACE_DB): $(FLOORPLAN_DB) build/stamps/place
+$(GLOBAL_PLACE_DB): $(FLOORPLAN_DB) $(STAMPS)/place
 	@rm -f $(RESULTS)/3_*
-	$(FLOW_RUN) $@ > build/flow/global_place.log 2>&1 || { tail -30 build/flow/global_place.log; exit 1; }
+	$(FLOW_RUN) $@ > $(LAYOUT_DIR)/flow/global_place.log 2>&1 || { tail -30 $(LAYOUT_DIR)/flow/global_place.log; exit 1; }
 
 # placement with timing repair, DEF and netlist
 PLACE_DB = $(RESULTS)/3_6_place_repair_timing.odb
@@ -86,9 +95,9 @@ PLACE_DEF = $(PLACE_DIR)/$(TOP).def
 place: $(PLACE_DEF) checks picture
 $(PLACE_DEF): $(GLOBAL_PLACE_DB)
 	@mkdir -p $(PLACE_DIR)
-	$(FLOW_RUN) $(RESULTS)/3_5_place_dp.odb $(RESULTS)/3_place.sdc > build/flow/place.log 2>&1 || { tail -30 build/flow/place.log; exit 1; }
+	$(FLOW_RUN) $(RESULTS)/3_5_place_dp.odb $(RESULTS)/3_place.sdc > $(LAYOUT_DIR)/flow/place.log 2>&1 || { tail -30 $(LAYOUT_DIR)/flow/place.log; exit 1; }
 	$(FLOW_RUN) run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing \
-		>> build/flow/place.log 2>&1 || { tail -30 build/flow/place.log; exit 1; }
+		>> $(LAYOUT_DIR)/flow/place.log 2>&1 || { tail -30 $(LAYOUT_DIR)/flow/place.log; exit 1; }
 	STAGE_DB=$(PLACE_DB) VIEW_DIR=$(PLACE_DIR) VIEW_SDC=$(RESULTS)/3_place.sdc VIEW_LIBS="$(SLOW_LIBS)" DESIGN_NAME=$(TOP) \
 		PLATFORM_DIR=$(PLATFORM_DIR) $(call run_pnr,flow/write_views.tcl,$(PLACE_DIR)/views.log)
 	cp $(REPORTS)/scan_chains.txt $(PLACE_DIR)/scan_chains.txt
@@ -97,7 +106,7 @@ $(PLACE_DEF): $(GLOBAL_PLACE_DB)
 
 # checks of the placed design against the floorplan, scan and spare targets
 checks: $(PLACE_DEF)
-	python3 scripts/check_outline.py flow/outline.json --measured $(FLOORPLAN_DIR)/measured.json
+	python3 scripts/check_outline.py $(OUTLINE_FILE) --measured $(FLOORPLAN_DIR)/measured.json
 	python3 scripts/check_macros.py $(PLACE_DEF) $(FLOORPLAN_DIR)/floorplan.json
 	python3 scripts/check_pins.py $(PLACE_DEF) $(FLOORPLAN_DIR)/floorplan.json
 	python3 scripts/check_layers.py $(PLACE_DEF) flow/config.mk
@@ -114,18 +123,18 @@ $(PLACE_DIR)/$(TOP).png: $(PLACE_DEF)
 # the flow through global placement, held to the constraints of both modes;
 # a name in the constraints that matches nothing shows as a warning of the reader
 flowcheck: $(GLOBAL_PLACE_DB)
-	STAGE_DB=$(FLOORPLAN_DB) $(call run_pnr,flow/grid_check.tcl,build/flow/flowcheck_grid.log)
-	@tail -1 build/flow/flowcheck_grid.log
+	STAGE_DB=$(FLOORPLAN_DB) $(call run_pnr,flow/grid_check.tcl,$(LAYOUT_DIR)/flow/flowcheck_grid.log)
+	@tail -1 $(LAYOUT_DIR)/flow/flowcheck_grid.log
 	for mode in func shift; do \
 		STAGE_DB=$(GLOBAL_PLACE_DB) CHECK_MODE=$$mode CHECK_SDC="constraints/drivers.sdc constraints/$${mode}_timing.sdc" CHECK_LIBS="$(SLOW_LIBS)" \
-			$(call run_pnr,flow/flowcheck.tcl,build/flow/flowcheck_$$mode.log); \
-		if grep -E "STA-[0-9]+\] .*(not found|does nothing)" build/flow/flowcheck_$$mode.log; then \
+			$(call run_pnr,flow/flowcheck.tcl,$(LAYOUT_DIR)/flow/flowcheck_$$mode.log); \
+		if grep -E "STA-[0-9]+\] .*(not found|does nothing)" $(LAYOUT_DIR)/flow/flowcheck_$$mode.log; then \
 			echo "FAIL: the $$mode constraints name what does not exist"; exit 1; fi; \
-		tail -1 build/flow/flowcheck_$$mode.log; \
+		tail -1 $(LAYOUT_DIR)/flow/flowcheck_$$mode.log; \
 	done
 
 # equivalence of the placed netlist with the RTL
-EQUIV_DIR = $(realpath build)/equiv
+EQUIV_DIR = $(realpath build)/$(OUTLINE)/equiv
 equiv: $(PLACE_DEF)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp -r build/synth/stages $(EQUIV_DIR)/in/stages
@@ -149,7 +158,7 @@ rtl_equiv: $(SYNTH_NETLIST)
 
 # the sign-off command's early checks on the placed DEF
 early: $(PLACE_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACE_DEF)
+	signoff run signoff/$(LEVEL).toml --early $(PLACE_DEF)
 
 # the continuous-integration steps, which the README names as the test command
 ci:
@@ -172,7 +181,7 @@ wrap_proof:
 FORCE:
 
 clean:
-	rm -rf build/synth build/flow build/place build/equiv build/stamps build/signoff build/handoff
+	rm -rf build/synth build/constraints build/5x1 build/3x1 build/stamps build/signoff
 include scripts/checks.mk
 
 include flow/layout.mk

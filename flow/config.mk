@@ -1,7 +1,7 @@
 # layout settings for bipred_eval, read by the OpenROAD-flow-scripts Makefile
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
-FLOORPLAN_DIR ?= $(PROJECT_DIR)/build/flow/floorplan
+FLOORPLAN_DIR ?= $(PROJECT_DIR)/build/5x1/flow/floorplan
 export FLOW_DIR
 export FLOORPLAN_DIR
 

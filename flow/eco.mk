@@ -12,9 +12,9 @@ START_NETLIST = $(START_DIR)/src/build/synth/$(TOP).v
 START_CHAINS = $(START_DIR)/src/build/final/scan_chains.txt
 START_FLOORPLAN = $(START_DIR)/src/build/start/src/build/flow/floorplan
 
-ECO_DIR = build/eco
-ECO_RESULTS = $(CURDIR)/build/flow/results/asap7/$(TOP)/eco
-ECO_REPORTS = $(CURDIR)/build/flow/reports/asap7/$(TOP)/eco
+ECO_DIR = $(LAYOUT_DIR)/eco
+ECO_RESULTS = $(CURDIR)/$(LAYOUT_DIR)/flow/results/asap7/$(TOP)/eco
+ECO_REPORTS = $(CURDIR)/$(LAYOUT_DIR)/flow/reports/asap7/$(TOP)/eco
 ECO_ROUTE_DB = $(ECO_RESULTS)/5_route.odb
 # the flow's settings for the ECO's own variant, with the start's floorplan
 ECO_FLOW_ARGS = FLOW_VARIANT=eco FLOORPLAN_DIR=$(CURDIR)/$(START_FLOORPLAN)
@@ -31,7 +31,7 @@ ECO_TOP_LAYER = M4
 build/stamps/start: FORCE
 	$(call stamp,/dev/null,$(START_COMMIT) threads 6)
 
-build/stamps/eco: FORCE
+$(STAMPS)/eco: FORCE
 	$(call stamp,flow/eco_cones.py flow/eco_nets.py flow/eco_metal.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_load.tcl,$(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) threads $(THREADS))
 
 # the start, whose DEF must be the one recorded for eco_2 (flow/start.sha256);
@@ -47,10 +47,29 @@ $(START_DEF): build/stamps/start
 	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(START_DIR)/src final THREADS=6 > $(START_DIR)/build.log 2>&1 \
 		|| { tail -30 $(START_DIR)/build.log; exit 1; }
 
+# the derivative's frozen start: release 2.0's routed layout (run route_11),
+# rebuilt from its commit with its own scripts at six threads, whose DEF must
+# be route_11's (flow/start_2_0.sha256)
+START_2_0_COMMIT = a294aea
+START_2_0_DIR = build/start_2_0
+
+build/stamps/start_2_0: FORCE
+	$(call stamp,/dev/null,$(START_2_0_COMMIT) threads 6)
+
+.PHONY: start_2_0
+start_2_0: $(START_2_0_DIR)/src/build/final/$(TOP).def
+	cd $(START_2_0_DIR)/src && sha256sum -c $(CURDIR)/flow/start_2_0.sha256
+$(START_2_0_DIR)/src/build/final/$(TOP).def: build/stamps/start_2_0
+	rm -rf $(START_2_0_DIR) && mkdir -p $(START_2_0_DIR)/src
+	git archive $(START_2_0_COMMIT) | tar -x -C $(START_2_0_DIR)/src
+	ln -s $(realpath .git) $(START_2_0_DIR)/src/.git
+	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(START_2_0_DIR)/src final THREADS=6 > $(START_2_0_DIR)/build.log 2>&1 \
+		|| { tail -30 $(START_2_0_DIR)/build.log; exit 1; }
+
 # changed registers, the nets that the patch reads, the spare gates wired in,
 # the touched nets routed alone, and their wiring put into the start's
 eco: $(ECO_ROUTE_DB)
-$(ECO_ROUTE_DB): $(START_DEF) $(SYNTH_NETLIST) build/stamps/eco
+$(ECO_ROUTE_DB): $(START_DEF) $(SYNTH_NETLIST) $(STAMPS)/eco
 	cd $(START_DIR)/src && sha256sum -c --quiet $(CURDIR)/flow/start.sha256
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_DIR) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_DIR)
 	cp $(START_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_start.odb

@@ -1,49 +1,26 @@
 #!/usr/bin/env python3
-"""Outline, macro places and pin regions of bipred_eval, written for the flow."""
+"""Outline, macro places and pin places of bipred_eval in one outline, written for the flow."""
 
 import argparse
 import json
 import math
 import re
+import tomllib
 from pathlib import Path
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 MACRO_X_GRID = 0.432
 MACRO_Y_GRID = 0.048
+PIN_GRID = 0.048
 CORE_MARGIN = 2.16
-CORE_ROWS = 342
-CHANNEL = 10.0
 TAP_DISTANCE = 25.0
 ROW_HALO = 1.0
 SCAN_SWAP = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
-# west to east: logic bands with their width at the nominal 420 um length and
-# their least width, and macros with their pin face. The original intake band
-# keeps u_orig's pin face two channels clear of the back of u_pred_3.
-PLAN = [
-    ("logic", "ring node, synchronizers", 12.0, 6.0),
-    ("macro", "u_win_l0_even", "fakeram_256x128", "east", "middle"),
-    ("channel",),
-    ("macro", "u_win_l1_even", "fakeram_256x128", "west", "middle"),
-    ("logic", "interp_fetch, horizontal filters", 44.0, 20.0),
-    ("macro", "u_win_l1_odd", "fakeram_256x128", "east", "middle"),
-    ("channel",),
-    ("macro", "u_win_l0_odd", "fakeram_256x128", "west", "middle"),
-    ("logic", "vertical filters, interp_pack, cu_control", 56.0, 30.0),
-    ("macro", "u_pred_0", "fakeram7_64x256", "east", "north"),
-    ("channel",),
-    ("macro", "u_pred_1", "fakeram7_64x256", "west", "north"),
-    ("logic", "evaluator, rank_three", 13.0, 6.0),
-    ("macro", "u_pred_2", "fakeram7_64x256", "east", "north"),
-    ("channel",),
-    ("macro", "u_pred_3", "fakeram7_64x256", "west", "north"),
-    ("logic", "original intake", 20.75, 2 * CHANNEL + 0.5),
-    ("macro", "u_orig", "fakeram7_64x256", "west", "north"),
-]
-
-# fakeram pins sit on the macro's west face, so MY turns them east
-ORIENT = {"west": "R0", "east": "MY"}
+# fakeram pins sit on the macro's west face, so MY turns them east; upside
+# down keeps the face and reverses the pins' order along it
+ORIENT = {("west", False): "R0", ("east", False): "MY", ("west", True): "MX", ("east", True): "R180"}
 
 
 def snap(value, grid, up=False):
@@ -101,55 +78,60 @@ def standard_cell_area(masters, sizes):
     return area, flops
 
 
-def macro_columns(widths, core_width):
-    """x of each plan entry, with the logic bands scaled to fill the core."""
-    fixed = sum(widths[p[1]] for p in PLAN if p[0] == "macro")
-    fixed += CHANNEL * sum(1 for p in PLAN if p[0] == "channel")
-    logic = [p for p in PLAN if p[0] == "logic"]
+def column_width(column, sizes):
+    if "channel" in column:
+        return column["channel"]
+    return max(sizes[m["master"]][0] for m in column["macros"])
+
+
+def place_columns(plan, sizes, core_width):
+    """x and width of each column, with the logic bands scaled to fill the core."""
+    columns = plan["column"]
+    logic = [c for c in columns if "band" in c]
+    fixed = sum(column_width(c, sizes) for c in columns if "band" not in c)
     pinned = set()
     while True:
-        free = core_width - fixed - sum(p[3] for p in logic if p[1] in pinned)
-        scale = free / sum(p[2] for p in logic if p[1] not in pinned)
-        short = [p[1] for p in logic if p[1] not in pinned and p[2] * scale < p[3]]
+        free = core_width - fixed - sum(c["least"] for c in logic if c["band"] in pinned)
+        scale = free / sum(c["nominal"] for c in logic if c["band"] not in pinned)
+        short = [c["band"] for c in logic if c["band"] not in pinned and c["nominal"] * scale < c["least"]]
         if not short:
             break
         pinned.update(short)
     x = 0.0
-    columns = []
-    for entry in PLAN:
-        if entry[0] == "logic":
-            width = entry[3] if entry[1] in pinned else entry[2] * scale
-        elif entry[0] == "channel":
-            width = CHANNEL
+    placed = []
+    for column in columns:
+        if "band" in column:
+            width = column["least"] if column["band"] in pinned else column["nominal"] * scale
         else:
-            width = widths[entry[1]]
-        columns.append((entry, x, width))
+            width = column_width(column, sizes)
+        placed.append((column, x, width))
         x += width
-    return columns, scale
+    return placed, scale
 
 
 def place_macros(columns, sizes, core_height):
     placed = []
-    for entry, x, width in columns:
-        if entry[0] != "macro":
-            continue
-        _, name, master, face, row = entry
-        height = sizes[master][1]
-        if row == "north":
-            y = snap(core_height - height, MACRO_Y_GRID)
-        else:
-            y = snap((core_height - height) / 2, MACRO_Y_GRID)
-        placed.append({
-            "name": name, "master": master, "orient": ORIENT[face],
-            "x": snap(x, MACRO_X_GRID), "y": y, "width": width, "height": height,
-        })
+    for column, x, width in columns:
+        for macro in column.get("macros", []):
+            height = sizes[macro["master"]][1]
+            if macro["row"] == "north":
+                y = snap(core_height - height, MACRO_Y_GRID)
+            elif macro["row"] == "south":
+                y = 0.0
+            else:
+                y = snap((core_height - height) / 2, MACRO_Y_GRID)
+            orient = ORIENT[(macro["face"], macro.get("upside_down", False))]
+            placed.append({
+                "name": macro["name"], "master": macro["master"], "orient": orient, "face": macro["face"],
+                "x": snap(x, MACRO_X_GRID), "y": y, "width": sizes[macro["master"]][0], "height": height,
+            })
     return placed
 
 
-def tap_area_estimate(macros, core_width, tap_area):
+def tap_area_estimate(macros, core_width, rows, tap_area):
     """Endcaps at both ends of each row piece, and checkerboard taps inside it."""
     count = 0
-    for row in range(CORE_ROWS):
+    for row in range(rows):
         low = row * ROW_HEIGHT
         high = low + ROW_HEIGHT
         blocked = sorted(
@@ -170,60 +152,162 @@ def tap_area_estimate(macros, core_width, tap_area):
     return count * tap_area
 
 
+def anchor(name, macros, bands, core):
+    """A place along an edge: a macro's or band's west, east or middle, or a core edge."""
+    owner, _, side = name.partition(".")
+    if owner == "core":
+        return {"west": core[0], "south": core[1], "east": core[2], "north": core[3],
+            "middle": (core[1] + core[3]) / 2}[side]
+    if owner in macros:
+        low, width = macros[owner]["x"], macros[owner]["width"]
+    else:
+        low, width = bands[owner]["x"], bands[owner]["width"]
+    return {"west": low, "east": low + width, "middle": low + width / 2}[side]
+
+
+def read_pin_table(path):
+    header, rows = [], []
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("#"):
+            header.append(line)
+        else:
+            name, layer, x, y, width, height = line.split()
+            rows.append([name, layer, float(x), float(y), width, height])
+    return header, rows
+
+
+def edge_of(x, y, die):
+    if abs(y - die[3]) < 1.0:
+        return "top"
+    if abs(y - die[1]) < 1.0:
+        return "bottom"
+    if abs(x - die[0]) < 1.0:
+        return "left"
+    return "right"
+
+
+def edge_order(rows, die):
+    """Pin names of each edge in their order along it."""
+    order = {}
+    for name, _, x, y, _, _ in sorted(rows, key=lambda row: (row[2], row[3])):
+        order.setdefault(edge_of(x, y, die), []).append(name)
+    return order
+
+
+def move_pins(rows, groups, old_die, die):
+    """Each interface moved whole along its edge by its shift, kept on the pin grid."""
+    moved = [list(row) for row in rows]
+    for edge, prefixes, low, high, target in groups:
+        group = [row for row in moved if edge_of(row[2], row[3], old_die) == edge
+                 and any(row[0].startswith(p) for p in prefixes.split())]
+        if not group:
+            raise SystemExit(f"no pins of {prefixes} on the {edge} edge of {old_die}")
+        along = 3 if edge in ("left", "right") else 2
+        first = min(row[along] for row in group)
+        last = max(row[along] for row in group)
+        shift = snap(target(first, last), PIN_GRID)
+        if first + shift < low - 1e-6 or last + shift > high + 1e-6:
+            raise SystemExit(f"{prefixes}: pins from {first + shift:.3f} to {last + shift:.3f} um, "
+                             f"outside {low:.3f} to {high:.3f} um")
+        for row in group:
+            row[along] = round(row[along] + shift, 4)
+            if edge == "top":
+                row[3] = round(row[3] - old_die[3] + die[3], 4)
+            elif edge == "right":
+                row[2] = round(row[2] - old_die[2] + die[2], 4)
+    return moved
+
+
+def lay_out(plan, sizes):
+    """Columns, macros, bands and core of a plan."""
+    outline = json.loads(Path(plan["outline"]).read_text())
+    core_width = outline["core_width_um"]
+    core_height = outline["core_height_um"]
+    columns, scale = place_columns(plan, sizes, core_width)
+    macros = place_macros(columns, sizes, core_height)
+    core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height)
+    for macro in macros:
+        macro["x"] = round(macro["x"] + CORE_MARGIN, 4)
+        macro["y"] = round(snap(macro["y"] + CORE_MARGIN, MACRO_Y_GRID), 4)
+    bands = [{"band": c["band"], "contents": c["contents"], "x": round(x + CORE_MARGIN, 3), "width": round(w, 3)}
+             for c, x, w in columns if "band" in c]
+    return outline, columns, scale, macros, bands, core
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="bipred_eval")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--outline", required=True, help="JSON of the outline fixed at RTL freeze")
+    parser.add_argument("--plan", required=True, help="TOML of the outline's floorplan")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    plan = tomllib.loads(Path(args.plan).read_text())
     sizes = read_lef_sizes(args.lef)
     masters = read_netlist_masters(args.netlist, args.top)
     cell_area, flops = standard_cell_area(masters, sizes)
     macro_area = sum(sizes[m][0] * sizes[m][1] for m in masters if sizes[m][1] > 1.0)
     tap_width, tap_height = sizes["TAPCELL_ASAP7_75t_L"]
-    widths = {p[1]: sizes[p[2]][0] for p in PLAN if p[0] == "macro"}
 
-    outline = json.loads(Path(args.outline).read_text())
+    outline, columns, scale, macros, bands, core = lay_out(plan, sizes)
     core_width = outline["core_width_um"]
     core_height = outline["core_height_um"]
-    if abs(core_height - CORE_ROWS * ROW_HEIGHT) > 1e-6:
-        raise SystemExit(f"core height {core_height} um is not {CORE_ROWS} rows")
+    rows = round(core_height / ROW_HEIGHT)
+    if abs(core_height - rows * ROW_HEIGHT) > 1e-6:
+        raise SystemExit(f"core height {core_height} um is not a whole number of rows")
     if abs(core_width - snap(core_width, SITE_WIDTH)) > 1e-6:
         raise SystemExit(f"core width {core_width} um is not a whole number of sites")
     if outline["core_margin_um"] != CORE_MARGIN:
         raise SystemExit(f"core margin {outline['core_margin_um']} um is not {CORE_MARGIN} um")
-    columns, scale = macro_columns(widths, core_width)
-    macros = place_macros(columns, sizes, core_height)
-    taps = tap_area_estimate(macros, core_width, tap_width * tap_height)
     if scale < 0.5:
         raise SystemExit(f"logic bands squeezed to {scale:.2f} of nominal: the macros don't fit")
-
-    core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height)
-    die = (0.0, 0.0, core[2] + CORE_MARGIN, core[3] + CORE_MARGIN)
+    for column, _, _ in columns:
+        if sum(sizes[m["master"]][1] for m in column.get("macros", [])) > core_height:
+            raise SystemExit("a column of macros is taller than the core")
     for macro in macros:
-        macro["x"] = round(macro["x"] + CORE_MARGIN, 4)
-        macro["y"] = round(snap(macro["y"] + CORE_MARGIN, MACRO_Y_GRID), 4)
+        if macro["y"] + macro["height"] > core[3] + 1e-6:
+            raise SystemExit(f"{macro['name']} reaches above the core")
+    in_core = [dict(m, x=m["x"] - CORE_MARGIN, y=m["y"] - CORE_MARGIN) for m in macros]
+    taps = tap_area_estimate(in_core, core_width, rows, tap_width * tap_height)
+    die = (0.0, 0.0, core[2] + CORE_MARGIN, core[3] + CORE_MARGIN)
 
-    bands = [{"contents": e[1], "x": round(x + CORE_MARGIN, 3), "width": round(w, 3)}
-             for e, x, w in columns if e[0] == "logic"]
     by_name = {m["name"]: m for m in macros}
-    windows = [by_name[n] for n in ("u_win_l0_even", "u_win_l0_odd")]
-    pins = {
-        "top": [
-            ("win_", windows[0]["x"], windows[1]["x"] + windows[1]["width"]),
-            ("cand_", bands[2]["x"], bands[2]["x"] + bands[2]["width"]),
-            ("orig_", by_name["u_orig"]["x"] - bands[4]["width"] / 2, die[2] - CORE_MARGIN),
-        ],
-        "bottom": [
-            ("res_", by_name["u_pred_3"]["x"], die[2] - CORE_MARGIN),
-        ],
-        "left": [
-            ("clk rst_n ring_clk ring_rst_n ring_ scan_", CORE_MARGIN, die[3] - CORE_MARGIN),
-        ],
-    }
+    by_band = {b["band"]: b for b in bands}
+    pins = {}
+    for entry in plan["pins"]:
+        low = anchor(entry["span"][0], by_name, by_band, core)
+        high = anchor(entry["span"][1], by_name, by_band, core)
+        pins.setdefault(entry["edge"], []).append([entry["ports"], low, high])
+
+    # pin table: the source's places, or each interface moved along its edge,
+    # either with its consumer (follows) or to the middle of a place (centre)
+    header, pin_rows = read_pin_table(plan["pins_from"])
+    if "pins_plan" in plan:
+        source = lay_out(tomllib.loads(Path(plan["pins_plan"]).read_text()), sizes)
+        source_die = (0.0, 0.0, source[5][2] + CORE_MARGIN, source[5][3] + CORE_MARGIN)
+        source_macros = {m["name"]: m for m in source[3]}
+        source_bands = {b["band"]: b for b in source[4]}
+        groups = []
+        for entry in plan["pins"]:
+            low = anchor(entry["span"][0], by_name, by_band, core)
+            high = anchor(entry["span"][1], by_name, by_band, core)
+            if "follows" in entry:
+                shift = (anchor(entry["follows"], by_name, by_band, core)
+                         - anchor(entry["follows"], source_macros, source_bands, source[5][:4]))
+                target = lambda first, last, shift=shift: shift
+            else:
+                middle = anchor(entry["centre"], by_name, by_band, core)
+                target = lambda first, last, middle=middle: middle - (first + last) / 2
+            groups.append((entry["edge"], entry["ports"], low, high, target))
+        moved = move_pins(pin_rows, groups, source_die, die)
+        if edge_order(moved, die) != edge_order(pin_rows, source_die):
+            raise SystemExit("moving the pins changed their order along an edge")
+        pin_text = (f"# generated by flow/floorplan.py from {plan['pins_from']}, each interface moved along its edge\n"
+                    "# pin, layer, centre x and y, width and height in um\n"
+                    + "".join(f"{n} {l} {x:.4f} {y:.4f} {w} {h}\n" for n, l, x, y, w, h in moved))
+    else:
+        pin_text = Path(plan["pins_from"]).read_text()
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -237,14 +321,14 @@ def main():
             f"place_by_name {m['name']} {m['master']} {m['x']:.3f} {m['y']:.3f} {m['orient']}\n"
             for m in macros)
     )
+    (out / "pin_table.txt").write_text(pin_text)
     summary = {
-        "die": die, "core": core, "core_width_um": core_width, "core_height_um": core_height,
+        "plan": args.plan, "die": die, "core": core, "core_width_um": core_width, "core_height_um": core_height,
         "rtl_freeze": outline["rtl_freeze"], "cell_area_um2": round(cell_area, 3),
         "scan_flops": flops, "macro_area_um2": round(macro_area, 3),
         "tap_estimate_um2": round(taps, 3),
         "utilization_estimate": round((cell_area + taps + macro_area) / (core_width * core_height), 4),
-        "logic_scale": round(scale, 3), "bands": bands, "macros": macros,
-        "pins": {edge: [list(r) for r in regions] for edge, regions in pins.items()},
+        "logic_scale": round(scale, 3), "bands": bands, "macros": macros, "pins": pins,
     }
     (out / "floorplan.json").write_text(json.dumps(summary, indent=1) + "\n")
     print(f"core {core_width:.3f} x {core_height:.3f} um, cells {cell_area:.0f} um2 "

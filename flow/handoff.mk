@@ -1,9 +1,9 @@
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff
 HANDOFF_DB ?= $(FINAL_RESULTS)/6_final.odb
 HANDOFF_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 HANDOFF_GDS ?= $(FINAL_RESULTS)/6_final.gds
 HANDOFF_CHAINS ?= $(FINAL_DIR)/scan_chains.txt
-HANDOFF_SIGNOFF ?= build/signoff/full
+HANDOFF_SIGNOFF ?= build/signoff/$(LEVEL)
 # sign-off's extraction of each corner, which the views and the SPEF copies take
 signoff_spef = $(HANDOFF_SIGNOFF)/parasitics/$(1).spef
 # the stage that writes the files above; empty where they are given from elsewhere
@@ -33,10 +33,14 @@ read_back = DESIGN_NAME=$(TOP) VIEW_MODE=$(1) VIEW_CORNERS="$(HANDOFF_CORNERS)" 
 	$(foreach corner,$(HANDOFF_CORNERS),VIEW_LIBS_$(corner)="$(filter-out $(MEMORY_LIBS),$(call corner_libs,$(corner)))") \
 	VIEW_SUMMARY=$(HANDOFF_REPORTS)/read_views_$(1).slack $(call run_pnr,flow/read_views.tcl,$(HANDOFF_DIR)/read_views_$(1).log)
 
-.PHONY: handoff
+.PHONY: handoff handoff_level
+
+# the views of both outlines, each into its own folder
+handoff:
+	$(MAKE) --no-print-directory handoff_level OUTLINE=5x1 && $(MAKE) --no-print-directory handoff_level OUTLINE=3x1
 
 # views, their read-back and the comparison with sign-off
-handoff: $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_COPIES)
+handoff_level: $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_COPIES)
 	$(foreach mode,$(HANDOFF_MODES),$(call read_back,$(mode));)
 	python3 scripts/compare_views.py --views $(HANDOFF_REPORTS) --signoff $(HANDOFF_SIGNOFF) --gds $(HANDOFF_DIR)/$(TOP).gds \
 		--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --out $(HANDOFF_DIR)/compare.txt

@@ -1,8 +1,8 @@
-# signal pins at release 1.3's places
+# signal pins from the outline's pin table
 # place_pin fixes each pin, so the flow's pin placement leaves them where the
-# table puts them. The table is written by scripts/pin_table.py.
+# table puts them. flow/floorplan.py writes the table for the outline.
 set block [ord::get_db_block]
-set table [open $::env(FLOW_DIR)/pin_table.txt]
+set table [open $::env(FLOORPLAN_DIR)/pin_table.txt]
 set placed {}
 while {[gets $table line] >= 0} {
     if {[string match "#*" $line]} continue
@@ -16,7 +16,7 @@ close $table
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     if {![dict exists $placed [$bterm getName]]} {
-        error "port [$bterm getName] is not in flow/pin_table.txt"
+        error "port [$bterm getName] is not in the pin table"
     }
 }
-puts "pins: [dict size $placed] placed from flow/pin_table.txt"
+puts "pins: [dict size $placed] placed from the pin table"

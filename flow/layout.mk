@@ -1,18 +1,18 @@
 CTS_DB = $(RESULTS)/4_cts.odb
 GRT_DB = $(RESULTS)/5_1_grt.odb
 ROUTE_DB = $(RESULTS)/5_route.odb
-FINAL_DIR = build/final
+FINAL_DIR = $(LAYOUT_DIR)/final
 FINAL_DEF = $(FINAL_DIR)/$(TOP).def
 # the layout that sign-off takes: a whole layout from the netlist (base), or
 # a metal-only ECO on the start's layout (eco)
 LAYOUT_VARIANT ?= base
-FINAL_RESULTS = $(CURDIR)/build/flow/results/asap7/$(TOP)/$(LAYOUT_VARIANT)
-FINAL_REPORTS = $(CURDIR)/build/flow/reports/asap7/$(TOP)/$(LAYOUT_VARIANT)
+FINAL_RESULTS = $(CURDIR)/$(LAYOUT_DIR)/flow/results/asap7/$(TOP)/$(LAYOUT_VARIANT)
+FINAL_REPORTS = $(CURDIR)/$(LAYOUT_DIR)/flow/reports/asap7/$(TOP)/$(LAYOUT_VARIANT)
 FINAL_ROUTE_DB = $(FINAL_RESULTS)/5_route.odb
 FINAL_FLOORPLAN = $(if $(filter eco,$(LAYOUT_VARIANT)),$(START_FLOORPLAN),$(FLOORPLAN_DIR))
 FINAL_FLOW_ARGS = $(if $(filter eco,$(LAYOUT_VARIANT)),$(ECO_FLOW_ARGS),FLOW_VARIANT=base)
 FINAL_CHAINS = $(if $(filter eco,$(LAYOUT_VARIANT)),$(FINAL_REPORTS)/scan_chains_eco.txt,$(FINAL_REPORTS)/scan_chains_cts.txt)
-FLOW_LOGS = build/flow/logs/asap7/$(TOP)/base
+FLOW_LOGS = $(LAYOUT_DIR)/flow/logs/asap7/$(TOP)/base
 NLDM_DIR = $(PLATFORM_DIR)/lib/NLDM
 MEMORY_LIBS = $(NLDM_DIR)/fakeram_256x128.lib $(NLDM_DIR)/fakeram7_64x256.lib
 
@@ -23,45 +23,45 @@ corner_libs = $(filter-out %FAKE.lib,$(wildcard $(NLDM_DIR)/asap7sc7p5t_*_LVT_$(
 
 .PHONY: cts grt route final signoff layout_picture
 
-build/stamps/cts: FORCE
+$(STAMPS)/cts: FORCE
 	$(call stamp,flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/scan_procs.tcl flow/scan_restitch.tcl $(FUNC_SDC),$(PNR_CTS_ARGS) $(PNR_HOLD_ARGS) threads $(THREADS))
 
-build/stamps/route: FORCE
+$(STAMPS)/route: FORCE
 	$(call stamp,flow/config.mk flow/route.tcl,$(PNR_HOLD_ARGS) threads $(THREADS))
 
-build/stamps/final: FORCE
+$(STAMPS)/final: FORCE
 	$(call stamp,flow/config.mk flow/final.tcl,$(LAYOUT_VARIANT) threads $(THREADS))
 
 # clock tree with timing repair on the propagated clocks; the flow's tree
 # step reads 3_place.odb, so the repaired placement takes that name
 cts: $(CTS_DB)
-$(CTS_DB): $(PLACE_DEF) build/stamps/cts
+$(CTS_DB): $(PLACE_DEF) $(STAMPS)/cts
 	@rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	cp $(PLACE_DB) $(RESULTS)/3_place.odb
-	$(FLOW_RUN) do-cts > build/flow/cts.log 2>&1 || { tail -30 build/flow/cts.log; exit 1; }
+	$(FLOW_RUN) do-cts > $(LAYOUT_DIR)/flow/cts.log 2>&1 || { tail -30 $(LAYOUT_DIR)/flow/cts.log; exit 1; }
 	@grep -E "^(worst slack|memory clock|clock spine)" $(FLOW_LOGS)/4_1_cts.log
 
 # global route with repair on its parasitics, in a step of the project's own
 grt: $(GRT_DB)
-$(GRT_DB): $(CTS_DB) build/stamps/route
+$(GRT_DB): $(CTS_DB) $(STAMPS)/route
 	@rm -f $(RESULTS)/5_* $(RESULTS)/6_*
-	$(FLOW_RUN) run RUN_SCRIPT=$(CURDIR)/flow/route.tcl RUN_LOG_NAME_STEM=5_1_grt > build/flow/grt.log 2>&1 \
-		|| { tail -30 build/flow/grt.log; exit 1; }
+	$(FLOW_RUN) run RUN_SCRIPT=$(CURDIR)/flow/route.tcl RUN_LOG_NAME_STEM=5_1_grt > $(LAYOUT_DIR)/flow/grt.log 2>&1 \
+		|| { tail -30 $(LAYOUT_DIR)/flow/grt.log; exit 1; }
 	@grep -E "GRT-0096|GRT-0101|overflow" $(FLOW_LOGS)/5_1_grt.log | tail -3
 
 # detailed route and fill
 route: $(ROUTE_DB)
 $(ROUTE_DB): $(GRT_DB)
 	@rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
-	$(FLOW_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > build/flow/route.log 2>&1 \
-		|| { tail -30 build/flow/route.log; exit 1; }
+	$(FLOW_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(LAYOUT_DIR)/flow/route.log 2>&1 \
+		|| { tail -30 $(LAYOUT_DIR)/flow/route.log; exit 1; }
 
 # final report and GDS merged with the cell layouts
 final: $(FINAL_DEF)
-$(FINAL_DEF): $(FINAL_ROUTE_DB) build/stamps/final
+$(FINAL_DEF): $(FINAL_ROUTE_DB) $(STAMPS)/final
 	@rm -rf $(FINAL_RESULTS)/6_* $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
-	$(FLOW_RUN) $(FINAL_FLOW_ARGS) do-finish > build/flow/final.log 2>&1 || { tail -30 build/flow/final.log; exit 1; }
-	$(FLOW_RUN) $(FINAL_FLOW_ARGS) do-gds > build/flow/gds.log 2>&1 || { tail -30 build/flow/gds.log; exit 1; }
+	$(FLOW_RUN) $(FINAL_FLOW_ARGS) do-finish > $(LAYOUT_DIR)/flow/final.log 2>&1 || { tail -30 $(LAYOUT_DIR)/flow/final.log; exit 1; }
+	$(FLOW_RUN) $(FINAL_FLOW_ARGS) do-gds > $(LAYOUT_DIR)/flow/gds.log 2>&1 || { tail -30 $(LAYOUT_DIR)/flow/gds.log; exit 1; }
 	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
 	cp $(FINAL_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
 	cp $(FINAL_RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
@@ -70,15 +70,24 @@ $(FINAL_DEF): $(FINAL_ROUTE_DB) build/stamps/final
 	cp $(FINAL_FLOORPLAN)/floorplan.json $(FINAL_DIR)/floorplan.json
 	cp $(FINAL_RESULTS)/6_final.def $@
 
-# the whole sign-off, then the project's own checks of the routed layout;
-# the frozen check reads release 1.3's layout, which make start rebuilds
-signoff: $(FINAL_DEF) start
-	signoff run signoff/$(TOP).toml --out build/signoff/full; status=$$?; \
+# the whole sign-off of both outlines, one after the other, then each one's
+# own checks of its routed layout; the frozen check of release 2.0 reads
+# release 1.3's layout, which make start rebuilds, and the derivative's reads
+# release 2.0's, which make start_2_0 rebuilds
+FROZEN_START = $(if $(filter 5x1,$(OUTLINE)),start,start_2_0)
+.PHONY: signoff_level
+signoff:
+	$(MAKE) --no-print-directory signoff_level OUTLINE=5x1; status=$$?; \
+	$(MAKE) --no-print-directory signoff_level OUTLINE=3x1 || status=1; \
+	exit $$status
+
+signoff_level: $(FINAL_DEF) $(FROZEN_START)
+	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL); status=$$?; \
 	$(MAKE) --no-print-directory loop_report port_skew scan_shift LOOP_TARGET=25 CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_DIR)/$(TOP).spef \
 		CHECK_SDC=$(FINAL_DIR)/$(TOP).sdc CLOCK_TREE=1 SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v \
 		SCAN_CHAINS=$(FINAL_DIR)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	python3 scripts/check_outline.py flow/outline.json --def $(FINAL_DEF) || status=1; \
+	python3 scripts/check_outline.py $(OUTLINE_FILE) --def $(FINAL_DEF) || status=1; \
 	python3 scripts/check_macros.py $(FINAL_DEF) $(FINAL_DIR)/floorplan.json || status=1; \
 	python3 scripts/check_pins.py $(FINAL_DEF) $(FINAL_DIR)/floorplan.json || status=1; \
 	python3 scripts/check_layers.py $(FINAL_DEF) flow/config.mk || status=1; \
@@ -86,10 +95,11 @@ signoff: $(FINAL_DEF) start
 	python3 scripts/check_scan.py $(FINAL_DIR)/$(TOP).v || status=1; \
 	exit $$status
 
-# picture of the routed layout for the README; the ECO's picture marks the
-# spare cells, those that the change used in red
-layout_picture: doc/layout.png
-doc/layout.png: $(FINAL_DEF)
+# picture of the routed layout for the README, one for each outline; the
+# ECO's picture marks the spare cells, those that the change used in red
+PICTURE = $(if $(filter 5x1,$(OUTLINE)),doc/layout.png,doc/layout_$(OUTLINE).png)
+layout_picture: $(PICTURE)
+$(PICTURE): $(FINAL_DEF)
 ifeq ($(LAYOUT_VARIANT),eco)
 	python3 flow/eco_picture.py --gds $(FINAL_DIR)/$(TOP).gds --def $(FINAL_DEF) --used $(ECO_REPORTS)/eco_gates.txt \
 		--out $@ --width 900 \
@@ -105,7 +115,7 @@ endif
 # (scripts/timing_triage.py): TRIAL_STAGE is the saved stage, by default the
 # placement before timing repair, which shows the logic as synthesized
 TRIAL_STAGE ?= $(RESULTS)/3_5_place_dp.odb
-TRIAL_DIR ?= build/trial
+TRIAL_DIR ?= $(LAYOUT_DIR)/trial
 TRIAL_SETUP_PS ?= 100
 .PHONY: trial_paths
 trial_paths:

@@ -7,7 +7,9 @@ import sys
 
 from defread import Def
 
-ORIENTATIONS = {"N": "R0", "FN": "MY", "R0": "R0", "MY": "MY"}
+ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "R0": "R0", "MY": "MY", "R180": "R180", "MX": "MX"}
+# the face that the pins stand on; R180 and MX keep them on a vertical face
+FACES = {"R0": "west", "MX": "west", "MY": "east", "R180": "east"}
 KEEP_OUT = 1.0
 CHANNEL = 9.0
 PLACE_TOLERANCE = 0.5
@@ -42,7 +44,7 @@ for entry in plan["macros"]:
     core = plan["core"]
     if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
         faults.append(f"{entry['name']}: outside the core")
-    face = "west" if orient == "R0" else "east"
+    face = FACES.get(orient, "none")
     boxes.append((entry["name"], box, face))
 for name in macros:
     faults.append(f"{name}: a macro that the floorplan does not place")
@@ -76,4 +78,5 @@ for fault in faults[:40]:
     print("FAIL:", fault)
 if faults:
     sys.exit(f"FAIL: {len(faults)} macro faults")
-print(f"PASS macros: {len(boxes)} placed as planned, R0 or MY, no pin face against a macro, halo of {KEEP_OUT} um clear")
+print(f"PASS macros: {len(boxes)} placed as planned, in their planned orientations, no pin face against a macro, "
+      f"halo of {KEEP_OUT} um clear")

@@ -1,7 +1,7 @@
 # scan shift through every chain
 SCAN_NETLIST ?= $(PLACE_DIR)/$(TOP).v
 SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
-SCAN_DIR = build/scan_shift
+SCAN_DIR = $(LAYOUT_DIR)/scan_shift
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS = $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
               asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
@@ -26,7 +26,7 @@ scan_shift: $(SCAN_DIR)/cells.v
 CHECK_DEF ?= $(PLACE_DEF)
 CHECK_SPEF ?=
 CHECK_SDC ?= $(FUNC_SDC_FILES)
-CHECK_DIR = build/checks
+CHECK_DIR = $(LAYOUT_DIR)/checks
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 FAST_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_*.lib*) \
             $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_*.lib*) \
@@ -69,7 +69,7 @@ port_skew:
 
 # hold slack drift from the estimate of the last repair (global route) to a
 # sign-off run; for the ECO, its repair database and the start's constraints
-DRIFT_SIGNOFF ?= build/signoff/full
+DRIFT_SIGNOFF ?= build/signoff/$(LEVEL)
 DRIFT_DB ?= $(if $(filter eco,$(LAYOUT_VARIANT)),$(ECO_RESULTS)/eco_5_repair.odb,$(RESULTS)/5_1_grt.odb)
 DRIFT_SDC ?= $(if $(filter eco,$(LAYOUT_VARIANT)),$(ECO_RESULTS)/eco_0_start.sdc,$(RESULTS)/5_1_grt.sdc)
 .PHONY: hold_drift

@@ -29,12 +29,9 @@ GROUPS = [
         ("wrap_proof", "make wrap_proof"),
     ],
     [
-        ("flowcheck", "make flowcheck"),
-        ("place", "make place"),
-        ("scan_shift", "make scan_shift"),
-        ("loop_report", "make loop_report"),
-        ("equiv", "make equiv"),
-        ("early", "make early"),
+        (f"{step}_{outline}", f"make {step} OUTLINE={outline}")
+        for outline in ("5x1", "3x1")
+        for step in ("flowcheck", "place", "scan_shift", "loop_report", "equiv", "early")
     ],
 ]
 

@@ -138,8 +138,8 @@ def clock_network(netlist):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("run", help="the sign-off run's folder, such as build/signoff/full")
-    parser.add_argument("--netlist", default="build/final/bipred_eval.v", help="the routed netlist of that run")
+    parser.add_argument("run", help="the sign-off run's folder, such as build/signoff/bipred_eval")
+    parser.add_argument("--netlist", default="build/5x1/final/bipred_eval.v", help="the routed netlist of that run")
     parser.add_argument("--limits", default="signoff/bipred_eval.limits.toml", help="for the assumed macro power")
     parser.add_argument("--json", help="write the figures here")
     parser.add_argument("--compare", help="figures of an earlier run, for a before-and-after table")

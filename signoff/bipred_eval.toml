@@ -3,14 +3,14 @@ design = "design.json"
 
 [files]
 synth = "build/synth/bipred_eval.v"
-def = "build/final/bipred_eval.def"
-gds = "build/final/bipred_eval.gds"
+def = "build/5x1/final/bipred_eval.def"
+gds = "build/5x1/final/bipred_eval.gds"
 
 # release 2.0 is laid out afresh and takes release 1.3's slot: its outline,
 # ports, pins and pin order are held to release 1.3's layout (run eco_2),
 # rebuilt by make start from its own commit
 [frozen]
-start = "build/start/src/build/final/bipred_eval.def"
+start = "build/start/src/build/5x1/final/bipred_eval.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
@@ -64,9 +64,9 @@ reason = "no descriptor kind uses bits 61 to 48; the interface leaves them zero"
 [[fault]]
 name = "scan_flop_skipped"
 build = "python3 tests/faults/scan_flop_skipped.py"
-command = "make scan_shift SCAN_NETLIST=build/final/bipred_eval.v SCAN_CHAINS=build/final/scan_chains.txt"
+command = "make scan_shift SCAN_NETLIST=build/5x1/final/bipred_eval.v SCAN_CHAINS=build/5x1/final/scan_chains.txt"
 says = "SCAN SHIFT FAIL"
-needs = ["build/final/bipred_eval.v", "build/final/scan_chains.txt"]
+needs = ["build/5x1/final/bipred_eval.v", "build/5x1/final/scan_chains.txt"]
 
 [[fault]]
 name = "result_count_no_reset"
@@ -77,62 +77,62 @@ says = "XCHECK FAIL"
 [[fault]]
 name = "loop_net_detour"
 build = "python3 tests/faults/net_detour.py u_cost_accumulate.live D 60"
-command = "make loop_report LOOP_TARGET=25 CLOCK_TREE=1 CHECK_DEF=build/final/bipred_eval.def CHECK_SPEF=build/final/bipred_eval.spef CHECK_SDC=build/final/bipred_eval.sdc THREADS=4"
+command = "make loop_report LOOP_TARGET=25 CLOCK_TREE=1 CHECK_DEF=build/5x1/final/bipred_eval.def CHECK_SPEF=build/5x1/final/bipred_eval.spef CHECK_SDC=build/5x1/final/bipred_eval.sdc THREADS=4"
 says = "FAIL: the E7 loop has a worst setup slack"
-needs = ["build/final/bipred_eval.def", "build/final/bipred_eval.spef"]
+needs = ["build/5x1/final/bipred_eval.def", "build/5x1/final/bipred_eval.spef"]
 
 [[fault]]
 name = "scan_en_late"
 build = "python3 tests/faults/scan_en_late.py"
-command = "make scan_enable_report CHECK_DEF=build/final/bipred_eval.def CHECK_SPEF=build/final/bipred_eval.spef THREADS=4"
+command = "make scan_enable_report CHECK_DEF=build/5x1/final/bipred_eval.def CHECK_SPEF=build/5x1/final/bipred_eval.spef THREADS=4"
 says = "FAIL: scan_en misses the shift period"
-needs = ["build/final/bipred_eval.def", "build/final/bipred_eval.spef"]
+needs = ["build/5x1/final/bipred_eval.def", "build/5x1/final/bipred_eval.spef"]
 
 [[fault]]
 name = "port_clock_detour"
 build = "python3 tests/faults/net_detour.py 'u_res_skid.out_data[0]' CLK 60"
-command = "make port_skew CHECK_DEF=build/final/bipred_eval.def CHECK_SPEF=build/final/bipred_eval.spef CHECK_SDC=build/final/bipred_eval.sdc CLOCK_TREE=1 THREADS=4"
+command = "make port_skew CHECK_DEF=build/5x1/final/bipred_eval.def CHECK_SPEF=build/5x1/final/bipred_eval.spef CHECK_SDC=build/5x1/final/bipred_eval.sdc CLOCK_TREE=1 THREADS=4"
 says = "port register arrivals lie more than 30.0 ps"
-needs = ["build/final/bipred_eval.def", "build/final/bipred_eval.spef"]
+needs = ["build/5x1/final/bipred_eval.def", "build/5x1/final/bipred_eval.spef"]
 
 [[fault]]
 name = "die_grown"
 build = "python3 tests/faults/die_grown.py"
-command = "python3 scripts/check_outline.py flow/outline.json --def build/final/bipred_eval.def"
+command = "python3 scripts/check_outline.py flow/outline.json --def build/5x1/final/bipred_eval.def"
 says = "FAIL: the outline differs from the one fixed at RTL freeze"
-needs = ["build/final/bipred_eval.def"]
+needs = ["build/5x1/final/bipred_eval.def"]
 
 [[fault]]
 name = "macro_mirrored"
 build = "python3 tests/faults/macro_mirrored.py"
-command = "python3 scripts/check_macros.py build/final/bipred_eval.def build/final/floorplan.json"
+command = "python3 scripts/check_macros.py build/5x1/final/bipred_eval.def build/5x1/final/floorplan.json"
 says = "u_orig: orientation FN, planned R0"
-needs = ["build/final/bipred_eval.def", "build/final/floorplan.json"]
+needs = ["build/5x1/final/bipred_eval.def", "build/5x1/final/floorplan.json"]
 
 [[fault]]
 name = "pin_wrong_edge"
 build = "python3 tests/faults/pin_wrong_edge.py"
-command = "python3 scripts/check_pins.py build/final/bipred_eval.def build/final/floorplan.json"
+command = "python3 scripts/check_pins.py build/5x1/final/bipred_eval.def build/5x1/final/floorplan.json"
 says = "res_valid: on top"
-needs = ["build/final/bipred_eval.def", "build/final/floorplan.json"]
+needs = ["build/5x1/final/bipred_eval.def", "build/5x1/final/floorplan.json"]
 
 [[fault]]
 name = "signal_on_m8"
 build = "python3 tests/faults/signal_on_m8.py"
-command = "python3 scripts/check_layers.py build/final/bipred_eval.def flow/config.mk"
+command = "python3 scripts/check_layers.py build/5x1/final/bipred_eval.def flow/config.mk"
 says = "FAIL: signal wiring on M8"
-needs = ["build/final/bipred_eval.def"]
+needs = ["build/5x1/final/bipred_eval.def"]
 
 [[fault]]
 name = "slvt_swap"
 build = "python3 tests/faults/slvt_swap.py"
-command = "python3 scripts/check_vt.py build/final/bipred_eval.def"
+command = "python3 scripts/check_vt.py build/5x1/final/bipred_eval.def"
 says = "FAIL: SLVT share"
-needs = ["build/final/bipred_eval.def"]
+needs = ["build/5x1/final/bipred_eval.def"]
 
 [[fault]]
 name = "sync_first_stage_last"
 build = "python3 tests/faults/sync_first_stage_last.py"
-command = "python3 scripts/check_scan.py build/final/bipred_eval.v"
+command = "python3 scripts/check_scan.py build/5x1/final/bipred_eval.v"
 says = "ends on the synchronizer first stage"
-needs = ["build/final/bipred_eval.v"]
+needs = ["build/5x1/final/bipred_eval.v"]

@@ -59,3 +59,80 @@ reason = "held data stays still while its request is raised, and is captured und
 what = "unread_input"
 names = ["cand_data[48]", "cand_data[49]", "cand_data[50]", "cand_data[51]", "cand_data[52]", "cand_data[53]", "cand_data[54]", "cand_data[55]", "cand_data[56]", "cand_data[57]", "cand_data[58]", "cand_data[59]", "cand_data[60]", "cand_data[61]"]
 reason = "no descriptor kind uses bits 61 to 48; the interface leaves them zero"
+
+# own checks of the routed layout, as the sign-off target runs them
+[[fault]]
+name = "scan_flop_skipped"
+build = "LAYOUT_DIR=build/3x1 python3 tests/faults/scan_flop_skipped.py"
+command = "make OUTLINE=3x1 scan_shift SCAN_NETLIST=build/3x1/final/bipred_eval.v SCAN_CHAINS=build/3x1/final/scan_chains.txt"
+says = "SCAN SHIFT FAIL"
+needs = ["build/3x1/final/bipred_eval.v", "build/3x1/final/scan_chains.txt"]
+
+[[fault]]
+name = "result_count_no_reset"
+patch = "tests/faults/result_count_no_reset.patch"
+command = "make OUTLINE=3x1 xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "loop_net_detour"
+build = "LAYOUT_DIR=build/3x1 python3 tests/faults/net_detour.py u_cost_accumulate.live D 60"
+command = "make OUTLINE=3x1 loop_report LOOP_TARGET=25 CLOCK_TREE=1 CHECK_DEF=build/3x1/final/bipred_eval.def CHECK_SPEF=build/3x1/final/bipred_eval.spef CHECK_SDC=build/3x1/final/bipred_eval.sdc THREADS=4"
+says = "FAIL: the E7 loop has a worst setup slack"
+needs = ["build/3x1/final/bipred_eval.def", "build/3x1/final/bipred_eval.spef"]
+
+[[fault]]
+name = "scan_en_late"
+build = "python3 tests/faults/scan_en_late.py"
+command = "make OUTLINE=3x1 scan_enable_report CHECK_DEF=build/3x1/final/bipred_eval.def CHECK_SPEF=build/3x1/final/bipred_eval.spef THREADS=4"
+says = "FAIL: scan_en misses the shift period"
+needs = ["build/3x1/final/bipred_eval.def", "build/3x1/final/bipred_eval.spef"]
+
+[[fault]]
+name = "port_clock_detour"
+build = "LAYOUT_DIR=build/3x1 python3 tests/faults/net_detour.py 'u_res_skid.out_data[0]' CLK 60"
+command = "make OUTLINE=3x1 port_skew CHECK_DEF=build/3x1/final/bipred_eval.def CHECK_SPEF=build/3x1/final/bipred_eval.spef CHECK_SDC=build/3x1/final/bipred_eval.sdc CLOCK_TREE=1 THREADS=4"
+says = "port register arrivals lie more than 30.0 ps"
+needs = ["build/3x1/final/bipred_eval.def", "build/3x1/final/bipred_eval.spef"]
+
+[[fault]]
+name = "die_grown"
+build = "LAYOUT_DIR=build/3x1 python3 tests/faults/die_grown.py"
+command = "python3 scripts/check_outline.py flow/outline_3x1.json --def build/3x1/final/bipred_eval.def"
+says = "FAIL: the outline differs from the one fixed at RTL freeze"
+needs = ["build/3x1/final/bipred_eval.def"]
+
+[[fault]]
+name = "macro_mirrored"
+build = "LAYOUT_DIR=build/3x1 python3 tests/faults/macro_mirrored.py"
+command = "python3 scripts/check_macros.py build/3x1/final/bipred_eval.def build/3x1/final/floorplan.json"
+says = "u_orig: orientation FN, planned R0"
+needs = ["build/3x1/final/bipred_eval.def", "build/3x1/final/floorplan.json"]
+
+[[fault]]
+name = "pin_wrong_edge"
+build = "LAYOUT_DIR=build/3x1 python3 tests/faults/pin_wrong_edge.py"
+command = "python3 scripts/check_pins.py build/3x1/final/bipred_eval.def build/3x1/final/floorplan.json"
+says = "res_valid: on top"
+needs = ["build/3x1/final/bipred_eval.def", "build/3x1/final/floorplan.json"]
+
+[[fault]]
+name = "signal_on_m8"
+build = "LAYOUT_DIR=build/3x1 python3 tests/faults/signal_on_m8.py"
+command = "python3 scripts/check_layers.py build/3x1/final/bipred_eval.def flow/config.mk"
+says = "FAIL: signal wiring on M8"
+needs = ["build/3x1/final/bipred_eval.def"]
+
+[[fault]]
+name = "slvt_swap"
+build = "LAYOUT_DIR=build/3x1 python3 tests/faults/slvt_swap.py"
+command = "python3 scripts/check_vt.py build/3x1/final/bipred_eval.def"
+says = "FAIL: SLVT share"
+needs = ["build/3x1/final/bipred_eval.def"]
+
+[[fault]]
+name = "sync_first_stage_last"
+build = "LAYOUT_DIR=build/3x1 python3 tests/faults/sync_first_stage_last.py"
+command = "python3 scripts/check_scan.py build/3x1/final/bipred_eval.v"
+says = "ends on the synchronizer first stage"
+needs = ["build/3x1/final/bipred_eval.v"]

@@ -2,6 +2,13 @@
 
 import os
 
+# the outline's final layout, build/5x1/final unless LAYOUT_DIR names another outline's folder
+FINAL = os.path.join(os.environ.get("LAYOUT_DIR", "build/5x1"), "final")
+
+
+def final(name):
+    return os.path.join(FINAL, name)
+
 
 def rewrite(path, change):
     text = open(path).read()

@@ -5,7 +5,7 @@ import re
 import sys
 
 sys.path.insert(0, "tests/faults")
-from built import rewrite
+from built import final, rewrite
 
 
 def grow(text):
@@ -17,4 +17,4 @@ def grow(text):
     return text[:found.start()] + f"DIEAREA ( {left} {bottom} ) ( {right + 10800} {top} ) ;" + text[found.end():]
 
 
-rewrite("build/final/bipred_eval.def", grow)
+rewrite(final("bipred_eval.def"), grow)

@@ -5,7 +5,7 @@ import re
 import sys
 
 sys.path.insert(0, "tests/faults")
-from built import rewrite
+from built import final, rewrite
 
 
 def mirror(text):
@@ -16,4 +16,4 @@ def mirror(text):
     return text
 
 
-rewrite("build/final/bipred_eval.def", mirror)
+rewrite(final("bipred_eval.def"), mirror)

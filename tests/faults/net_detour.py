@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, "tests/faults")
-from built import rewrite
+from built import final, rewrite
 
 register, pin, target = sys.argv[1], sys.argv[2], float(sys.argv[3]) * 1e-3
 
@@ -39,4 +39,4 @@ def detour(text):
     return text[:found.start()] + head + "\n" + body + text[found.end():]
 
 
-rewrite("build/final/bipred_eval.spef", detour)
+rewrite(final("bipred_eval.spef"), detour)

@@ -2,9 +2,9 @@
 
 import re
 
-from built import rewrite
+from built import final, rewrite
 
-PATH = "build/final/bipred_eval.v"
+PATH = final("bipred_eval.v")
 THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 OUTPUTS = ("Y", "QN", "Q", "GCLK", "H", "L")
 

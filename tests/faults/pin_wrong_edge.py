@@ -5,7 +5,7 @@ import re
 import sys
 
 sys.path.insert(0, "tests/faults")
-from built import rewrite
+from built import final, rewrite
 
 
 def move(text):
@@ -17,4 +17,4 @@ def move(text):
     return text[:found.start()] + found.group(1) + str(top - int(found.group(2))) + found.group(3) + text[found.end():]
 
 
-rewrite("build/final/bipred_eval.def", move)
+rewrite(final("bipred_eval.def"), move)

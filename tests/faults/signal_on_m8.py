@@ -5,7 +5,7 @@ leaves it when its top layer is set one too high."""
 import sys
 
 sys.path.insert(0, "tests/faults")
-from built import rewrite
+from built import final, rewrite
 
 
 def raise_layer(text):
@@ -18,4 +18,4 @@ def raise_layer(text):
     return head + "\nNETS " + nets[:start] + net + nets[end:] + "\nEND NETS" + tail
 
 
-rewrite("build/final/bipred_eval.def", raise_layer)
+rewrite(final("bipred_eval.def"), raise_layer)

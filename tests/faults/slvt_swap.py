@@ -5,7 +5,7 @@ import re
 import sys
 
 sys.path.insert(0, "tests/faults")
-from built import rewrite
+from built import final, rewrite
 
 
 def swap(text):
@@ -26,4 +26,4 @@ def swap(text):
     return head + "\nCOMPONENTS " + components + "\nEND COMPONENTS" + tail
 
 
-rewrite("build/final/bipred_eval.def", swap)
+rewrite(final("bipred_eval.def"), swap)
