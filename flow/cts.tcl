@@ -4,7 +4,7 @@ set_wire_rc -clock -layer M5
 # each memory is clocked through a clock gate of its own, whose clock pin
 # leaves the clock net while the register tree is built, so that the tree
 # builder does not balance the gates with the registers. post_cts.tcl clocks
-# them ahead of the registers, on a branch for each row of memories.
+# them ahead of the registers, on a branch for each row of memory clock pins.
 set ::memory_clock_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -13,6 +13,10 @@ ROW_HEIGHT = 0.27
 MACRO_X_GRID = 0.432
 MACRO_Y_GRID = 0.048
 PIN_GRID = 0.048
+# M4, on which the macros' pins stand, has its tracks along x at 0.012 um
+# plus multiples of 0.048 um
+M4_FIRST_TRACK = 0.012
+M4_PITCH = 0.048
 CORE_MARGIN = 2.16
 TAP_DISTANCE = 25.0
 ROW_HALO = 1.0
@@ -41,6 +45,38 @@ def read_lef_sizes(paths):
                 sizes[master] = (float(words[1]), float(words[3]))
                 master = None
     return sizes
+
+
+def read_lef_pin_rows(paths, masters):
+    """Centre y of every signal pin shape on M4 of each named master, in its own frame."""
+    found = {}
+    for path in paths:
+        master = pin = layer = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1] if words[1] in masters else None
+            elif master and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif master and pin and words[:1] == ["USE"] and words[1].rstrip(";") in ("POWER", "GROUND"):
+                pin = None
+            elif master and pin and words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif master and pin and layer == "M4" and words[:1] == ["RECT"]:
+                found.setdefault(master, []).append((pin, (float(words[2]) + float(words[4])) / 2))
+    return found
+
+
+def off_track_pins(macro, pin_rows):
+    """Pins of a placed macro whose centre lies off the M4 tracks."""
+    flipped = macro["orient"] in ("MX", "R180")
+    off = []
+    for pin, local in pin_rows[macro["master"]]:
+        y = macro["y"] + (macro["height"] - local if flipped else local)
+        steps = (y - M4_FIRST_TRACK) / M4_PITCH
+        if abs(steps - round(steps)) > 1e-3:
+            off.append(f"{pin} at y {y:.3f}")
+    return off
 
 
 def read_netlist_masters(path, top):
@@ -114,15 +150,17 @@ def place_macros(columns, sizes, core_height):
     for column, x, width in columns:
         for macro in column.get("macros", []):
             height = sizes[macro["master"]][1]
+            clearance = macro.get("clearance", 0.0)
             if macro["row"] == "north":
-                y = snap(core_height - height, MACRO_Y_GRID)
+                y = snap(core_height - height - clearance, MACRO_Y_GRID)
             elif macro["row"] == "south":
-                y = 0.0
+                y = snap(clearance, MACRO_Y_GRID)
             else:
                 y = snap((core_height - height) / 2, MACRO_Y_GRID)
             orient = ORIENT[(macro["face"], macro.get("upside_down", False))]
             placed.append({
                 "name": macro["name"], "master": macro["master"], "orient": orient, "face": macro["face"],
+                "row": macro["row"],
                 "x": snap(x, MACRO_X_GRID), "y": y, "width": sizes[macro["master"]][0], "height": height,
             })
     return placed
@@ -218,7 +256,7 @@ def move_pins(rows, groups, old_die, die):
     return moved
 
 
-def lay_out(plan, sizes):
+def lay_out(plan, sizes, pin_rows):
     """Columns, macros, bands and core of a plan."""
     outline = json.loads(Path(plan["outline"]).read_text())
     core_width = outline["core_width_um"]
@@ -229,8 +267,34 @@ def lay_out(plan, sizes):
     for macro in macros:
         macro["x"] = round(macro["x"] + CORE_MARGIN, 4)
         macro["y"] = round(snap(macro["y"] + CORE_MARGIN, MACRO_Y_GRID), 4)
-    bands = [{"band": c["band"], "contents": c["contents"], "x": round(x + CORE_MARGIN, 3), "width": round(w, 3)}
-             for c, x, w in columns if "band" in c]
+        # an upside-down macro whose pins miss the tracks moves half a track
+        # away from its core edge, since its pins lie half a track off them
+        # in its own frame
+        if off_track_pins(macro, pin_rows):
+            away = -1 if macro["row"] == "north" else 1
+            macro["y"] = round(macro["y"] + away * M4_PITCH / 2, 4)
+        off = off_track_pins(macro, pin_rows)
+        if off:
+            raise SystemExit(f"{macro['name']}: {len(off)} pins off the M4 tracks, first {off[0]}")
+    # each band is the space between the macros that bound it once they are
+    # snapped to their grid, which takes up to one step of it from the band
+    bands = []
+    west = core[0]
+    by_name = {m["name"]: m for m in macros}
+    for index, (column, x, width) in enumerate(columns):
+        if "macros" in column:
+            west = max(by_name[m["name"]]["x"] + by_name[m["name"]]["width"] for m in column["macros"])
+        if "band" not in column:
+            continue
+        east = core[2]
+        for later, _, _ in columns[index + 1:]:
+            if "macros" in later:
+                east = min(by_name[m["name"]]["x"] for m in later["macros"])
+                break
+        if east - west < column["least"] - MACRO_X_GRID:
+            raise SystemExit(f"band {column['band']} is {east - west:.3f} um wide, least {column['least']} um")
+        bands.append({"band": column["band"], "contents": column["contents"], "x": round(west, 3),
+                      "width": round(east - west, 3)})
     return outline, columns, scale, macros, bands, core
 
 
@@ -250,7 +314,8 @@ def main():
     macro_area = sum(sizes[m][0] * sizes[m][1] for m in masters if sizes[m][1] > 1.0)
     tap_width, tap_height = sizes["TAPCELL_ASAP7_75t_L"]
 
-    outline, columns, scale, macros, bands, core = lay_out(plan, sizes)
+    macro_pins = read_lef_pin_rows(args.lef, {m for m in masters if sizes[m][1] > 1.0})
+    outline, columns, scale, macros, bands, core = lay_out(plan, sizes, macro_pins)
     core_width = outline["core_width_um"]
     core_height = outline["core_height_um"]
     rows = round(core_height / ROW_HEIGHT)
@@ -282,9 +347,9 @@ def main():
 
     # pin table: the source's places, or each interface moved along its edge,
     # either with its consumer (follows) or to the middle of a place (centre)
-    header, pin_rows = read_pin_table(plan["pins_from"])
+    header, table_rows = read_pin_table(plan["pins_from"])
     if "pins_plan" in plan:
-        source = lay_out(tomllib.loads(Path(plan["pins_plan"]).read_text()), sizes)
+        source = lay_out(tomllib.loads(Path(plan["pins_plan"]).read_text()), sizes, macro_pins)
         source_die = (0.0, 0.0, source[5][2] + CORE_MARGIN, source[5][3] + CORE_MARGIN)
         source_macros = {m["name"]: m for m in source[3]}
         source_bands = {b["band"]: b for b in source[4]}
@@ -300,8 +365,8 @@ def main():
                 middle = anchor(entry["centre"], by_name, by_band, core)
                 target = lambda first, last, middle=middle: middle - (first + last) / 2
             groups.append((entry["edge"], entry["ports"], low, high, target))
-        moved = move_pins(pin_rows, groups, source_die, die)
-        if edge_order(moved, die) != edge_order(pin_rows, source_die):
+        moved = move_pins(table_rows, groups, source_die, die)
+        if edge_order(moved, die) != edge_order(table_rows, source_die):
             raise SystemExit("moving the pins changed their order along an edge")
         pin_text = (f"# generated by flow/floorplan.py from {plan['pins_from']}, each interface moved along its edge\n"
                     "# pin, layer, centre x and y, width and height in um\n"

@@ -115,7 +115,9 @@ estimate_parasitics -placement
 
 # memory clock gates
 # Each memory's gate stands beside the memory's clock pin, sized up to drive
-# it. The gates of one row of memories share a branch of their own: a buffer
+# it. The gates of the memories whose clock pins stand in one row share a
+# branch of their own (in the 3:1 outline the upside-down macros have theirs
+# at the south edge, apart from their columns' upper macros): a buffer
 # at the driver of the tree net that brings the row's clock nearest
 # MEMORY_CLOCK_LEAD ps ahead of the registers' mean arrival at the fast
 # corner, so that the long wire to the row loads that buffer and not the
@@ -141,7 +143,7 @@ foreach entry $::memory_clock_gates {
     $gate swapMaster $gate_master
     $gate setLocation [expr {int($x)}] [expr {int($py)}]
     $gate setPlacementStatus PLACED
-    dict lappend rows [[$memory getBBox] yMin] [list $gate $memory]
+    dict lappend rows $py [list $gate $memory]
 
     # its scan enable from the nearest leaf of the scan_en tree
     set enable [$gate findITerm SE]
