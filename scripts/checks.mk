@@ -50,11 +50,12 @@ loop_report:
 	@sed -n '/^E7 loop/,$$p' $(CHECK_DIR)/loop_report.log
 	@grep -q "^PASS loop" $(CHECK_DIR)/loop_report.log
 
-# scan_en's arrival at the scan enables in the shift mode, at the slow corner
+# scan_en's arrival at the scan enables in the shift mode, at the slow corner,
+# with the clock tree on a routed layout (CLOCK_TREE=1)
 scan_enable_report:
 	@mkdir -p $(CHECK_DIR)
 	test -s $(CHECK_DEF)
-	CHECK_CORNERS=ss $(CHECK_ENV) CHECK_SDC="$(SHIFT_SDC_FILES)" $(call run_pnr,scripts/scan_enable_report.tcl,$(CHECK_DIR)/scan_enable_report.log)
+	CHECK_CORNERS=ss CLOCK_TREE=$(CLOCK_TREE) $(CHECK_ENV) CHECK_SDC="$(SHIFT_SDC_FILES)" $(call run_pnr,scripts/scan_enable_report.tcl,$(CHECK_DIR)/scan_enable_report.log)
 	@sed -n '/^scan_en at/,$$p' $(CHECK_DIR)/scan_enable_report.log
 	@grep -q "^PASS scan_en" $(CHECK_DIR)/scan_enable_report.log
 

@@ -1,5 +1,10 @@
 source [file dirname [info script]]/load_layout.tcl
 
+# a routed layout is timed with its clock tree, as sign-off times it
+if {$::env(CLOCK_TREE)} {
+    set_propagated_clock [all_clocks]
+}
+
 # worst arrival of scan_en at the scan enables of each clock's scan flops and
 # clock gates, in the shift mode, against the shift period
 set corner [lindex $corners 0]
@@ -20,7 +25,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict lappend groups "[get_name [lindex $clocks 0]] $kind" "[$inst getName]/SE"
 }
 
-puts "scan_en at corner $corner, parasitics $parasitics"
+puts "scan_en at corner $corner, parasitics $parasitics, [expr {$::env(CLOCK_TREE) ? "propagated" : "ideal"}] clocks"
 puts [format "  %-9s %-6s %6s %10s %10s %10s  %s" clock kind pins "arrival" "required" "slack" "worst endpoint"]
 set worst Inf
 foreach group [lsort [dict keys $groups]] {

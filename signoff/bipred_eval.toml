@@ -10,7 +10,7 @@ gds = "build/5x1/final/bipred_eval.gds"
 # ports, pins and pin order are held to release 1.3's layout (run eco_2),
 # rebuilt by make start from its own commit
 [frozen]
-start = "build/start/src/build/5x1/final/bipred_eval.def"
+start = "build/start/src/build/final/bipred_eval.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
@@ -84,7 +84,7 @@ needs = ["build/5x1/final/bipred_eval.def", "build/5x1/final/bipred_eval.spef"]
 [[fault]]
 name = "scan_en_late"
 build = "python3 tests/faults/scan_en_late.py"
-command = "make scan_enable_report CHECK_DEF=build/5x1/final/bipred_eval.def CHECK_SPEF=build/5x1/final/bipred_eval.spef THREADS=4"
+command = "make scan_enable_report CLOCK_TREE=1 CHECK_DEF=build/5x1/final/bipred_eval.def CHECK_SPEF=build/5x1/final/bipred_eval.spef THREADS=4"
 says = "FAIL: scan_en misses the shift period"
 needs = ["build/5x1/final/bipred_eval.def", "build/5x1/final/bipred_eval.spef"]
 

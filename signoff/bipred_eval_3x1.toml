@@ -84,7 +84,7 @@ needs = ["build/3x1/final/bipred_eval.def", "build/3x1/final/bipred_eval.spef"]
 [[fault]]
 name = "scan_en_late"
 build = "python3 tests/faults/scan_en_late.py"
-command = "make OUTLINE=3x1 scan_enable_report CHECK_DEF=build/3x1/final/bipred_eval.def CHECK_SPEF=build/3x1/final/bipred_eval.spef THREADS=4"
+command = "make OUTLINE=3x1 scan_enable_report CLOCK_TREE=1 CHECK_DEF=build/3x1/final/bipred_eval.def CHECK_SPEF=build/3x1/final/bipred_eval.spef THREADS=4"
 says = "FAIL: scan_en misses the shift period"
 needs = ["build/3x1/final/bipred_eval.def", "build/3x1/final/bipred_eval.spef"]
 
