@@ -32,6 +32,15 @@ paths, hold and scan, and power through gate by gate at SS and FF on the
 routed layout of ``place_5`` (``route_8``), compared the old and new tap
 filter in 400,000 cycles of simulation against a direct 8-tap model, and
 read the Liberty tables.
+The derivative of release 2.1 (the 3:1 outline) was reviewed twice before
+its first layout run. A reader of the plan's section on the derivative
+checked its budgets (D1 to D3). A second reader with no part in the plan had
+the requirements, the specification and the derivative's floorplan (its
+plan file and the floorplan script's output) and worked pins per edge, the
+stacked macros' pin faces and tracks, the kill and operand buses at SS, the
+clock spine and port skew, the straps and IR drop, and utilization by band
+through it, with release 2.0's routed layout for measured figures (D4 to
+D10).
 Bench runs are named by their plusargs (``test=NAME``) and are defined
 in tb/ and design.json. Every test and run named below has been run and
 passes on the design as it stands.
@@ -615,3 +624,91 @@ passes on the design as it stands.
        20.8%; IR drop at 70 mW would be about 2.1%.
      - The release figures come from the routed layout.
      - sign-off's ``ir`` and ``scripts/check_vt.py`` on ``route_11``
+   * - D1
+     - low
+     - The plan's die of about 344 x 115 um is 39,560 um2, over the
+       39,500 um2 bar; snapped to 410 rows it is 39,565 um2.
+     - A grid-exact outline: core 6,294 sites by 409 rows (339.876 x
+       110.43 um), die 344.196 x 114.75 um, 39,496.5 um2, 3.00:1.
+     - ``scripts/check_outline.py flow/outline_3x1.json`` in ``make place
+       OUTLINE=3x1`` and ``make signoff``; sign-off's ``die_area_um2`` goal
+   * - D2
+     - low
+     - The original intake band stands at its least width, so narrowing it
+       by 92/110 would give 17.2 um.
+     - The band keeps its least width; the other bands share the rest.
+     - ``scripts/check_macros.py`` (pin face two channels from the column's
+       back) on the derivative's trial and final layouts
+   * - D3
+     - note
+     - The kill also reaches ``u_orig``'s read issue, about 70 to 100 um
+       from the evaluator band.
+     - The plan names it.
+     - ``make loop_report OUTLINE=3x1`` ("kill to issue registers")
+   * - D4
+     - serious
+     - Every signal pin of an upside-down macro at the core's south edge
+       (y 2.160 um) lies half a track off M4's tracks (0.012 um plus
+       multiples of 0.048 um): ``u_pred_1``'s ``rd_out[0]`` at y 48.900 um,
+       521 pins of ``u_pred_1`` and 521 of ``u_pred_3``.
+     - flow/floorplan.py moves a macro whose pins miss the tracks up by half
+       a track (``u_pred_1`` and ``u_pred_3`` at y 2.184 um) and stops if any
+       pin still misses. Before the move it stopped on the plan with
+       "u_pred_1: 521 pins off the M4 tracks, first rd_out[0] at y 48.900".
+     - flow/floorplan.py in every ``make floorplan``; the derivative's
+       detailed route and sign-off ``drc``
+   * - D5
+     - medium
+     - Memory clock branches by the macros' lower edge put the four window
+       macros and the two lower prediction macros on one branch, with clock
+       pins from (29.2, 85.7) to (254.9, 2.3) um, and give the two macros of
+       one operand mux different branches.
+     - Branches by the row of the memories' clock pins: windows, upper
+       prediction macros with ``u_orig``, lower prediction macros. Release
+       2.0's grouping is the same under either rule.
+     - the derivative's tree and sign-off ``slack`` (hold at the memory
+       inputs at FF) and ``clocks``
+   * - D6
+     - low
+     - Snapping the macros to the 0.432 um grid leaves the original intake
+       20.318 um wide, under its least width of 20.5 um, and the bands
+       written in floorplan.json overlapped the next macro by up to 0.36 um.
+     - Bands are written as the space between the snapped macros, and the
+       script stops if one is narrower than its least width less one grid
+       step. The intake is 20.3 um in both outlines, still two 10 um channels.
+     - flow/floorplan.py; ``scripts/check_macros.py``
+   * - D7
+     - low
+     - The plan gave the core as 3.8 um2 larger than release 2.0's (it is
+       199.6 um2 larger), said its utilization estimate was made before the
+       flop swap (the script counts scan flops), and named a release commit
+       as the outline's RTL freeze.
+     - Figures and wording corrected; the outline names commit f3090d3, the
+       last change of release 2.0's RTL.
+     - reading of the specification
+   * - D8
+     - low
+     - The plan's kill and bus distances assume that the units stay in
+       their bands, which no region holds; in release 2.0's layout
+       ``cost_accumulate`` stood at x 176 to 185 um and ``bi_average`` at
+       x 311 to 362 um, against a band at x 265 to 276 um.
+     - The specification states the distances as planned and has the trial
+       measure them.
+     - the derivative's trial record (unit places, kill and operand nets)
+   * - D9
+     - note
+     - A start at 54.0% needs a core of at least 37,879 um2 and, at 3:1, a
+       die of about 39,830 um2, over the bar, so the derivative cannot start
+       at release 2.0's planned 54%.
+     - The specification states that the area bar sets the start (54.5%
+       estimated).
+     - ``scripts/check_outline.py --measured`` on the derivative's floorplan
+   * - D10
+     - note
+     - The bands fit: the interpolator logic that stood under the
+       prediction macros in release 2.0 (about 2,200 um2) moves west, where
+       the interpolation, window and vertical regions give 13,131 um2 of
+       rows for about 5,089 um2 of cells (39%); the vertical band alone would
+       be about 65% full with all its planned contents.
+     - None needed.
+     - the derivative's trial placement (density by band)
