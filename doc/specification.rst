@@ -1472,12 +1472,15 @@ Outline of the derivative
 The die keeps release 2.0's area bar. With 2.16 um from core to die on each
 side, a core of 6,294 sites by 409 rows (339.876 x 110.43 um) gives a die of
 344.196 x 114.75 um, 39,496.5 um2 at 3.00:1. A die rounded to 344 x 115 um
-would be 39,560 um2 and fail the bar. The core is 3.8 um2 larger than
-release 2.0's, and the netlist's cells, taps and macros start at an
-estimated 54.5% of it, against 54.8% in release 2.0's core (flow/floorplan.py
-before the flop swap; the measured figure after the swap and taps is in the
-trial's record). flow/outline_3x1.json holds the outline, and
-scripts/check_outline.py holds the floorplan and the final DEF to it.
+would be 39,560 um2 and fail the bar. The core is 199.6 um2 larger than
+release 2.0's (37,532.5 against 37,332.9 um2) and the die 0.5 um2 smaller.
+The netlist's cells, taps and macros take an estimated 54.5% of the core,
+against 54.8% in release 2.0's (flow/floorplan.py, with the scan flops
+swapped and the taps estimated; the trial measures it on the floorplan). A
+start at 54.0% would need a core of 37,879 um2 and, at 3:1, a die of about
+39,830 um2, over the bar, so the area bar sets the derivative's start.
+flow/outline_3x1.json holds the outline, and scripts/check_outline.py holds
+the floorplan and the final DEF to it.
 
 The windows' 84 um and two prediction macros' 93.6 um leave 26.4 and
 16.8 um of the 110.43 um core height. A window pair therefore gets a row
@@ -1491,10 +1494,14 @@ reads, horizontal filters, vertical filters and packing, prediction macros
 and evaluator, original intake. The logic bands share what the macros and
 channels leave, in proportion to their nominal widths, and the original
 intake keeps its least width. The evaluator band replaces release 2.0's
-evaluator band and both prediction channels (11.5 + 2 x 10 um), so its
-nominal width was set at 36 um, which the sharing brings to 32.3 um. The
-other bands then keep nearly release 2.0's widths, and each gains 18 um of
-height. In die coordinates:
+evaluator band and both prediction channels (11.5 + 2 x 10 um) and carries
+the four 256-bit read buses and the write bus along the columns' faces, so
+its nominal width is 40 um, and the interpolation band's is 40 um rather
+than release 2.0's 44 um, which its 25% density in the trial allows. Macros
+are snapped to a 0.432 um grid in x, which takes up to one step from a band,
+so the original intake is 20.3 um wide in both outlines, still two 10 um
+channels. The floorplan below is the one that the trial confirmed or changed
+(runs/place_6.rst). In die coordinates:
 
 .. list-table::
    :header-rows: 1
@@ -1504,52 +1511,62 @@ height. In die coordinates:
    * - 2.16 to 12.53
      - ring band: ``ring_node``, ``ring_sync``, reset synchronizers (placement
        region ``ring_band``, as in release 2.0)
-   * - 12.53 to 56.36
+   * - 12.53 to 56.03
      - ``u_win_l0_even`` (MY, pins east), channel with the even-bank list
-       mux, ``u_win_l1_even`` (R0, pins west), both on the south edge, with
-       26.4 um of rows above them under the window pins
-   * - 56.36 to 95.47
-     - ``interp_fetch`` and horizontal filters (39.5 um)
-   * - 95.47 to 139.27
+       mux, ``u_win_l1_even`` (R0, pins west), 4.1 um above the south edge as
+       in release 2.0, with 22.3 um of rows above them under the window pins
+   * - 56.03 to 92.02
+     - ``interp_fetch`` and horizontal filters (36.0 um)
+   * - 92.02 to 135.52
      - ``u_win_l1_odd`` (MY), channel with the odd-bank list mux,
-       ``u_win_l0_odd`` (R0), on the south edge, rows above them
-   * - 139.27 to 189.22
+       ``u_win_l0_odd`` (R0), as the even pair
+   * - 135.52 to 185.76
      - vertical filters, ``interp_pack``, ``cu_control`` (50.2 um)
-   * - 189.22 to 222.47
-     - column of ``u_pred_0`` (MY, north edge) over ``u_pred_1`` (R180,
+   * - 185.76 to 219.01
+     - column of ``u_pred_0`` (R180, north edge) over ``u_pred_1`` (MY,
        south edge), pins east, 16.8 um of rows between them
-   * - 222.47 to 254.88
-     - evaluator band (32.4 um between the pin faces): the prediction issue
-       registers, read capture and operand muxes, ``bi_average``,
-       ``satd_4x4``, ``cost_accumulate``, ``pair_issue``, ``rank_three``,
+   * - 219.01 to 254.88
+     - evaluator band (35.9 um between the pin faces): the prediction issue
+       registers, read capture and operand muxes, ``interp_pack``'s write
+       bus, ``cost_accumulate``, ``pair_issue``, ``rank_three``,
        ``result_out`` and the result link buffer
    * - 254.88 to 288.13
-     - column of ``u_pred_2`` (R0, north edge) over ``u_pred_3`` (MX, south
+     - column of ``u_pred_2`` (MX, north edge) over ``u_pred_3`` (R0, south
        edge), pins west, 16.8 um of rows between them
    * - 288.13 to 308.45
-     - original intake: link buffer and ``orig_store``'s write path and
-       issue register (20.3 um, two channels clear of the column's back)
+     - original intake: link buffer, ``orig_store``'s write path and
+       capture, ``bi_average`` and ``satd_4x4`` (20.3 um, two channels clear
+       of the column's back)
    * - 308.45 to 341.70
      - ``u_orig`` (R0, north edge, pins west), with 63.6 um of rows below it
 
 The two macros of a column face the same way, so no pin face meets another
 macro's back, and the faces of the two columns meet across the evaluator
-band. The lower macro of each column is turned upside down (R180 or MX),
+band. The upper macro of each column is turned upside down (R180 or MX),
 which keeps its pins on the same face but reverses their order along it.
-The read data pins (the lowest 12.3 um of the macro) then lie on both sides
-of the rows between the two macros, and the address, enable and clock pins
-at the column's ends. The four 256-bit read buses reach the evaluator near
-the band's middle, where ``bi_average`` stands, with at most about 20 um of
-vertical run, and the 256-bit write bus from ``interp_pack`` reaches the
-evaluator band through the rows between ``u_pred_0`` and ``u_pred_1``.
+Its read data pins (the lowest 12.3 um of the macro) then lie at the north
+edge, its address, enable and clock pins near the column's middle beside the
+lower macro's, and the two macros' read pins at the column's two ends. The
+trial first turned the lower macros instead, which put both read zones next
+to the rows between the macros: global route then overflowed at the mouths
+of those rows, where the read buses met the traffic through them.
 Orientations R180 and MX keep the M4 pins on a vertical face like R0 and MY.
+In its own frame a macro's pins lie half a track off the M4 tracks, so an
+upside-down macro at the core's edge would have every pin between two
+tracks. The upper macros therefore stand 0.024 um below the core's north
+edge. flow/floorplan.py moves any macro whose pins miss the M4 tracks half
+a track away from its edge, and stops if they still miss.
 
-The kill register in ``cost_accumulate`` stands near the evaluator band's
-middle (about x 239, y 57). The prediction issue registers stand beside the
-address pins, at about y 105 and y 10 on each face, about 64 um away. The
-original's issue register beside ``u_orig``'s address pins is about 116 um
-away, against 187 and 230 um in release 2.0's layout (section "Timing
-budget").
+The trial placement keeps ``bi_average`` and ``satd_4x4`` by the original
+intake, between the original's capture and the evaluator band, and the E7
+loop (``cost_accumulate``, ``rank_three``), ``pair_issue`` and the issue
+registers at the evaluator band's west side, near the column's middle. No
+placement region holds them there: a region keeps every other cell out,
+the hold and repair buffers at the macro pins among them. The kill register
+then stands within about 50 um of the five read issue registers, against 187
+and 230 um in release 2.0's layout (section "Timing budget"), and the
+operand buses to ``bi_average`` run through the rows between ``u_pred_2`` and
+``u_pred_3`` and over that column on M6 and M7.
 
 Pins
 ~~~~
@@ -1559,13 +1576,13 @@ edge, so that the chip's wiring to the neighbours keeps its order. Each
 interface keeps its pins' layers, shapes and spacing from release 2.0's
 table (flow/pin_table.txt) and is moved whole along its edge, on the
 0.048 um track grid, by flow/floorplan.py. The window and candidate pins
-move with the interpolation band and the vertical filter band (0.4 and
-1.0 um). The original pins move with ``u_orig`` (64.4 um west), so that they
-stand over the original intake and ``u_orig`` as before. The result pins move
-to the middle of the evaluator band on the south edge, under ``result_out``.
-The west edge's pins move 9.0 um north to the middle of the taller edge,
-which puts ``clk`` at y 45.4 um. The script stops if a move changes the
-order along any edge.
+move with the interpolation band and the vertical filter band (1.5 and
+2.6 um west). The original pins move with ``u_orig`` (64.4 um west), so that
+they stand over the original intake and ``u_orig`` as before. The result pins
+move to the middle of the evaluator band on the south edge, under
+``result_out``. The west edge's pins move 9.0 um north to the middle of the
+taller edge, which puts ``clk`` at y 45.4 um. The script stops if a move
+changes the order along any edge.
 
 .. list-table::
    :header-rows: 1
@@ -1577,11 +1594,11 @@ order along any edge.
    * - window writes
      - north
      - 132
-     - x 59.8 to 116.9
+     - x 57.9 to 115.0
    * - candidate descriptors
      - north
      - 66
-     - x 139.6 to 189.1
+     - x 136.0 to 185.6
    * - original blocks
      - north
      - 162
@@ -1589,7 +1606,7 @@ order along any edge.
    * - ranked results
      - south
      - 66
-     - x 235.5 to 242.2
+     - x 233.6 to 240.3
    * - clocks, resets, ring, scan
      - west
      - 53
@@ -1611,9 +1628,12 @@ supply pins, M7 straps under the M9 ones, and the M8 and M9 mesh every
 ``clk`` enters on the west edge at y 45.4 um. Its spine runs along the long
 axis near y 57 um on M6 and M7, over the window macros, which block only M1
 to M4, and through the rows between the stacked prediction macros, with the
-local trees below it. The tree, the memory clock branches (one for each row
-of memories by their lower edge) and the 30 ps bound on port-register skew
-are release 2.0's. The core is 64 um shorter and 18 um taller than release
+local trees below it. The tree and the 30 ps bound on port-register skew
+are release 2.0's. The memory clock branches are one for each row of memory
+clock pins, as in release 2.0, which here makes four: the windows' (y
+89.9 um), the lower prediction macros' (y 48.8 um), the upper ones' (y
+65.9 um) and ``u_orig``'s (y 112.4 um), so that no branch spans both the
+window row and a prediction column. The core is 64 um shorter and 18 um taller than release
 2.0's, so the spine is shorter and its farthest leaf about as far.
 
 Vt use is release 2.0's: LVT from synthesis, SLVT only by repair, at most
