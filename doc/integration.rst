@@ -4,29 +4,483 @@ bipred_eval integration notes
 bipred_eval is one flat hard macro on ASAP7 that evaluates bi-prediction
 merge pairs for one wavefront row of a VVC encoder. It holds nine SRAM
 macros and about 50,000 placed cells, and the encoder core places four
-instances of it. Its ports and protocols are specified in doc/interface.rst,
-and its plan in doc/specification.rst.
+instances of it. Its ports and protocols are specified in *bipred_eval
+interface*, and its plan in *bipred_eval specification*.
 
-Release 2.0 is the 1.2 GHz grade (``clk`` at 833 ps), for encoder cores
-clocked at 1.2 GHz. Its abstract takes release 1.3's slot: the outline, the
-ports, every pin's layer, shape and place, and the order of the pins are
-those of release 1.3, held by sign-off's ``frozen`` check against release
-1.3's layout, and the function and the register map are unchanged. The port
-budgets are the same absolute times (north 400 ps, south 450 ps, ring 4 ns),
-so at 833 ps the top keeps 433 ps of each cycle for its north paths and
-383 ps for its south paths. The hand-off views of release 2.0 are timed at
-833 ps and replace release 1.3's. Figures in this document name the run that
-they come from; those of release 2.0 are in the section "Release 2.0" below.
+Release 2.1 clocks ``clk`` at 833 ps and comes in two outlines. Both are
+built from the same RTL and synthesized netlist and have the same ports,
+constraints and ring registers. They differ in the die, the places of the
+macros and pins, and every figure measured on a layout.
 
-Figures come from layout run ``route_7`` of release 1.1 (its final DEF,
-netlist and SPEF),
-and slacks, IR drop and power from the whole sign-off of that layout, unless a
-row says otherwise.
+.. list-table:: Outlines of release 2.1
+   :header-rows: 1
+
+   * - outline
+     - sign-off level
+     - die
+     - layout
+   * - 5:1
+     - ``bipred_eval`` (signoff/bipred_eval.toml)
+     - 408.618 x 96.66 um
+     - run ``route_11``, release 2.0's layout
+   * - 3:1
+     - ``bipred_eval_3x1`` (signoff/bipred_eval_3x1.toml)
+     - 344.196 x 114.75 um
+     - not yet laid out
+
+The sections up to "Estimates" hold for both outlines. The figures of each
+outline are in a section of its own, and each figure names the run that it
+comes from. The README lists the changes between releases.
 
 Outline and pins
 ----------------
 
-.. list-table:: Outline, run ``route_7``
+In both outlines the long edges face north and south. The window, candidate
+and original links enter on the north edge, results leave on the south edge,
+and clocks, resets, the ring and scan are on the west edge. The east edge
+carries no pin. Signal wires inside the block use M2 to M7, and the supply
+pins lie on M8 and M9 over the core. The abstract view blocks M1 to M9 over
+the whole outline, so the top routes no signal across the block and reaches
+it only at its pins.
+
+Each signal pin is a 0.024 x 0.084 um shape that ends at the die edge. It
+lies on an M5 track on the north and south edges and on an M4 track on the
+west edge (0.048 um pitch), and neighbouring pins are at least 0.096 um
+apart. Both
+outlines have the same 479 signal pins in the same order along each edge,
+so the top's wiring to the block's neighbours keeps its order in either
+slot.
+
+The floorplan places and fixes every signal pin from the outline's pin
+table. flow/pin_table.txt holds the layer, centre and size of each pin in
+release 1.3's routed layout (run ``eco_2``), as written by
+scripts/pin_table.py::
+
+    python3 scripts/pin_table.py --def REL13.def --out flow/pin_table.txt \
+        --layout "release 1.3's routed layout (run eco_2)"
+
+flow/floorplan.py reads it through the outline's plan (flow/plan_5x1.toml or
+flow/plan_3x1.toml) and writes the outline's own table to
+build/OUTLINE/flow/floorplan/pin_table.txt, which the floorplan reads. The
+5:1 plan takes every pin as it stands in flow/pin_table.txt. The 3:1 plan
+moves each interface whole along its edge on the track grid, and the script
+stops if a move changes the order along any edge. A port that is missing
+from the table stops the floorplan.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M8 and M9 and form the top of the block's
+own grid. Each shape is 1.6 um wide, and each net repeats every 21.6 um on
+both layers. The M9 shapes run vertically over the height of the core and
+the M8 shapes horizontally over its width. Beside every ``VDD`` shape a
+``VSS`` shape lies 2.6 um to the west (M9) or south (M8), with 1.0 um of
+space between them. The grid below the pins is built by flow/pdn.tcl:
+
+.. list-table:: Power grid, flow/pdn.tcl
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails along the cell rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps over the standard cells
+     - 0.12
+     - 10.8
+   * - M5
+     - straps over each macro, reaching its M4 supply pins
+     - 0.12
+     - 2.16
+   * - M6
+     - straps
+     - 0.288
+     - 10.8
+   * - M7
+     - straps under the M9 pins only, carrying the mesh down to M6
+     - 0.544
+     - 21.6
+   * - M8, M9
+     - mesh and block pins
+     - 1.6
+     - 21.6
+
+The parent must supply every M9 shape of both nets, either with its own
+straps laid over them on the same pitch and offsets or with bumps or source
+points on them. The M8 shapes are joined to the M9 shapes inside the block,
+so the M9 connections supply both. Sign-off's static IR drop assumes an
+ideal supply at every M9 shape of each net, so fewer connections give more
+drop than it shows.
+
+The power is the mean over the workload test and leaves out glitch power,
+because the activity comes from a simulation without cell delays. The
+supply current is the power divided by 0.7 V. Part of the memories' power is
+assumed (see "Estimates").
+
+Clocks
+------
+
+.. list-table:: Clocks by mode, constraints/func_timing.sdc and constraints/shift_timing.sdc
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - setup uncertainty (func, shift)
+     - hold uncertainty
+   * - ``clk``
+     - 833 ps
+     - 5,000 ps
+     - 25 ps, 150 ps
+     - 8 ps
+   * - ``ring_clk``
+     - 10,000 ps, 100 MHz at most
+     - 5,000 ps
+     - 300 ps, 150 ps
+     - 8 ps
+
+The two clocks are asynchronous to each other in both modes. Each enters on
+the west edge and drives its own tree inside the block. The ``clk`` tree has
+a spine along the long axis on M6 and M7. Each memory is clocked through a
+clock gate of its own, and the gates of each row of memories share a branch
+that leaves the tree early. The memories therefore clock ahead of the
+registers, by design, so that the memory inputs' 50 ps of hold is met by
+clock timing. The layout aims the lead at 75 ps at FF (*bipred_eval
+specification*, section "Timing budget"). The constraints derate every delay
+by 0.95 early and 1.05 late, and the memories' own delays by 0.90 and 1.10.
+
+Insertion delay is the rising arrival at each clock pin with the clock edge
+at the port taken as zero. scripts/clock_report.tcl measures it on a routed
+layout's final DEF and the router's SPEF, one corner a session, and gives
+each figure as the midpoint of the early and late arrivals, which is the
+delay without derate. Skew is the maximum minus the minimum over the pins of
+a row. Sign-off's clocks check times the same trees on its own extraction
+and gives the mean register arrival of each clock at each corner. The top
+should take the sign-off means as the block's clock latency when it balances
+its own tree against the block's ports.
+
+Port budgets
+------------
+
+Every input is captured by a register and every output leaves one, so no
+path runs from an input port to an output port. Each budget is the share of
+the period left outside the block, counted from the reference edge, which is
+the mean register clock arrival of the port's clock (see "Clocks"). An input
+delay of 400 ps means that the data must reach the pin at most 400 ps after
+the reference edge. An output delay of 400 ps means that the block's data
+reaches the pin at least 400 ps before the next reference edge. Every minimum
+delay is zero, so an input may change from the reference edge on, and an
+output keeps its value until that edge.
+
+.. list-table:: Port delays, constraints/func_timing.sdc and constraints/shift_timing.sdc
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, in and out
+     - shift, in and out
+   * - ``win_*``, ``cand_*``, ``orig_*``
+     - ``clk``
+     - 400 ps (48%)
+     - 2,000 ps (40%)
+   * - ``res_*``
+     - ``clk``
+     - 450 ps (54%)
+     - 2,000 ps (40%)
+   * - ``ring_in``, ``ring_out``
+     - ``ring_clk``
+     - 4,000 ps (40%)
+     - 2,000 ps (40%)
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 400 ps (48%)
+     - 2,000 ps (40%)
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``ring_clk``
+     - 4,000 ps (40%)
+     - 2,000 ps (40%)
+   * - ``rst_n``, ``ring_rst_n``
+     -
+     - 833 ps from the port to the first synchronizer stage, clock latency
+       ignored, hold not checked
+     - 1,000 ps, as in func
+
+At 833 ps the block keeps 433 ps of each cycle for its north paths and
+383 ps for its south paths. Every input is driven by a BUFx4_ASAP7_75t_L and
+every output carries 5 fF. A stronger load or a weaker driver at the top
+takes from the budget, and so does a top that drives an input with a minimum
+delay below 0 from the reference edge, which takes it from the input hold
+slack. A port's slack is the worst slack of an endpoint whose worst path
+starts or ends at the port, as scripts/port_slacks.py reads it from a
+sign-off folder.
+
+Resets
+------
+
+The reset behaviour is specified in *bipred_eval interface*, section
+"Resets". What the top needs from it:
+
+* ``rst_n`` resets the core on ``clk`` and ``ring_rst_n`` the ring on
+  ``ring_clk``. Both are active low and may change at any time, with no
+  timing relation to any clock.
+* Each reset passes its own two-flop synchronizer on both edges. Assertion
+  and release both take effect two to three cycles of the reset's clock after
+  the port changes. No register has an asynchronous clear.
+* The reset's clock must run while the reset is low, and the reset must stay
+  low for at least four cycles of that clock (40 ns for ``ring_rst_n`` at
+  100 MHz). Every clock gate is open during reset. At power-up both resets
+  are held low together while both clocks run.
+* After a core reset the core takes a fresh copy of ``COST_LIMIT`` and
+  ``CONTROL`` from the ring, and holds the first header until it has. If the
+  ring is still in reset, the core waits until the ring reset ends. Either
+  order of release is therefore safe, but the core starts no CU until the
+  ring is out of reset with ``ring_clk`` running. Releasing ``ring_rst_n``
+  first lets the core start soonest.
+* A core reset alone leaves the ring and its registers as they are, and a
+  ring reset alone leaves the core evaluating with the limits it holds.
+  During a ring reset ``ring_out`` carries 0x00 and ``ring_in`` is ignored.
+
+Register ring
+-------------
+
+The block contains one node of the register ring. ``ring_in[7:0]`` and
+``ring_out[7:0]`` are on ``ring_clk`` (100 MHz at most, asynchronous to
+``clk``), and each byte leaves on ``ring_out`` one ``ring_clk`` cycle after
+it arrives on ``ring_in``. In the daisy chain, the previous node's output
+drives ``ring_in`` and ``ring_out`` drives the next node's input, and every
+node of the chain shares ``ring_clk``. Each node before the block takes one
+from the hops field of a passing header, and the block answers a header that
+reaches it with hops at zero. The block's place in the chain therefore sets
+the hops value that software writes for it. The ring ports leave 4 ns of
+the 10 ns period to the outside in each direction (see "Port budgets"). The
+packet format and the register map are those of *bipred_eval interface*,
+section "Register ring". In short:
+
+.. list-table:: Ring registers
+   :header-rows: 1
+
+   * - address
+     - register
+     - access
+   * - 0x00
+     - ``ID``, 0x42500206 (six lanes, revision 0x02 in bits [15:8])
+     - RO
+   * - 0x01, 0x02
+     - ``COST_LIMIT``, ``CONTROL``, whose bit 31 (``LIMITS_PENDING``) is set
+       while the core has not yet taken a written limit
+     - RW, bit 31 RO
+   * - 0x03
+     - ``SNAPSHOT``
+     - WO
+   * - 0x10 to 0x14
+     - ``CU_COUNT``, ``PAIRS_COMPLETED``, ``PAIRS_KILLED``,
+       ``VECTORS_OUTSIDE``, ``DESCRIPTOR_DROPS``
+     - RO
+   * - 0x15
+     - ``REFINE_WINS``, the CUs whose rank 0 result is a refinement pair
+     - RO
+
+Software reads ``REFINE_WINS`` with the other counters of one ``SNAPSHOT``.
+
+Software writes a picture's limits and polls ``LIMITS_PENDING`` until it
+reads 0 before it sends that picture's first CU. The bit says nothing about
+headers of the previous picture that wait in the link. A header accepted
+after the transfer is evaluated with the new limits, so software writes the
+next picture's limits only once the core has taken the previous picture's
+last header. With ``clk`` at 833 ps and ``ring_clk`` at 100 MHz the bit is
+set for three ``ring_clk`` edges after a write, so the first poll after one
+idle byte reads 0. After a ring reset the bit reads 0 while the core still
+holds the limits of before the reset, so software writes both limits again
+and polls. Blocks of an earlier revision have no ``LIMITS_PENDING``, and bit
+31 of ``CONTROL`` reads 0 on them at all times.
+
+Scan
+----
+
+The block has full scan in 16 chains. Chains 0 to 14 are on ``clk`` and
+chain 15 on ``ring_clk``, so no chain crosses a clock. Chain ``k`` runs from
+``scan_in[k]`` to ``scan_out[k]``. Every register of the block is in a chain,
+and the 17 spare flops (section "Spare cells") are in none.
+
+The scan flops (SDFH) have only a QN output, and each link takes QN of one
+flop to the scan input of the next, so a chain inverts the data once per
+flop. A chain of odd length shifts out the complement of what it shifted in,
+and a flop at position ``i`` (counted from 1 at ``scan_in``) holds the bit
+shifted in inverted ``i - 1`` times. The chains are ordered again by clock
+leaf after the clock tree is built, so the order of the flops in a chain is
+known only from the final netlist and the chain report of the outline's
+layout. ``make handoff`` copies that report as
+build/OUTLINE/handoff/scan_chains.txt, and a test program must take the
+order from there and not from an earlier stage.
+
+``scan_en`` selects the scan input of every flop and also opens every clock
+gate. It must be held low in functional mode, which is how the func
+constraints time the block. The shift constraints time both clocks at 5 ns
+(200 MHz) with 150 ps of setup uncertainty and give every port 2 ns in and
+out. They leave ``scan_en`` free, counted from ``clk``, so the switch
+between shift and capture is timed to every scan flop and clock gate of both
+clocks at 5 ns, hold included, and capture cycles at 200 MHz are timed as
+well. The layout does not repair ``scan_en``'s setup, which its own
+constraints would hold to the 833 ps core period. ``make
+scan_enable_report`` times ``scan_en`` to every scan enable in shift at SS.
+Its arrivals count from the ``clk`` edge at its source, and its required
+times follow from the 2,000 ps budget at the port. The top's budget for
+``scan_en`` is therefore 2,000 ps after the block's mean register clock
+arrival, as for every port in shift, and the block's slack is what the top
+may add to it. The hold of ``scan_en`` at the scan enables is timed with a
+minimum input delay of 0.
+
+Spare cells
+-----------
+
+Each layout carries 17 spare clusters for metal-only changes, one beside the
+middle of each larger unit (``bi_average``, ``cand_skid``,
+``cost_accumulate``, ``cu_control``, ``interp_fetch``, ``interp_filter``,
+``interp_pack``, ``orig_skid``, ``orig_store``, ``pred_store``,
+``rank_three``, ``res_skid``, ``result_out``, ``ring_node``, ``ring_sync``,
+``satd_4x4`` and ``win_skid``), 204 cells and 22.1 um2 in all. The cells of
+a cluster are named ``spare_UNIT_N``:
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - NAND2x1, NOR2x1, INVx1
+     - 2 each
+   * - AO22x1, OA22x2, XOR2x1, BUFx2
+     - 1 each
+   * - DFFHQNx1, clock and data tied low, in no scan chain
+     - 1
+   * - TIELOx1, which ties every input of the cluster low
+     - 1
+
+The gates are dont_touch in the layout database. Their outputs are open and
+their inputs tied, so they draw leakage only. A metal-only change connects
+them by rewiring M1 and above: a 2:1 multiplexer from AO22 and an inverter,
+an enable or a clear on a signal, a bit of a compare, a buffered branch, or
+a one-bit register on the nearest clock leaf. A spare flop that is taken
+into use must also join a scan chain, or be listed as a flop outside scan.
+
+flow/spares.tcl adds the clusters after global placement, once the scan
+chains are stitched and the ``scan_en`` tree is built, so that detailed
+placement legalizes them and the timing repair finds the gates dont_touch.
+The cluster points (name, x and y in um, cell count) are in
+build/OUTLINE/place/spares.txt, and ``make place`` holds every spare cell of
+the placed layout to its master, its tie net and its open outputs
+(scripts/check_spares.py). A metal-only change made by the ECO stage
+(``LAYOUT_VARIANT=eco``) reports the clusters it found in
+build/OUTLINE/flow/reports/asap7/bipred_eval/eco/eco_spares.txt. The
+equivalence check of the placed netlist takes the spare cells as they
+stand, since they drive nothing and fall out of the comparison.
+
+Hand-off views
+--------------
+
+``make handoff`` (flow/handoff.mk) writes the views of both outlines in
+turn, and ``make handoff_level OUTLINE=5x1`` or ``OUTLINE=3x1`` those of
+one. For each outline it takes the final database, netlist, SPEF and GDS of
+the outline's layout and the sign-off run of its level in
+build/signoff/LEVEL (build/signoff/bipred_eval or
+build/signoff/bipred_eval_3x1), which must have been run on the same layout,
+because the comparison checks the GDS. It then reads each mode's views back
+in a top that holds the block alone and compares their worst slacks with
+sign-off's. Views of a layout kept elsewhere are made by setting
+``HANDOFF_DB``, ``HANDOFF_NETLIST``, ``HANDOFF_GDS`` and ``HANDOFF_SIGNOFF``
+(the folder of its sign-off run) to its files and ``HANDOFF_FROM`` to
+nothing. The files in build/OUTLINE/handoff are:
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - file
+     - use
+   * - bipred_eval.lef
+     - abstract with pins and blockages, for placement and routing of the top
+   * - bipred_eval.gds
+     - layout, for the merge of the chip's GDS
+   * - bipred_eval.v
+     - final netlist, for simulation, LVS and flat timing of the top
+   * - bipred_eval_ss.spef, bipred_eval_tt.spef, bipred_eval_ff.spef
+     - sign-off's extraction of the routed layout at each corner, for flat
+       timing with the netlist
+   * - scan_chains.txt
+     - the flops of each scan chain in shift order, from ``scan_in``
+   * - bipred_eval_func_ss.lib, bipred_eval_func_tt.lib,
+       bipred_eval_func_ff.lib
+     - timing models in functional mode at SS, TT and FF
+   * - bipred_eval_shift_ss.lib, bipred_eval_shift_tt.lib,
+       bipred_eval_shift_ff.lib
+     - timing models in shift mode at SS, TT and FF
+   * - bipred_eval_func.sdc, bipred_eval_shift.sdc
+     - the block's constraints per mode, with each port delay referred to the
+       register of the routed tree nearest the mean clock arrival
+   * - reports/
+     - worst slacks and logs of each view session and of the read-back
+   * - compare.txt
+     - worst setup and hold of the views against the sign-off's
+
+The cell and file names are those of the module ``bipred_eval`` in both
+outlines. The timing models are made from the routed layout with clocks
+propagated, each from sign-off's extraction of its own corner. They carry
+the block's derates, and they are characterized without an input driver,
+because the top's own driver takes that place. The comment of each model
+gives the mean clock arrivals from which its port budgets count. Each view
+session stops unless the register or memory behind every one of the 30
+clock gates is clocked and has a timed setup path in its mode, since the
+shift mode holds the gates' test enables at 1.
+
+The timing models leave out the exceptions between ``clk`` and ``ring_clk``
+(the crossings through ``ring_sync``, bounded by set_max_delay with hold
+cut). The top must therefore declare the two clocks asynchronous to each
+other in both modes. The per-mode SDC keeps the exceptions for flat timing
+with the netlist and SPEF.
+
+Estimates
+---------
+
+Some figures of the block rest on assumptions and are estimates:
+
+.. list-table:: Estimated figures
+   :header-rows: 1
+
+   * - figure
+     - basis
+   * - SRAM timing (access, setup, hold) at every corner
+     - the fakeram macros have a typical view only, which the constraints
+       derate by 10% early and late at every corner. The views give every
+       macro input a hold time of exactly 50 ps.
+   * - power of the macros
+     - 4 mW per fakeram_256x128 (four macros) and 3 mW per fakeram7_64x256
+       (five macros), 31 mW in all, assumed in the power and IR analysis
+       (signoff/bipred_eval.limits.toml) on top of the power that the
+       macros' Liberty views give. The views charge every clock edge the
+       same energy, and the macros' clocks are gated by their chip enables,
+       so the views' share is an estimate too.
+   * - power, static IR drop and supply current
+     - rest in part on the macro power above
+   * - clock insertion delay
+     - measured on the router's SPEF, which differs from sign-off's own
+       extraction (see each outline's clock figures)
+
+5:1 outline (bipred_eval)
+-------------------------
+
+The 5:1 outline is sign-off level ``bipred_eval`` and its layout is run
+``route_11``, release 2.0's layout, unchanged (runs/route_11.rst). ``make
+final OUTLINE=5x1`` builds it into build/5x1/final, and its final DEF has
+sha256 dea576d2... Every figure of this section comes from ``route_11``'s
+final DEF, netlist, SPEF and chain report, from a sign-off run on them, or
+from its records, as each table's source line says.
+
+Outline
+~~~~~~~
+
+.. list-table:: Outline, run ``route_11``
    :header-rows: 1
 
    * - item
@@ -36,20 +490,17 @@ Outline and pins
    * - core
      - 404.298 x 92.34 um, from (2.16, 2.16) to (406.458, 94.5) um
    * - rows
-     - 342 rows of 0.27 um, 7,487 sites of 0.054 um across the core
-   * - signal routing inside the block
-     - M2 to M7
-   * - supply pins
-     - M8 and M9, over the core
+     - 342 rows of 0.27 um, 7,487 sites of 0.054 um across the core, split
+       at the macros
 
-The outline is the one fixed at RTL freeze (doc/specification.rst,
-"Floorplan"). The abstract view blocks M1 to M9 over the whole outline, so
-the top routes no signal across the block and reaches it only at its pins.
-The long edges face north and south. The window, candidate and original
-links enter on the north edge, results leave on the south edge, and clocks,
-resets, the ring and scan are on the west edge. The east edge carries no pin.
+Source: the DIEAREA and ROW statements of build/5x1/final/bipred_eval.def.
+The outline is the one fixed at RTL freeze (flow/outline.json,
+*bipred_eval specification*, section "Floorplan").
 
-.. list-table:: Signal pins by interface, from the DEF of ``route_7``
+Pins
+~~~~
+
+.. list-table:: Signal pins by interface, run ``route_11``
    :header-rows: 1
 
    * - interface
@@ -93,7 +544,7 @@ resets, the ring and scan are on the west edge. The east edge carries no pin.
      - west
      - M4
      - 2
-     - y 91.5 (``rst_n``) and 7.5 (``ring_rst_n``)
+     - y 91.5 (``rst_n``), 7.5 (``ring_rst_n``)
    * - register ring
      - ``ring_in[7:0]``, ``ring_out[7:0]``
      - west
@@ -107,7 +558,7 @@ resets, the ring and scan are on the west edge. The east edge carries no pin.
      - 33
      - y 2.3 to 94.5
 
-.. list-table:: Pins by edge and layer, from the DEF of ``route_7``
+.. list-table:: Pins by edge and layer, run ``route_11``
    :header-rows: 1
 
    * - edge
@@ -135,172 +586,53 @@ resets, the ring and scan are on the west edge. The east edge carries no pin.
      -
      - ``VDD``, ``VSS``
 
-That makes 479 signal pins and two supply pins, 481 in the DEF's PINS
-section. Each signal pin is a 0.024 x 0.084 um shape that ends at the die
-edge. The pins lie on the M4 and M5 tracks (0.048 um) but not on one regular
-pitch. Neighbours are at least 0.096 um apart and every gap is a multiple of
-0.096 um. The ``orig_`` pins are all at exactly 0.096 um, the ``cand_`` and
-``res_`` pins mostly so, and the ``win_``, ring and scan pins are spread wider.
+Source: the PINS section of build/5x1/final/bipred_eval.def, which holds
+479 signal pins and two supply pins. The signal pins are those of
+flow/pin_table.txt, unchanged. Every gap between neighbouring pins is a
+multiple of 0.096 um. The ``orig_`` pins are all 0.096 um apart, the
+``cand_`` and ``res_`` pins mostly so, and the ``win_``, ring and scan pins
+are spread wider.
 
-From release 2.0 the flow places every signal pin from flow/pin_table.txt,
-with the layer, shape and centre that it has in release 1.3's routed layout,
-and fixes it, so that the pins and their order stay as in release 1.3 with
-any netlist that keeps the ports. The table is written by scripts/pin_table.py::
+Supply pins
+~~~~~~~~~~~
 
-    python3 scripts/pin_table.py --def REL13.def --out flow/pin_table.txt \
-        --layout "release 1.3's routed layout (run eco_2)"
-
-A port that is missing from the table stops the floorplan.
-
-Supply
-------
-
-``VDD`` and ``VSS`` are pins on M8 and M9 and form the top of the block's
-own grid. Their shapes in the DEF of ``route_7`` are:
-
-.. list-table::
+.. list-table:: Supply pin shapes, run ``route_11``
    :header-rows: 1
 
    * - net
      - layer
      - shapes
-     - width
      - extent
      - centres (um)
    * - ``VDD``
      - M9, vertical
      - 19
-     - 1.6 um
      - y 2.151 to 94.509 um
      - x = 8.76 + 21.6 n, n = 0 to 18
    * - ``VSS``
      - M9, vertical
      - 19
-     - 1.6 um
      - y 2.151 to 94.509 um
      - x = 6.16 + 21.6 n, n = 0 to 18
    * - ``VDD``
      - M8, horizontal
      - 4
-     - 1.6 um
      - x 2.16 to 406.458 um
      - y = 8.76 + 21.6 n, n = 0 to 3
    * - ``VSS``
      - M8, horizontal
      - 5
-     - 1.6 um
      - x 2.16 to 406.458 um
      - y = 6.16 + 21.6 n, n = 0 to 4
 
-Each net repeats every 21.6 um on both layers. Beside every ``VDD`` shape a
-``VSS`` shape lies 2.6 um to the west (M9) or south (M8), with 1.0 um of
-space between them. The grid below the pins is built by flow/pdn.tcl:
+Source: the ``VDD`` and ``VSS`` pins in the PINS section of
+build/5x1/final/bipred_eval.def. The parent supplies the 19 M9 shapes of
+each net.
 
-.. list-table::
-   :header-rows: 1
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
 
-   * - layer
-     - use
-     - width (um)
-     - pitch (um)
-   * - M1, M2
-     - rails along the cell rows
-     - 0.018
-     - 0.54
-   * - M5
-     - straps over the standard cells
-     - 0.12
-     - 10.8
-   * - M5
-     - straps over each macro, reaching its M4 supply pins
-     - 0.12
-     - 2.16
-   * - M6
-     - straps
-     - 0.288
-     - 10.8
-   * - M7
-     - straps under the M9 pins only, carrying the mesh down to M6
-     - 0.544
-     - 21.6
-   * - M8, M9
-     - mesh and block pins
-     - 1.6
-     - 21.6
-
-The parent must supply every M9 shape of both nets, either with its own
-straps laid over them on the same pitch and offsets or with bumps or source
-points on them. The M8 shapes are joined to the M9 shapes inside the block,
-so the M9 connections supply both. The static IR drop figure below assumes an ideal supply
-at each of the 19 M9 shapes of each net, so fewer connections give more drop
-than it shows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure (TT, 0.7 V)
-     - limit
-     - ``route_7``
-   * - static IR drop on ``VDD``
-     - 3% (21 mV)
-     - 1.63% (11.4 mV)
-   * - static IR drop on ``VSS``
-     - 3% (21 mV)
-     - 1.41% (9.9 mV)
-   * - power over the workload run
-     -
-     - 55.7 mW
-   * - supply current
-     -
-     - 79.6 mA
-
-The power is the mean over the workload test and leaves out glitch power,
-because the activity comes from a simulation without cell delays. The supply
-current is the power divided by 0.7 V. The nine macros take 40.5 mW of the
-power, and 31 mW of their share is an assumption (see "Estimates"). Each
-macro is clocked only in cycles with its chip enable; its Liberty view
-charges every clock edge the same energy, so the macros' 9.5 mW from their
-views is an estimate too.
-
-Clocks
-------
-
-.. list-table:: Clocks by mode
-   :header-rows: 1
-
-   * - clock
-     - func
-     - shift
-     - setup uncertainty (func, shift)
-     - hold uncertainty
-   * - ``clk``
-     - 1.000 ns
-     - 5.000 ns
-     - 30 ps, 150 ps
-     - 8 ps
-   * - ``ring_clk``
-     - 10.000 ns, 100 MHz at most
-     - 5.000 ns
-     - 300 ps, 150 ps
-     - 8 ps
-
-The two clocks are asynchronous to each other in both modes. Each enters on
-the west edge and drives its own tree inside the block. The ``clk`` tree has
-a spine along the long axis on M6 and M7, and the nine macros are clocked
-through their own clock gates from two early branches. The constraints derate every
-delay by 0.95 early and 1.05 late.
-
-Insertion delay is the rising arrival at each clock pin with the clock
-edge at the port taken as zero. The figures below were measured by
-scripts/clock_report.tcl on the final DEF and the router's SPEF of
-``route_7``, one corner a session, with::
-
-    make clock_report CHECK_DEF=build/final/bipred_eval.def CHECK_SPEF=build/final/bipred_eval.spef
-
-Each is the midpoint of the early and late arrivals, which is the delay
-without derate.
-
-.. list-table:: Insertion delay and skew, run ``route_7``
+.. list-table:: Insertion delay and skew, run ``route_11``
    :header-rows: 1
 
    * - clock
@@ -314,132 +646,108 @@ without derate.
    * - ``clk``
      - SS
      - registers
-     - 7,811
-     - 297.6
-     - 307.4
-     - 315.2
-     - 17.6
+     - 8,146
+     - 297.9
+     - 308.9
+     - 317.2
+     - 19.3
    * - ``clk``
      - SS
      - macros
      - 9
-     - 171.9
-     - 222.3
-     - 270.3
-     - 98.4
+     - 208.6
+     - 243.3
+     - 275.5
+     - 66.9
    * - ``clk``
      - SS
      - all
-     - 7,820
-     - 171.9
-     - 307.3
-     - 315.2
-     - 143.3
+     - 8,155
+     - 208.6
+     - 308.9
+     - 317.2
+     - 108.6
    * - ``ring_clk``
      - SS
      - registers
-     - 292
-     - 230.6
-     - 231.9
-     - 233.9
-     - 3.3
+     - 324
+     - 197.6
+     - 204.8
+     - 215.4
+     - 17.8
    * - ``clk``
      - FF
      - registers
-     - 7,811
-     - 175.6
-     - 182.8
-     - 191.9
-     - 16.3
+     - 8,146
+     - 176.9
+     - 185.3
+     - 192.2
+     - 15.3
    * - ``clk``
      - FF
      - macros
      - 9
-     - 92.5
-     - 127.4
-     - 162.8
-     - 70.2
+     - 120.1
+     - 144.3
+     - 167.7
+     - 47.6
    * - ``clk``
      - FF
      - all
-     - 7,820
-     - 92.5
-     - 182.8
-     - 191.9
-     - 99.3
+     - 8,155
+     - 120.1
+     - 185.2
+     - 192.2
+     - 72.1
    * - ``ring_clk``
      - FF
      - registers
-     - 292
-     - 139.7
-     - 141.1
-     - 143.9
-     - 4.2
+     - 324
+     - 110.9
+     - 118.3
+     - 129.2
+     - 18.4
 
-Skew is max minus min over the pins of the row. The memories clock well
-ahead of the registers, on purpose: each row of memories has a branch of its
-own that leaves the tree early, the window row at the root, so that the
-memory inputs' 50 ps of hold is met by clock timing. At FF the memories
-clock 20 to 90 ps ahead of the mean register, 55.4 ps on average. The
-sign-off of ``route_7`` uses its own extraction and puts the mean ``clk``
-arrival at the registers at 312.0 ps (SS), 232.0 ps (TT) and 186.3 ps (FF),
-and the mean ``ring_clk`` arrival at 235.9, 178.1 and 145.1 ps. The top should take the sign-off means as the block's clock
-latency when it balances its own tree against the block's ports.
+Source: ``make clock_report OUTLINE=5x1
+CHECK_DEF=build/5x1/final/bipred_eval.def
+CHECK_SPEF=build/5x1/final/bipred_eval.spef``, build/5x1/checks/clock_report_ss.log
+and clock_report_ff.log.
 
-Port budgets
-------------
+The memories clock ahead of the registers, as planned. At FF they clock
+17.6 to 65.2 ps ahead of the registers' mean, 41.0 ps on average. On the
+router's SPEF the mean register arrival of ``clk`` lies 3.4 ps (SS) and
+3.1 ps (FF) below sign-off's own extraction, and that of ``ring_clk``
+2.1 ps (SS) and 0.7 ps (FF) above it (see "Clock arrivals at sign-off").
 
-Every input is captured by a register and every output leaves one, so no
-path runs from an input port to an output port. Each budget is the share of
-the period left outside the block, counted from the reference edge, which is
-the mean register clock arrival of the port's clock (see "Clocks"). An input
-delay of 400 ps means that the data must reach the pin at most 400 ps after
-the reference edge. An output delay of 400 ps means that the block's data
-reaches the pin at least 400 ps before the next reference edge. Every minimum
-delay is zero, so an input may change from the reference edge on, and an
-output keeps its value until that edge.
+Clock arrivals at sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Port delays, constraints/func_timing.sdc and constraints/shift_timing.sdc
+.. list-table:: Mean register clock arrival, sign-off of ``route_11``
    :header-rows: 1
 
-   * - ports
-     - clock
-     - func, in and out
-     - shift, in and out
-   * - ``win_*``, ``cand_*``, ``orig_*``
-     - ``clk``
-     - 400 ps (40%)
-     - 2,000 ps (40%)
-   * - ``res_*``
-     - ``clk``
-     - 450 ps (45%)
-     - 2,000 ps (40%)
-   * - ``ring_in``, ``ring_out``
-     - ``ring_clk``
-     - 4,000 ps (40%)
-     - 2,000 ps (40%)
-   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
-     - ``clk``
-     - 400 ps (40%)
-     - 2,000 ps (40%)
-   * - ``scan_in[15]``, ``scan_out[15]``
-     - ``ring_clk``
-     - 4,000 ps (40%)
-     - 2,000 ps (40%)
-   * - ``rst_n``, ``ring_rst_n``
-     -
-     - at most one core period (833 ps from release 2.0, 1,000 ps before)
-       from the port to the first synchronizer stage,
-       clock latency ignored, hold not checked
-     - as func
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 312.3
+     - 233.2
+     - 188.4
+   * - ``ring_clk``
+     - 202.7
+     - 148.3
+     - 117.6
 
-Every input is driven by a BUFx4_ASAP7_75t_L and every output carries 5 fF.
-A stronger load or a weaker driver at the top takes from the budget. The
-worst port slacks of ``route_7`` in functional mode are, each the worst slack
-of an endpoint whose worst path starts or ends at the port
-(``python3 scripts/port_slacks.py`` on the sign-off folder):
+Source: ``signoff run signoff/bipred_eval.toml --only slack,clocks -j 4
+--out build/signoff/bipred_eval``, its clocks check. The figures are the same in
+both modes. The same check gives a register clock skew of 19.8 ps and a
+clock slew of at most 24.4 ps at TT, and puts every port register within
+11.6 ps of its clock's mean arrival (``ring_clk`` at TT).
 
-.. list-table:: Worst port slack in func, sign-off of ``route_7``
+Port slacks
+~~~~~~~~~~~
+
+.. list-table:: Worst port slack in func, sign-off of ``route_11``
    :header-rows: 1
 
    * - ports
@@ -448,134 +756,111 @@ of an endpoint whose worst path starts or ends at the port
      - output setup, SS
      - output hold, FF
    * - north links
-     - 236.8 ps (``orig_valid``)
-     - 10.7 ps (``orig_data[45]``)
-     - 184.0 ps (``cand_ready``)
-     - 49.6 ps (``orig_ready``)
+     - 99.6 ps (``win_valid``)
+     - 13.0 ps (``cand_data[63]``)
+     - 130.0 ps (``orig_ready``)
+     - 47.5 ps (``orig_ready``)
    * - ``res_*``
-     - 147.1 ps
-     - 22.6 ps
-     - 342.1 ps
-     - 54.8 ps
+     - 82.5 ps (``res_ready``)
+     - 38.8 ps (``res_ready``)
+     - 152.9 ps (``res_data[19]``)
+     - 48.1 ps (``res_data[48]``)
    * - ring
-     - 4,776.0 ps
-     - 66.0 ps
-     - 5,393.9 ps
-     - 123.9 ps
+     - 5,198.2 ps (``ring_in[6]``)
+     - 11.9 ps (``ring_in[1]``)
+     - 5,442.5 ps (``ring_out[1]``)
+     - 82.0 ps (``ring_out[4]``)
    * - scan
-     - 260.2 ps
-     - 18.4 ps (``scan_in[15]``)
-     - 222.6 ps (``scan_out[9]``)
-     - 42.8 ps
+     - 130.6 ps (``scan_in[12]``)
+     - 9.4 ps (``scan_in[15]``)
+     - 131.2 ps (``scan_out[8]``)
+     - 50.5 ps (``scan_out[1]``)
 
-In shift mode every link and scan port has at least 2,464 ps of setup slack
-at SS and the ring ports 1,926 ps, and hold is as in func. The resets meet
-their 1,000 ps bound with 921.7 ps to spare at SS. The input hold slack of
-the north links at FF fell from 18.5 ps (``route_6``) to 10.7 ps, since the
-hold repair no longer pads the link buffers' inputs beyond its margin; a top
-that drives them with a minimum delay below 0 from the reference edge takes
-that from this slack.
+Source: ``python3 scripts/port_slacks.py build/signoff/bipred_eval`` after
+the sign-off run above.
 
-Resets
-------
-
-The reset behaviour is specified in doc/interface.rst, section "Resets". What
-the top needs from it:
-
-* ``rst_n`` resets the core on ``clk`` and ``ring_rst_n`` the ring on
-  ``ring_clk``. Both are active low and may change at any time, with no
-  timing relation to any clock.
-* Each reset passes its own two-flop synchronizer on both edges. Assertion
-  and release both take effect two to three cycles of the reset's clock after
-  the port changes. No register has an asynchronous clear.
-* The reset's clock must run while the reset is low, and the reset must stay
-  low for at least four cycles of that clock (40 ns for ``ring_rst_n`` at
-  100 MHz). Every clock gate is open during reset. At power-up both resets
-  are held low together while both clocks run.
-* After a core reset the core takes a fresh copy of ``COST_LIMIT`` and
-  ``CONTROL`` from the ring, and holds the first header until it has. If the
-  ring is still in reset, the core waits until the ring reset ends. Either
-  order of release is therefore safe, but the core starts no CU until the
-  ring is out of reset with ``ring_clk`` running. Releasing ``ring_rst_n``
-  first lets the core start soonest.
-* A core reset alone leaves the ring and its registers as they are, and a
-  ring reset alone leaves the core evaluating with the limits it holds.
-  During a ring reset ``ring_out`` carries 0x00 and ``ring_in`` is ignored.
-
-Register ring
--------------
-
-The block contains one node of the register ring. ``ring_in[7:0]`` and
-``ring_out[7:0]`` are on ``ring_clk`` (100 MHz at most, asynchronous to
-``clk``), and each byte leaves on ``ring_out`` one ``ring_clk`` cycle after
-it arrives on ``ring_in``. In the daisy chain, the previous node's output
-drives ``ring_in`` and ``ring_out`` drives the next node's input, and every
-node of the chain shares ``ring_clk``. Each node before the block takes one
-from the hops field of a passing header, and the block answers a header that
-reaches it with hops at zero. The block's place in the chain therefore sets
-the hops value that software writes for it. The ring ports leave 4 ns of
-the 10 ns period to the outside in each direction (see "Port budgets"). The
-packet format and the register map are those of doc/interface.rst, section
-"Register ring". In short:
-
-.. list-table::
+.. list-table:: Worst port slack in shift, sign-off of ``route_11``
    :header-rows: 1
 
-   * - address
-     - register
-     - access
-   * - 0x00
-     - ``ID`` (0x42500206 at six lanes from release 1.3, whose revision
-       field, bits [15:8], reads 0x02; 0x42500106 before)
-     - RO
-   * - 0x01, 0x02
-     - ``COST_LIMIT``, ``CONTROL``; ``CONTROL`` bit 31,
-       ``LIMITS_PENDING``, from release 1.3: the core has not yet taken a
-       written limit
-     - RW, bit 31 RO
-   * - 0x03
-     - ``SNAPSHOT``
-     - WO
-   * - 0x10 to 0x14
-     - ``CU_COUNT``, ``PAIRS_COMPLETED``, ``PAIRS_KILLED``,
-       ``VECTORS_OUTSIDE``, ``DESCRIPTOR_DROPS``
-     - RO
-   * - 0x15
-     - ``REFINE_WINS``, from release 1.2: CUs whose rank 0 result is a
-       refinement pair
-     - RO
+   * - ports
+     - input setup, SS
+     - input hold, FF
+     - output setup, SS
+     - output hold, FF
+   * - north links
+     - 2,541.6 ps (``win_valid``)
+     - 13.0 ps (``cand_data[63]``)
+     - 2,572.0 ps (``orig_ready``)
+     - 47.5 ps (``orig_ready``)
+   * - ``res_*``
+     - 2,574.5 ps (``res_ready``)
+     - 38.8 ps (``res_ready``)
+     - 2,644.9 ps (``res_data[19]``)
+     - 48.1 ps (``res_data[48]``)
+   * - ring
+     - 2,348.2 ps (``ring_in[6]``)
+     - 11.9 ps (``ring_in[1]``)
+     - 2,592.5 ps (``ring_out[1]``)
+     - 82.0 ps (``ring_out[4]``)
+   * - scan
+     - 1,297.1 ps (``scan_en``)
+     - 9.4 ps (``scan_in[15]``)
+     - 2,573.2 ps (``scan_out[8]``)
+     - 50.5 ps (``scan_out[1]``)
 
-Before release 1.2, 0x15 was unmapped and read as zero. Software that reads
-``REFINE_WINS`` takes it with the other counters of one ``SNAPSHOT``.
+Source: ``python3 scripts/port_slacks.py build/signoff/bipred_eval --mode
+shift`` after the same run.
 
-From release 1.3, software writes a picture's limits and polls
-``LIMITS_PENDING`` until it reads 0 before it sends that picture's first CU.
-The bit says nothing about headers of the previous picture that wait in the
-link: a header accepted after the transfer is evaluated with the new limits,
-so software writes the next picture's limits only once the core has taken
-the previous picture's last header.
-At 1.2 GHz or 1.0 GHz and 100 MHz the bit is set for three ``ring_clk`` edges after a
-write, so the first poll after one idle byte reads 0. After a ring reset the
-bit reads 0 while the core still holds the limits of before the reset:
-software writes both limits again and polls. Software tells a 1.3 block from
-earlier ones by the revision field of ``ID``; on an earlier block bit 31 of
-``CONTROL`` reads 0 at all times.
+Hold in shift is that of func, because the same paths end at the same
+registers. Apart from ``scan_en``, every scan port keeps at least
+2,572.6 ps of setup slack in shift. The resets meet their bound with
+770.2 ps to spare in func (``rst_n``, 833 ps) and 937.2 ps in shift
+(1,000 ps), at SS, as the sign-off run's timing/func/SS/sta.tsv and
+timing/shift/SS/sta.tsv give them.
 
-Scan
-----
+Power and IR drop
+~~~~~~~~~~~~~~~~~
 
-The block has full scan in 16 chains. Chains 0 to 14 are on ``clk`` and
-chain 15 on ``ring_clk``, so no chain crosses a clock. Chain ``k`` runs from
-``scan_in[k]`` to ``scan_out[k]``. The lengths in the final
-scan_chains.txt of release 2.0 (run ``route_11``) are:
+.. list-table:: Power and static IR drop at TT, recorded sign-off of ``route_11``
+   :header-rows: 1
 
-.. list-table::
+   * - figure
+     - limit
+     - ``route_11``
+   * - static IR drop on ``VDD``
+     - 3% (21 mV)
+     - 2.09% (14.6 mV)
+   * - static IR drop on ``VSS``
+     - 3% (21 mV)
+     - 1.50% (10.5 mV)
+   * - power over the workload run
+     -
+     - 61.89 mW
+   * - of which memories, from their views and assumed
+     -
+     - 42.02 mW
+   * - of which standard cells
+     -
+     - 19.87 mW
+   * - supply current
+     -
+     - 88.4 mA
+
+Source: the recorded sign-off of ``route_11`` (``signoff run
+signoff/bipred_eval.toml --record -j 8``, runs/route_11.rst). The memories'
+42.02 mW include the 31 mW assumed in the limits, so 11.02 mW come from
+their views.
+
+Scan chains
+~~~~~~~~~~~
+
+.. list-table:: Scan chain lengths, run ``route_11``
    :header-rows: 1
 
    * - chains
      - clock
      - flops per chain
-     - scan_out against scan_in
+     - ``scan_out`` against ``scan_in``
    * - 0 to 13
      - ``clk``
      - 543
@@ -589,32 +874,13 @@ scan_chains.txt of release 2.0 (run ``route_11``) are:
      - 324
      - true
 
-That is 8,470 flops, every register of the block. Releases 1.2 and 1.3 had
-8,200, in chains of 526 (chain 0, true) and 525 (chains 1 to 14, inverted)
-and 324 in chain 15. The 17 spare flops (section "Spare cells") are in no
-chain.
+Source: build/5x1/final/scan_chains.txt (``python3 scripts/scan_lengths.py
+build/5x1/final/scan_chains.txt``). The chains hold 8,470 flops.
 
-The scan flops (SDFH) have only a QN output, and each link takes QN of one flop to the scan input of the
-next, so a chain inverts the data once per flop. A chain of odd length shifts
-out the complement of what it shifted in, and a flop at position ``i``
-(counted from 1 at ``scan_in``) holds the bit shifted in inverted ``i - 1``
-times. The chains are ordered again by clock leaf after the clock tree is
-built, so the order of the flops in a chain is known only from the final
-netlist and the chain report, which ``make handoff`` copies as
-build/handoff/scan_chains.txt. A test program must take the order from there
-and not from an earlier stage.
+Scan enable
+~~~~~~~~~~~
 
-``scan_en`` selects the scan input of every flop and also opens every clock
-gate. It must be held low in functional mode, which is how the func
-constraints time the block. The shift constraints time both clocks at 5 ns
-(200 MHz) with 150 ps of setup uncertainty and give every port 2 ns in and
-out. From release 1.2 they leave ``scan_en`` free, counted from ``clk``, so
-the switch between shift and capture is timed to every scan flop and clock
-gate of both clocks at 5 ns, hold included, and capture cycles at 200 MHz are
-timed as well. With the budget's 2,000 ps at the port, ``make
-scan_enable_report`` on run ``route_11`` (release 2.0) gives at SS:
-
-.. list-table::
+.. list-table:: ``scan_en`` at the scan enables in shift at SS, run ``route_11``
    :header-rows: 1
 
    * - scan enables
@@ -643,213 +909,171 @@ scan_enable_report`` on run ``route_11`` (release 2.0) gives at SS:
      - 4,783.8 ps
      - 2,343.4 ps
 
-In release 1.3 (``eco_2``) the worst arrival was 2,398.9 ps, with
-2,367.5 ps of slack. From release 2.0 the layout no longer repairs
-``scan_en``'s setup, which its constraints would hold to the 833 ps core
-period, so the tree from the port is slower and keeps 1,461.6 ps of the
-5 ns shift period. Arrivals count from the ``clk`` edge at its
-source. The top's budget for ``scan_en`` is therefore 2,000 ps after the
-block's mean register clock arrival, as for every port in shift, and the
-block leaves 2,367.5 ps beyond it: a top that delivers ``scan_en`` up to
-4.3 ns after that arrival still meets the shift period at SS. The hold of
-``scan_en`` at the scan enables is timed with a minimum input delay of 0.
+Source: ``make scan_enable_report OUTLINE=5x1
+CHECK_DEF=build/5x1/final/bipred_eval.def
+CHECK_SPEF=build/5x1/final/bipred_eval.spef``,
+build/5x1/checks/scan_enable_report.log. The report times ideal
+clocks, so its arrivals count from the ``clk`` edge at its source and its
+required times from the ideal capture edge.
 
-Spare cells
------------
+Sign-off's shift timing, with the clock trees propagated, gives ``scan_en``
+a worst setup slack of 1,297.1 ps at SS (see "Port slacks"), at the same
+end as the report, the clock gate of ``u_orig``. It is 164.5 ps below the
+report's, because that gate clocks on the early memory branch. A top that
+delivers ``scan_en`` up to 1,297 ps after its 2,000 ps budget therefore
+still meets the shift period at SS.
 
-Release 1.2 carries 17 spare clusters for metal-only changes, one beside the
-middle of each larger unit (``bi_average``, ``cand_skid``,
-``cost_accumulate``, ``cu_control``, ``interp_fetch``, ``interp_filter``,
-``interp_pack``, ``orig_skid``, ``orig_store``, ``pred_store``,
-``rank_three``, ``res_skid``, ``result_out``, ``ring_node``, ``ring_sync``,
-``satd_4x4`` and ``win_skid``), 204 cells and 22.1 um2 in all. The cells of
-a cluster are named ``spare_UNIT_N``:
+Hand-off view comparison
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
+.. list-table:: Views against sign-off, hand-off views of ``route_11``
    :header-rows: 1
 
-   * - cells of one cluster
-     - count
-   * - NAND2x1, NOR2x1, INVx1
-     - 2 each
-   * - AO22x1, OA22x2, XOR2x1, BUFx2
-     - 1 each
-   * - DFFHQNx1, clock and data tied low, in no scan chain
-     - 1
-   * - TIELOx1, which ties every input of the cluster low
-     - 1
+   * - view
+     - mode
+     - corner
+     - check
+     - view (ps)
+     - sign-off (ps)
+     - difference (ps)
+   * - Liberty
+     - func
+     - SS
+     - setup
+     - 54.018
+     - 54.040
+     - -0.022
+   * - Liberty
+     - func
+     - TT
+     - setup
+     - 159.928
+     - 159.712
+     - +0.216
+   * - Liberty
+     - func
+     - FF
+     - setup
+     - 204.781
+     - 205.702
+     - -0.921
+   * - Liberty
+     - func
+     - SS
+     - hold
+     - 18.417
+     - 18.369
+     - +0.048
+   * - Liberty
+     - func
+     - TT
+     - hold
+     - 13.015
+     - 12.990
+     - +0.025
+   * - Liberty
+     - func
+     - FF
+     - hold
+     - 5.803
+     - 5.850
+     - -0.047
+   * - Liberty
+     - shift
+     - SS
+     - setup
+     - 764.046
+     - 774.467
+     - -10.421
+   * - SDC
+     - func
+     - SS
+     - setup
+     - 54.018
+     - 54.040
+     - -0.022
+   * - SDC
+     - func
+     - FF
+     - hold
+     - 5.803
+     - 5.850
+     - -0.047
 
-Release 1.3 used seven gates of ``spare_ring_sync`` (both NAND2, both
-NOR2, the AO22, the OA22 and the XOR2), so 197 spare cells remain, and
-``spare_ring_sync`` keeps its two inverters, its buffer and its flop
-(doc/specification.rst, "ECO of release 1.3").
+Source: compare.txt of the hand-off views of ``route_11``, written by ``make
+handoff`` in the clone of the release commit (runs/handoff_6.rst). ``make
+handoff_level OUTLINE=5x1`` now writes it to build/5x1/handoff/compare.txt.
+No view shows a negative slack that
+sign-off does not. Hold in the Liberty and SDC views lies within 0.05 ps of
+sign-off in both modes. Setup in the functional Liberty view lies 0.216 ps
+above sign-off at TT and the SDC view 0.463 ps above it, and every other
+setup figure lies at or below sign-off's, so a top that takes the block's
+TT setup from the views should keep 0.5 ps of it in hand. The read-back
+times the ports alone against their budgets (+85.0 ps setup at SS, +8.9 ps
+hold at FF), so it lies above the block's worst slacks.
 
-The gates are dont_touch in the layout database. Their outputs are open and
-their inputs tied, so they draw leakage only. A metal-only change connects
-them by rewiring M1 and above: a 2:1 multiplexer from AO22 and an inverter, an
-enable or a clear on a signal, a bit of a compare, a buffered branch, or a
-one-bit register on the nearest clock leaf. The places of the clusters are in
-the ECO's report build/flow/reports/asap7/bipred_eval/eco/eco_spares.txt. A
-spare flop that is taken into use must also join a scan chain, or be listed
-as a flop outside scan.
+3:1 outline (bipred_eval_3x1)
+-----------------------------
 
-A whole layout from the netlist (``make place``, and ``LAYOUT_VARIANT=base``
-through the final report) builds the same 17 clusters in its own flow.
-flow/spares.tcl adds them after global placement, once the scan chains are
-stitched and the ``scan_en`` tree is built, so that detailed placement
-legalizes them and the timing repair finds the gates dont_touch. The cluster
-points (name, x and y in um, cell count) are in build/place/spares.txt, and
-``make place`` holds every spare cell of the placed layout to its master, its
-tie net and its open outputs (scripts/check_spares.py). The equivalence check
-of the placed netlist takes the spare cells as they stand: they drive nothing
-and fall out of the comparison.
+The 3:1 outline is sign-off level ``bipred_eval_3x1`` (limits
+signoff/bipred_eval_3x1.limits.toml). Its layout does not exist yet, so this
+section holds only what its plan fixes (*bipred_eval specification*,
+section "Release 2.1: the 3:1 derivative"). ``make final OUTLINE=3x1`` will
+build it into build/3x1/final.
 
-Hand-off views
---------------
-
-``make handoff`` (flow/handoff.mk) writes the views from the final database,
-netlist, SPEF and GDS of the current layout, and reads each mode's views back
-in a top that holds the block alone. It compares their worst slacks with
-those of the whole sign-off in build/signoff/full, which must have been run
-on the same layout, because the comparison checks the GDS. Views of a layout
-kept elsewhere are made by setting ``HANDOFF_DB``, ``HANDOFF_NETLIST``,
-``HANDOFF_GDS`` and ``HANDOFF_SIGNOFF`` (the folder of its sign-off run) to
-its files and ``HANDOFF_FROM`` to nothing. The files in build/handoff are:
-
-.. list-table::
+.. list-table:: Outline, plan flow/plan_3x1.toml
    :header-rows: 1
 
-   * - file
-     - use
-   * - bipred_eval.lef
-     - abstract with pins and blockages, for placement and routing of the top
-   * - bipred_eval.gds
-     - layout, for the merge of the chip's GDS
-   * - bipred_eval.v
-     - final netlist, for simulation, LVS and flat timing of the top
-   * - bipred_eval_ss.spef, bipred_eval_tt.spef, bipred_eval_ff.spef
-     - sign-off's extraction of the routed layout at each corner, for flat
-       timing with the netlist
-   * - scan_chains.txt
-     - the flops of each scan chain in shift order, from ``scan_in``
-   * - bipred_eval_func_ss.lib, bipred_eval_func_tt.lib,
-       bipred_eval_func_ff.lib
-     - timing models in functional mode at SS, TT and FF
-   * - bipred_eval_shift_ss.lib, bipred_eval_shift_tt.lib,
-       bipred_eval_shift_ff.lib
-     - timing models in shift mode at SS, TT and FF
-   * - bipred_eval_func.sdc, bipred_eval_shift.sdc
-     - the block's constraints per mode, with each port delay referred to the
-       register of the routed tree nearest the mean clock arrival
-   * - reports/
-     - worst slacks and logs of each view session and of the read-back
-   * - compare.txt
-     - worst setup and hold of the views against the sign-off's
+   * - item
+     - value
+   * - die
+     - 344.196 x 114.75 um (39,496.5 um2, 3.00:1), origin at (0, 0)
+   * - core
+     - 339.876 x 110.43 um, from (2.16, 2.16) to (342.036, 112.59) um
+   * - rows
+     - 409 rows of 0.27 um, 6,294 sites of 0.054 um across the core
 
-The timing models are made from the routed layout with clocks propagated,
-each from sign-off's extraction of its own corner. Until release 1.1 they
-read the flow's single extraction at every corner, and the FF views of
-``route_7`` read hold 1.5 ps above sign-off for that reason. On release 1.3
-(run ``eco_2``) every view reads hold within 0.06 ps below sign-off, and
-setup below it, but for the functional models at FF and TT, which read
-setup 1.6 ps above sign-off at FF (+324.6 against +323.0 ps) and 1.0 ps at
-TT (+259.6 against +258.6 ps). A top that takes the block's FF or TT setup
-from those models should keep 2 ps of it in hand (runs/handoff_5.rst). On
-release 1.2 only the FF model read above sign-off, by 1.1 ps. They carry the block's derates, and they are characterized
-without an input driver, because the top's own driver takes that place. The
-comment of each model gives the mean clock arrivals from which its port
-budgets count. Each view session stops unless the register or memory behind
-every one of the 30 clock gates is clocked and has a timed setup path in its
-mode, since the shift mode holds the gates' test enables at 1.
+flow/outline_3x1.json holds the outline, and scripts/check_outline.py holds
+the floorplan and the final DEF to it.
 
-The timing models leave out the exceptions between ``clk`` and ``ring_clk``
-(the crossings through ``ring_sync``, bounded by set_max_delay with hold
-cut). The top must therefore declare the two clocks asynchronous to each
-other in both modes. The per-mode SDC keeps the exceptions for flat timing
-with the netlist and SPEF.
-
-Estimates
----------
-
-Some figures of the block rest on assumptions and are estimates:
-
-.. list-table::
+.. list-table:: Signal pins by interface, plan flow/plan_3x1.toml
    :header-rows: 1
 
-   * - figure
-     - basis
-   * - SRAM timing (access, setup, hold) at every corner
-     - the fakeram macros have a typical view only, which the constraints
-       derate by 10% early and late at every corner. The views give every
-       macro input a hold time of exactly 50 ps.
-   * - power of the macros
-     - 4 mW per fakeram_256x128 (four macros) and 3 mW per fakeram7_64x256
-       (five macros), 31 mW in all, assumed in the power and IR analysis
-       (signoff/bipred_eval.limits.toml) on top of the 9.5 mW that the
-       macros' Liberty views give; the views charge every clock edge the
-       same energy, and the macros' clocks are gated by their chip enables
-   * - power, static IR drop and supply current
-     - rest in part on the macro power above
-   * - clock insertion delay
-     - measured on the router's SPEF, which gives ``clk`` about 4 ps less
-       at SS than the sign-off's own extraction
+   * - interface
+     - edge
+     - layer
+     - pins
+     - stretch along the edge (um)
+   * - window writes
+     - north
+     - M5
+     - 132
+     - x 59.8 to 116.9
+   * - candidate descriptors
+     - north
+     - M5
+     - 66
+     - x 139.6 to 189.1
+   * - original blocks
+     - north
+     - M5
+     - 162
+     - x 298.2 to 313.7
+   * - ranked results
+     - south
+     - M5
+     - 66
+     - x 235.5 to 242.2
+   * - clocks, resets, ring, scan
+     - west
+     - M4
+     - 53
+     - y 11.3 to 103.5, ``clk`` at y 45.4
 
-Release 2.0
------------
-
-Release 2.0 (layout ``route_11``) clocks ``clk`` at 833 ps. Its figures from
-the recorded sign-off of that layout (runs/route_11.rst) are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 2.0
-   * - clock latency of ``clk`` at SS / TT / FF (mean register arrival)
-     - 312 / 233 / 188 ps
-   * - clock latency of ``ring_clk`` at SS / TT / FF
-     - 203 / 148 / 118 ps
-   * - register clock skew, clock slew at TT
-     - 19.8 ps, 24.4 ps
-   * - port registers from the mean arrival, worst
-     - 11.6 ps
-   * - power at TT on the workload
-     - 61.89 mW (42.02 mW in the memories, estimates)
-   * - static IR drop at TT, VDD / VSS
-     - 2.09% / 1.50%
-
-The worst port slacks in func, each the worst slack of an endpoint whose
-worst path starts or ends at the port (``python3 scripts/port_slacks.py`` on
-the sign-off folder), in ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - input setup, SS
-     - input hold, FF
-     - output setup, SS
-     - output hold, FF
-   * - north links
-     - 99.6 (``win_valid``)
-     - 13.0 (``cand_data[63]``)
-     - 130.0 (``orig_ready``)
-     - 47.5 (``orig_ready``)
-   * - ``res_*``
-     - 82.5 (``res_ready``)
-     - 38.8 (``res_ready``)
-     - 152.9 (``res_data[19]``)
-     - 48.1 (``res_data[48]``)
-   * - ring
-     - 5,198.2 (``ring_in[6]``)
-     - 11.9 (``ring_in[1]``)
-     - 5,442.5 (``ring_out[1]``)
-     - 82.0 (``ring_out[4]``)
-   * - scan
-     - 130.6 (``scan_in[12]``)
-     - 9.4 (``scan_in[15]``)
-     - 131.2 (``scan_out[8]``)
-     - 50.5 (``scan_out[1]``)
-
-The figures of the sections above that name ``route_7`` or ``eco_2`` are
-those of releases 1.1 and 1.3 at 1.0 GHz.
+Each interface keeps the pins, layers, shapes, spacing and order of the
+5:1 outline and is moved whole along its edge. The west edge's pins move
+9.0 um north, to the middle of the taller edge. The east edge carries no
+pin. The measured figures of this outline (pins and supply shapes from the
+DEF, clock insertion delay, clock arrivals, port slacks, power and IR drop,
+scan chains, ``scan_en`` and the hand-off views) follow with its release
+layout, in tables like those of the 5:1 outline.
