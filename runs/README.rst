@@ -102,7 +102,10 @@ clusters (`the record of route_9 and route_10 <route_9.rst>`_). ``route_11`` is 
 release 2.0, with the half sums registered in their ranges, and its
 recorded sign-off passed (`the record of route_11 <route_11.rst>`_, `the
 release run of route_11 <release_6.rst>`_, `the hand-off views of route_11
-<handoff_6.rst>`_).
+<handoff_6.rst>`_). On ``route_11`` the RTL comparison's prover ran past
+sign-off's default time-out, and with four times the time-outs the points
+left to random runs fell from 849 to 371, with the layout unchanged (`the
+record of the RTL comparison points <rtl_points_1.rst>`_).
 Overflow for these runs is the total congestion of the global route's last
 report (gcell edges over their adjusted capacity, all with free tracks).
 

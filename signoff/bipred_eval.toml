@@ -1,5 +1,9 @@
 include = "signoff/bipred_eval.limits.toml"
 design = "design.json"
+# four times the default time-outs, because the RTL comparison's prover took
+# 254 to 269 s on release 2.0 and the default stopped it, leaving 478 more
+# compare points to the random runs
+patience = 4
 
 [files]
 synth = "build/synth/bipred_eval.v"
