@@ -40,6 +40,12 @@ place_3                        timing repair  +31.2     0         +28.6      0.0
 `route_9 <route_9.rst>`_       sign-off       +56.1     0         +8.0       5         0    37,333 (7,264)
 `route_10 <route_9.rst>`_      slack          +50.1     0         +6.2       --        --   37,333 (--)
 `route_11 <route_11.rst>`_     sign-off       +54.0     0         +5.9       4         0    37,333 (7,390)
+`place_6 <place_6.rst>`_       global route   +36.5     0         +10.0      7         --   37,533 (--)
+`place_7 <place_6.rst>`_       global route   +50.7     0         --         31        --   37,533 (--)
+`place_8 <place_6.rst>`_       global route   +42.7     0         +9.8       3         --   37,533 (--)
+`place_9 <place_6.rst>`_       global route   +45.0     0         +10.0      14        --   37,533 (--)
+`place_10 <place_6.rst>`_      global route   +46.2     0         +10.0      1         --   37,533 (--)
+`place_11 <place_6.rst>`_      global route   +38.8     0         +10.0      0         --   37,533 (--)
 =============================  =============  ========  ========  =========  ========  ===  ==============
 
 ``place_3`` is ``place_2``'s flow on later RTL, and decided nothing, so it
@@ -109,3 +115,9 @@ record of the RTL comparison points <rtl_points_1.rst>`_).
 Overflow for these runs is the total congestion of the global route's last
 report (gcell edges over their adjusted capacity, all with free tracks).
 
+From ``place_6`` on, runs of the 3:1 derivative (release 2.1) take release
+2.0's netlist into the outline of ``OUTLINE=3x1``; their slack and hold
+are those after the clock tree. ``place_6`` is the plan as reviewed, and
+``place_7`` to ``place_11`` change the floorplan one step at a time until
+global route leaves no edge over its capacity (`the record of the trial
+<place_6.rst>`_); ``place_7`` and ``place_9`` ran at four threads.

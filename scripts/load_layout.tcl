@@ -16,6 +16,11 @@ foreach corner $corners {
         read_liberty -corner $corner $lib
     }
 }
+# with the clock tree, port delays count from the mean register arrival, as
+# the constraints give them once the tree is built
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)} {
+    set ::clock_tree_built 1
+}
 foreach sdc $::env(CHECK_SDC) {
     read_sdc $sdc
 }
