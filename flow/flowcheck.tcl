@@ -46,7 +46,8 @@ if {[llength $unclocked_pins] || ([string trim $unclocked] ne "" && !$spare_cloc
     lappend faults "$mode: $unclocked"
 }
 
-# macros: fixed, inside the core, on the grid, R0 or MY, apart
+# macros: fixed, inside the core, on the grid, turned only so that their
+# pins stay on a vertical face (R0, MY, MX, R180), apart
 set core [$block getCoreArea]
 set grid [[$block getTech] getManufacturingGrid]
 set boxes {}
@@ -57,7 +58,7 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         lappend faults "$name is [$inst getPlacementStatus]"
     }
-    if {[$inst getOrient] ni {R0 MY}} {
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
         lappend faults "$name is turned [$inst getOrient]"
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
