@@ -234,11 +234,47 @@ With refinement at most six of the eight L0 slots are live (the next CU's
 five blocks and the held winner), and without it the block schedule already
 waits for free slots. A slot that never frees therefore only delays the
 schedule, and the ranked results, their order and their costs do not change.
-That is why two mutants of the sign-off draw, which each keep one L0 slot
-busy for good (slot 2 released only with the winner, and slot 6 never
-released), change no output. The ``slot_leak`` assertion of ``cu_control``
-catches both in RTL simulation, but the mutant check runs without
-assertions.
+The delay shows at the result link once every L0 slot is needed. Without
+refinement the interpolator goes on to CU n+1's blocks while CU n still holds
+its first-phase slots, which it frees two cycles after its last pair is
+ranked. If the evaluation of CU n waits, for example for its original
+blocks, CU n can hold five L0 slots and CU n+1 has the other three. A CU n+1
+with at most three L0 blocks and three L1 blocks is then written in full when
+CU n ends, no prediction write delays its reads, and its first result beat
+follows the last beat of CU n by at most 16 P + 23 cycles, where P is the
+number of its costed pairs and the result link is always ready:
+
+.. list-table:: Cycles from the last beat of CU n to the first beat of CU n+1
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - the end of CU n starts the pair schedule of CU n+1, whose first read
+       is issued in the cycle after the last beat of CU n
+     - 1
+   * - reads of P pairs back to back, the last in cycle 16 P
+     - 16 P - 1
+   * - read issue to the accumulator, and its result register
+     - 8
+   * - ranks settle (``RANK_LATENCY``)
+     - 2
+   * - three winner stages, then the eight refinement positions skipped one
+       a cycle
+     - 10
+   * - end handshake, ranks taken by ``result_out``, first beat
+     - 3
+
+A pair stopped early has fewer reads. The ``ring_regs`` run builds this case
+with CUs 8 and 9 of its stream (CU 9 has three L0 blocks, one L1 block and
+three pairs). It withholds the original blocks of CU 8 until every window
+word is in and 600 more cycles have passed, more than twice the 276 cycles
+that the four blocks of CU 9 take, and checks the bound of 71 cycles. With a
+slot that never frees, CU 9 is one slot short, so its third L0 block and its
+L1 block wait for CU 8 to end, and the beat comes 206 cycles after. The two
+mutants of the sign-off draw of release 2.0 that keep one L0 slot busy for
+good (slot 2 released only with the winner, and slot 6 never released) fail
+this check. The ``slot_leak`` assertion of ``cu_control`` catches both as
+well, but the mutant check runs without assertions.
 
 Two more mutants of control logic change no output either. The CU-end base
 register loaded on every cycle without the start condition holds the same

@@ -272,9 +272,25 @@ def ring_reset():
     return [run]
 
 
+def prediction_blocks(l0, l1, pairwise):
+    lists = [[mv for mv, _ in l0 if model.inside(mv)], [mv for mv, _ in l1 if model.inside(mv)]]
+    averages = None
+    if max(pairwise[2:4]) < len(l0) and max(pairwise[4:6]) < len(l1):
+        averages = (model.pairwise_average(l0, pairwise[2:4]), model.pairwise_average(l1, pairwise[4:6]))
+        if not all(model.inside(mv) for mv in averages):
+            averages = None
+    blocks = []
+    for list_index in range(2):
+        used = lists[list_index] if lists[1 - list_index] else []
+        if averages is not None:
+            used = used + [averages[list_index]]
+        blocks.append(len(set(used)))
+    return blocks
+
+
 def ring_regs():
     random = Random(0x5EED0005)
-    cus = 8
+    cus = 10
     limit = 6000
     width, height = picture_size(cus)
     run = Run("ring_regs", reference_pair(random, width, height), random, cost_limit=limit, control=0)
@@ -310,6 +326,31 @@ def ring_regs():
         l0 = [(mv, rate + offset) for mv, rate in l0]
         pairwise = (pairwise[0] + offset,) + pairwise[1:]
         run.add(position, l0_lines, l1_lines, l0, l1, pairwise, original)
+
+    # The bench withholds the original blocks of the first of these two CUs,
+    # which holds five of the eight L0 slots. The second needs exactly the
+    # other three and one L1 slot, and costs three pairs: its pairwise
+    # descriptor names a second L1 vector that it does not send.
+    shapes = [(4, 4, [5, 5], None), (3, 1, [3, 1], (0, 1, 0, 1))]
+    for n, (count0, count1, blocks, picks) in enumerate(shapes, len(targets)):
+        position = row.position(n)
+        l0_lines, l1_lines = row.words(n)
+        run.apply(l0_lines + l1_lines)
+        while True:
+            truth0 = random_vector(random)
+            truth1 = random_vector(random)
+            l0 = rates(random, distinct_list(random, truth0, count0, 24), 4, 30)
+            l1 = rates(random, distinct_list(random, truth1, count1, 24), 4, 30)
+            pairwise = pairwise_fields(random, (4, 30))
+            if picks is not None:
+                pairwise = pairwise[:2] + picks
+            if prediction_blocks(l0, l1, pairwise) == blocks:
+                break
+        original = run.noisy(run.bi(position, truth0, truth1), 10)
+        run.add(position, l0_lines, l1_lines, l0, l1, pairwise, original)
+
+    outcomes, _ = model.run_stream(run.cand, run.win, run.orig, limit, 0)
+    assert len(outcomes[-1].costs) == 3
     return [run]
 
 

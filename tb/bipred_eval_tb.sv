@@ -17,6 +17,9 @@ module bipred_eval_tb;
   localparam int HOLD_CYCLES = 6000;
   localparam int LIMIT_TRIALS = 12;
   localparam int LIMIT_WRITES = 4;
+  localparam int SLOT_FILL_CU = 8;
+  localparam int SLOT_FILL_HOLD = 600;
+  localparam int SLOT_FILL_PAIRS = 3;
   localparam string REFINE_CASE = "kills";
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -62,6 +65,7 @@ module bipred_eval_tb;
   logic [31:0] seed = 32'd1;
   logic random_idle = 1'b1;
   int cand_open = 0;
+  int orig_open = 0;
 
   // case contents
   logic [31:0] info [11];
@@ -128,7 +132,7 @@ module bipred_eval_tb;
   );
 
   link_source #(.WIDTH(160), .DEPTH(ORIG_DEPTH)) u_orig (
-    .clk(clk), .flush(flush), .active(active), .limit(orig_count), .gap_percent(gap_percent),
+    .clk(clk), .flush(flush), .active(active), .limit(orig_open), .gap_percent(gap_percent),
     .seed(seed ^ 32'h3333), .valid(orig_valid), .ready(orig_ready), .data(orig_data), .sent(orig_sent)
   );
 
@@ -268,6 +272,7 @@ module bipred_eval_tb;
     cand_open = cand_count;
     win_count = int'(info[1]);
     orig_count = int'(info[2]);
+    orig_open = orig_count;
     expect_count = int'(info[3]);
     if (cand_count > CAND_DEPTH || win_count > WIN_DEPTH || orig_count > ORIG_DEPTH || expect_count > EXPECT_DEPTH) begin
       fail($sformatf("case %s exceeds the bench memories: %0d %0d %0d %0d lines", directory,
@@ -1116,6 +1121,35 @@ module bipred_eval_tb;
     result_hold = 1'b0;
   endtask
 
+  // CU 8 of the ring_regs case holds five L0 slots while its original
+  // blocks are withheld, and the four blocks of CU 9 fit in the slots left,
+  // so CU 9 waits for no block after the hold: its first beat follows CU 8's
+  // last by 16 cycles for each of its pairs and 23 for the fixed steps. A
+  // slot that never frees makes one of CU 9's blocks wait for CU 8's end.
+  task automatic slot_fill_step();
+    longint last_beat;
+    longint gap;
+    while (win_sent < win_count) begin
+      @(posedge clk);
+    end
+    repeat (SLOT_FILL_HOLD) @(posedge clk);
+    if (orig_sent != 16 * SLOT_FILL_CU || beats != 3 * SLOT_FILL_CU) begin
+      fail($sformatf("original blocks of CU %0d withheld: expected %0d original blocks and %0d beats taken, seen %0d and %0d",
+                     SLOT_FILL_CU, 16 * SLOT_FILL_CU, 3 * SLOT_FILL_CU, orig_sent, beats));
+    end
+    @(posedge clk);
+    orig_open = orig_count;
+    wait_for_beats(3 * SLOT_FILL_CU + 3);
+    last_beat = cycle;
+    wait_for_beats(3 * SLOT_FILL_CU + 4);
+    gap = cycle - last_beat;
+    $display("slot fill: CU %0d's first beat %0d cycles after CU %0d's last", SLOT_FILL_CU + 1, gap, SLOT_FILL_CU);
+    if (gap > 16 * SLOT_FILL_PAIRS + 23) begin
+      fail($sformatf("slot fill: CU %0d's first beat came %0d cycles after CU %0d's last, expected at most %0d",
+                     SLOT_FILL_CU + 1, gap, SLOT_FILL_CU, 16 * SLOT_FILL_PAIRS + 23));
+    end
+  endtask
+
   // Limit writes across the fetch after a core reset, five idle bytes apart
   // so that each arrives as the transfer of the one before ends. The header
   // is offered 16 to 20 clk cycles after byte 5 of the last write, so the CU
@@ -1241,6 +1275,12 @@ module bipred_eval_tb;
     end
     program_limits();
     repeat (2) @(posedge ring_clk);
+    if (test_name == "ring_regs") begin
+      if (info[9] != SLOT_FILL_CU + 2) begin
+        fail($sformatf("case %s: expected %0d CUs for the slot fill, seen %0d", case_name, SLOT_FILL_CU + 2, info[9]));
+      end
+      orig_open = 16 * SLOT_FILL_CU;
+    end
     start_traffic();
 
     if (test_name == "core_reset") begin
@@ -1249,6 +1289,8 @@ module bipred_eval_tb;
       workload_pending_step();
     end else if (test_name == "ring_reset") begin
       ring_reset_step();
+    end else if (test_name == "ring_regs") begin
+      slot_fill_step();
     end else if (test_name == "backpressure") begin
       backpressure_step(6, 1'b0);
       backpressure_step(expect_count / 2, 1'b1);
