@@ -7,7 +7,7 @@ SYNTH_EXE=${SYNTH_EXE:-gatesyn}
 EQUIV_EXE=${EQUIV_EXE:-eqcheck}
 THREADS=${THREADS:-4}
 BUDGET=${MUTANT_EQUIV_BUDGET:-1200}
-JOBS=${MUTANT_EQUIV_JOBS:-m98 m108 control}
+JOBS=${MUTANT_EQUIV_JOBS:-m30 m98 m108 control}
 : "${SYNTH_LIBS:?SYNTH_LIBS is not set (make mutant_equiv sets it from tools/tools.mk)}"
 : "${SYNTH_DONT_USE:?SYNTH_DONT_USE is not set (make mutant_equiv sets it from tools/tools.mk)}"
 
@@ -180,6 +180,33 @@ EOF
 define_job() {
     local job=$1 dir=$2
     case $job in
+    m30)
+        file=rtl/cu_control.sv
+        expect=equivalent
+        cat > "$dir/old.txt" <<'EOF'
+    if (prep_busy) begin
+      if (prep_step == PREP_SUM) begin
+EOF
+        # the mutant writes the pairwise average into vec_x at the average
+        # step without prep_busy, and the write inside the block gives the
+        # same value under the stricter condition
+        cat > "$dir/new.txt" <<'EOF'
+    if (prep_step == PREP_AVERAGE) begin
+      for (int l = 0; l < 2; l++) begin
+        vec_x[l][4] <= average_x[l];
+      end
+    end
+
+    if (prep_busy) begin
+      if (prep_step == PREP_SUM) begin
+EOF
+        # the prepare counter stands at the average step only while busy
+        cat > "$dir/lines.txt" <<'EOF'
+word Kpb = A{u_cu_control.prep_busy}
+word Kps = A{u_cu_control.prep_step}
+inv Kpb | (Kps != 4'd1)
+EOF
+        ;;
     m98)
         file=rtl/cu_control.sv
         expect=equivalent
@@ -439,14 +466,14 @@ EOF
     fi
 done
 
-for job in m98 m108 control; do
+for job in m30 m98 m108 control; do
     case " $JOBS " in
         *" $job "*) ;;
         *) echo "FAIL: job $job was not run" | tee -a "$summary"; status=1 ;;
     esac
 done
 if [ $status -eq 0 ]; then
-    echo "PASS: mutants 98 and 108 are equivalent to the RTL, and the control mutant differs" | tee -a "$summary"
+    echo "PASS: mutants 30, 98 and 108 are equivalent to the RTL, and the control mutant differs" | tee -a "$summary"
 else
     echo "FAIL: see $summary" | tee -a "$summary"
 fi
