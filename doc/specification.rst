@@ -276,17 +276,27 @@ good (slot 2 released only with the winner, and slot 6 never released) fail
 this check. The ``slot_leak`` assertion of ``cu_control`` catches both as
 well, but the mutant check runs without assertions.
 
-Two more mutants of control logic change no output either. The CU-end base
-register loaded on every cycle without the start condition holds the same
-winner whenever ``result_out`` takes it, because the winner changes only in
-the first phase and the CU end starts at least three cycles later. A tag
-counter that runs 0, 1, 0, 1 instead of 0 to 3 serves as well, because a kill
-can only name the pair being issued or the one before it: the pair between
-must issue for at least eight cycles before a kill can cut it short, and by
-then the older pair's blocks and table entries are no longer read. The
-first is proved on the control core with the inputs free (``make
-mutant_equiv``, runs/mutant_equiv_1.rst); the second gave the equivalence
-checker no answer and rests on this reasoning.
+Three more mutants of the draw of release 2.0 change no output. The pairwise
+average written into the vector table at the average step without the
+prepare flag (``prep_busy``) is written as before, because the prepare
+counter stands at the average step only while the flag is set: it counts
+only then, is loaded with 0 as the flag is set, and stops at 14 as the flag
+clears. The CU-end base register loaded in every cycle without the start
+condition holds the same winner whenever ``result_out`` takes it, because
+the winner changes only in the first phase and the CU end starts at least
+three cycles later. A tag counter that runs 0, 1, 0, 1 instead of 0 to 3
+serves as well, because no tag is ever compared with, or reads the table row
+of, a tag two pairs apart. A block issued in cycle t reaches the accumulator
+in cycle t + 7, and its kill reaches ``pair_issue`` in cycle t + 8. If pair
+m - 1 issues its first block in cycle t0, pair m issues no block before
+cycle t0 + 9. The last block of pair m - 2, issued by cycle t0 - 1, has been
+accumulated, with its table row read, by cycle t0 + 6, and its kill has met
+the issue registers of pair m - 1 by cycle t0 + 7. A hold of the issue for
+a prediction write only delays the issue. The CU-end base mutant is proved
+on the control core with the inputs free (job m98 of ``make mutant_equiv``,
+runs/mutants_2.rst). The other two gave the equivalence checker no answer
+(jobs m30 and m108, runs/mutants_2.rst and runs/mutant_equiv_1.rst) and rest
+on this reasoning.
 
 Each memory wrapper clocks its macro through a clock gate whose enable is the
 chip enable, so the macro sees an edge only in a cycle that reads or writes
