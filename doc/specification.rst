@@ -234,23 +234,69 @@ With refinement at most six of the eight L0 slots are live (the next CU's
 five blocks and the held winner), and without it the block schedule already
 waits for free slots. A slot that never frees therefore only delays the
 schedule, and the ranked results, their order and their costs do not change.
-That is why two mutants of the sign-off draw, which each keep one L0 slot
-busy for good (slot 2 released only with the winner, and slot 6 never
-released), change no output. The ``slot_leak`` assertion of ``cu_control``
-catches both in RTL simulation, but the mutant check runs without
-assertions.
+The delay shows at the result link once every L0 slot is needed. Without
+refinement the interpolator goes on to CU n+1's blocks while CU n still holds
+its first-phase slots, which it frees two cycles after its last pair is
+ranked. If the evaluation of CU n waits, for example for its original
+blocks, CU n can hold five L0 slots and CU n+1 has the other three. A CU n+1
+with at most three L0 blocks and three L1 blocks is then written in full when
+CU n ends, no prediction write delays its reads, and its first result beat
+follows the last beat of CU n by at most 16 P + 23 cycles, where P is the
+number of its costed pairs and the result link is always ready:
 
-Two more mutants of control logic change no output either. The CU-end base
-register loaded on every cycle without the start condition holds the same
-winner whenever ``result_out`` takes it, because the winner changes only in
-the first phase and the CU end starts at least three cycles later. A tag
-counter that runs 0, 1, 0, 1 instead of 0 to 3 serves as well, because a kill
-can only name the pair being issued or the one before it: the pair between
-must issue for at least eight cycles before a kill can cut it short, and by
-then the older pair's blocks and table entries are no longer read. The
-first is proved on the control core with the inputs free (``make
-mutant_equiv``, runs/mutant_equiv_1.rst); the second gave the equivalence
-checker no answer and rests on this reasoning.
+.. list-table:: Cycles from the last beat of CU n to the first beat of CU n+1
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - the end of CU n starts the pair schedule of CU n+1, whose first read
+       is issued in the cycle after the last beat of CU n
+     - 1
+   * - reads of P pairs back to back, the last in cycle 16 P
+     - 16 P - 1
+   * - read issue to the accumulator, and its result register
+     - 8
+   * - ranks settle (``RANK_LATENCY``)
+     - 2
+   * - three winner stages, then the eight refinement positions skipped one
+       a cycle
+     - 10
+   * - end handshake, ranks taken by ``result_out``, first beat
+     - 3
+
+A pair stopped early has fewer reads. The ``ring_regs`` run builds this case
+with CUs 8 and 9 of its stream (CU 9 has three L0 blocks, one L1 block and
+three pairs). It withholds the original blocks of CU 8 until every window
+word is in and 600 more cycles have passed, more than twice the 276 cycles
+that the four blocks of CU 9 take, and checks the bound of 71 cycles. With a
+slot that never frees, CU 9 is one slot short, so its third L0 block and its
+L1 block wait for CU 8 to end, and the beat comes 206 cycles after. The two
+mutants of the sign-off draw of release 2.0 that keep one L0 slot busy for
+good (slot 2 released only with the winner, and slot 6 never released) fail
+this check. The ``slot_leak`` assertion of ``cu_control`` catches both as
+well, but the mutant check runs without assertions.
+
+Three more mutants of the draw of release 2.0 change no output. The pairwise
+average written into the vector table at the average step without the
+prepare flag (``prep_busy``) is written as before, because the prepare
+counter stands at the average step only while the flag is set: it counts
+only then, is loaded with 0 as the flag is set, and stops at 14 as the flag
+clears. The CU-end base register loaded in every cycle without the start
+condition holds the same winner whenever ``result_out`` takes it, because
+the winner changes only in the first phase and the CU end starts at least
+three cycles later. A tag counter that runs 0, 1, 0, 1 instead of 0 to 3
+serves as well, because no tag is ever compared with, or reads the table row
+of, a tag two pairs apart. A block issued in cycle t reaches the accumulator
+in cycle t + 7, and its kill reaches ``pair_issue`` in cycle t + 8. If pair
+m - 1 issues its first block in cycle t0, pair m issues no block before
+cycle t0 + 9. The last block of pair m - 2, issued by cycle t0 - 1, has been
+accumulated, with its table row read, by cycle t0 + 6, and its kill has met
+the issue registers of pair m - 1 by cycle t0 + 7. A hold of the issue for
+a prediction write only delays the issue. The CU-end base mutant is proved
+on the control core with the inputs free (job m98 of ``make mutant_equiv``,
+runs/mutants_2.rst). The other two gave the equivalence checker no answer
+(jobs m30 and m108, runs/mutants_2.rst and runs/mutant_equiv_1.rst) and rest
+on this reasoning.
 
 Each memory wrapper clocks its macro through a clock gate whose enable is the
 chip enable, so the macro sees an edge only in a cycle that reads or writes
