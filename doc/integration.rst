@@ -890,38 +890,37 @@ Scan enable
      - slack
    * - scan flops of ``clk``
      - 8,146
-     - 3,304.8 ps
-     - 4,777.6 ps
-     - 1,472.8 ps
+     - 3,637.7 ps
+     - 5,071.5 ps
+     - 1,433.8 ps
    * - clock gates of ``clk``
      - 29
-     - 3,304.8 ps
-     - 4,766.4 ps
-     - 1,461.6 ps
+     - 3,638.0 ps
+     - 4,924.1 ps
+     - 1,286.2 ps
    * - scan flops of ``ring_clk``
      - 324
-     - 2,840.5 ps
-     - 4,807.1 ps
-     - 1,966.5 ps
+     - 3,173.7 ps
+     - 4,992.4 ps
+     - 1,818.7 ps
    * - clock gate of ``ring_clk``
      - 1
-     - 2,440.4 ps
-     - 4,783.8 ps
-     - 2,343.4 ps
+     - 2,773.6 ps
+     - 4,789.8 ps
+     - 2,016.3 ps
 
-Source: ``make scan_enable_report OUTLINE=5x1
+Source: ``make scan_enable_report OUTLINE=5x1 CLOCK_TREE=1
 CHECK_DEF=build/5x1/final/bipred_eval.def
 CHECK_SPEF=build/5x1/final/bipred_eval.spef``,
-build/5x1/checks/scan_enable_report.log. The report times ideal
-clocks, so its arrivals count from the ``clk`` edge at its source and its
-required times from the ideal capture edge.
+build/5x1/checks/scan_enable_report.log. With ``CLOCK_TREE=1`` the report
+times the propagated clock trees and counts the port's delay from the mean
+register arrival, as sign-off does.
 
-Sign-off's shift timing, with the clock trees propagated, gives ``scan_en``
-a worst setup slack of 1,297.1 ps at SS (see "Port slacks"), at the same
-end as the report, the clock gate of ``u_orig``. It is 164.5 ps below the
-report's, because that gate clocks on the early memory branch. A top that
-delivers ``scan_en`` up to 1,297 ps after its 2,000 ps budget therefore
-still meets the shift period at SS.
+Sign-off's shift timing gives ``scan_en`` a worst setup slack of 1,297.1 ps
+at SS (see "Port slacks"), at the same end as the report, the clock gate of
+``u_orig``, which clocks on the early memory branch. A top that delivers
+``scan_en`` up to 1,286 ps after its 2,000 ps budget therefore still meets
+the shift period at SS.
 
 Hand-off view comparison
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1016,12 +1015,20 @@ hold at FF), so it lies above the block's worst slacks.
 -----------------------------
 
 The 3:1 outline is sign-off level ``bipred_eval_3x1`` (limits
-signoff/bipred_eval_3x1.limits.toml). Its layout does not exist yet, so this
-section holds only what its plan fixes (*bipred_eval specification*,
-section "Release 2.1: the 3:1 derivative"). ``make final OUTLINE=3x1`` will
-build it into build/3x1/final.
+signoff/bipred_eval_3x1.limits.toml), and its layout is run ``route_12``
+(runs/route_12.rst), with the floorplan of *bipred_eval specification*,
+section "Release 2.1: the 3:1 derivative". ``make final OUTLINE=3x1`` builds
+it into build/3x1/final, and its final DEF has sha256 53b0993e... Every figure
+of this section comes from ``route_12``'s final DEF, netlist, SPEF and chain
+report, from its recorded sign-off, or from its records, as each table's
+source line says. The ports, their functions and budgets, the supplies'
+form, the clocks, resets, ring and scan rules are those of the sections
+above.
 
-.. list-table:: Outline, plan flow/plan_3x1.toml
+Outline
+~~~~~~~
+
+.. list-table:: Outline, run ``route_12``
    :header-rows: 1
 
    * - item
@@ -1031,29 +1038,34 @@ build it into build/3x1/final.
    * - core
      - 339.876 x 110.43 um, from (2.16, 2.16) to (342.036, 112.59) um
    * - rows
-     - 409 rows of 0.27 um, 6,294 sites of 0.054 um across the core
+     - 409 rows of 0.27 um, 6,294 sites of 0.054 um across the core, split
+       at the macros
 
+Source: the DIEAREA and ROW statements of build/3x1/final/bipred_eval.def.
 flow/outline_3x1.json holds the outline, and scripts/check_outline.py holds
 the floorplan and the final DEF to it.
 
-.. list-table:: Signal pins by interface, plan flow/plan_3x1.toml
+Pins
+~~~~
+
+.. list-table:: Signal pins by interface, run ``route_12``
    :header-rows: 1
 
    * - interface
      - edge
      - layer
      - pins
-     - stretch along the edge (um)
+     - position along the edge (um)
    * - window writes
      - north
      - M5
      - 132
-     - x 59.8 to 116.9
+     - x 57.9 to 115.0
    * - candidate descriptors
      - north
      - M5
      - 66
-     - x 139.6 to 189.1
+     - x 136.0 to 185.6
    * - original blocks
      - north
      - M5
@@ -1063,17 +1075,327 @@ the floorplan and the final DEF to it.
      - south
      - M5
      - 66
-     - x 235.5 to 242.2
-   * - clocks, resets, ring, scan
+     - x 233.6 to 240.3
+   * - clocks
      - west
      - M4
-     - 53
-     - y 11.3 to 103.5, ``clk`` at y 45.4
+     - 2
+     - y 45.4 (``clk``), 23.3 (``ring_clk``)
+   * - resets
+     - west
+     - M4
+     - 2
+     - y 100.5 (``rst_n``), 16.5 (``ring_rst_n``)
+   * - register ring
+     - west
+     - M4
+     - 16
+     - y 16.2 to 21.2
+   * - scan
+     - west
+     - M4
+     - 33
+     - y 11.3 to 103.5
 
-Each interface keeps the pins, layers, shapes, spacing and order of the
-5:1 outline and is moved whole along its edge. The west edge's pins move
-9.0 um north, to the middle of the taller edge. The east edge carries no
-pin. The measured figures of this outline (pins and supply shapes from the
-DEF, clock insertion delay, clock arrivals, port slacks, power and IR drop,
-scan chains, ``scan_en`` and the hand-off views) follow with its release
-layout, in tables like those of the 5:1 outline.
+Source: the PINS section of build/3x1/final/bipred_eval.def, which holds
+479 signal pins and two supply pins: 360 on M5 on the north edge, 66 on M5
+on the south edge and 53 on M4 on the west edge. Each interface keeps the
+layers, shapes, spacing and order along its edge of the 5:1 outline and is
+moved whole along its edge (flow/floorplan.py writes the table into
+build/3x1/flow/floorplan/pin_table.txt). Sign-off's ``frozen`` check holds
+the ports and the order along each edge to the 5:1 layout. The east edge
+carries no pin.
+
+Supply pins
+~~~~~~~~~~~
+
+.. list-table:: Supply pin shapes, run ``route_12``
+   :header-rows: 1
+
+   * - net
+     - layer
+     - shapes
+     - extent
+     - centres (um)
+   * - ``VDD``
+     - M9, vertical
+     - 16
+     - y 2.151 to 112.599 um
+     - x = 8.76 + 21.6 n, n = 0 to 15
+   * - ``VSS``
+     - M9, vertical
+     - 16
+     - y 2.151 to 112.599 um
+     - x = 6.16 + 21.6 n, n = 0 to 15
+   * - ``VDD``
+     - M8, horizontal
+     - 5
+     - x 2.16 to 342.036 um
+     - y = 8.76 + 21.6 n, n = 0 to 4
+   * - ``VSS``
+     - M8, horizontal
+     - 5
+     - x 2.16 to 342.036 um
+     - y = 6.16 + 21.6 n, n = 0 to 4
+
+Source: the ``VDD`` and ``VSS`` pins in the PINS section of
+build/3x1/final/bipred_eval.def. The parent supplies the 16 M9 shapes of
+each net.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Insertion delay and skew, run ``route_12``
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - clock pins
+     - count
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - skew (ps)
+   * - ``clk``
+     - SS
+     - registers
+     - 8,146
+     - 322.0
+     - 336.1
+     - 341.3
+     - 19.3
+   * - ``clk``
+     - SS
+     - macros
+     - 9
+     - 205.7
+     - 221.7
+     - 236.4
+     - 30.7
+   * - ``ring_clk``
+     - SS
+     - registers
+     - 324
+     - 229.6
+     - 231.1
+     - 233.7
+     - 4.1
+   * - ``clk``
+     - FF
+     - registers
+     - 8,146
+     - 189.8
+     - 203.4
+     - 209.5
+     - 19.7
+   * - ``clk``
+     - FF
+     - macros
+     - 9
+     - 113.7
+     - 126.6
+     - 138.9
+     - 25.3
+   * - ``ring_clk``
+     - FF
+     - registers
+     - 324
+     - 131.6
+     - 134.2
+     - 136.9
+     - 5.2
+
+Source: ``make clock_report OUTLINE=3x1
+CHECK_DEF=build/3x1/final/bipred_eval.def
+CHECK_SPEF=build/3x1/final/bipred_eval.spef``, build/3x1/checks/clock_report_ss.log
+and clock_report_ff.log. At FF the memories clock 64.5 to 89.7 ps ahead of
+the registers' mean, 76.8 ps on average.
+
+Clock arrivals at sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Mean register clock arrival, recorded sign-off of ``route_12``
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 338.2
+     - 253.7
+     - 205.9
+   * - ``ring_clk``
+     - 230.3
+     - 168.8
+     - 134.1
+
+Source: the clocks check of ``signoff run signoff/bipred_eval_3x1.toml
+--record -j 8`` (runs/route_12.rst), the same in both modes. The same check
+gives a register clock skew of 20.6 ps and a clock slew of at most 23.4 ps
+at TT, and puts every port register within 14.9 ps of its clock's mean
+arrival. The top should take these means as the block's clock latency.
+
+Port slacks
+~~~~~~~~~~~
+
+.. list-table:: Worst port slack in func, recorded sign-off of ``route_12``
+   :header-rows: 1
+
+   * - ports
+     - input setup, SS
+     - input hold, FF
+     - output setup, SS
+     - output hold, FF
+   * - north links
+     - 56.6 ps (``win_valid``)
+     - 10.2 ps (``orig_data[103]``)
+     - 188.8 ps (``orig_ready``)
+     - 48.2 ps (``cand_ready``)
+   * - ``res_*``
+     - 64.5 ps (``res_ready``)
+     - 16.1 ps (``res_ready``)
+     - 138.1 ps (``res_data[44]``)
+     - 53.9 ps (``res_data[54]``)
+   * - ring
+     - 5,232.3 ps (``ring_in[6]``)
+     - 20.3 ps (``ring_in[6]``)
+     - 5,463.6 ps (``ring_out[5]``)
+     - 74.2 ps (``ring_out[7]``)
+   * - scan
+     - 167.4 ps (``scan_in[8]``)
+     - 10.7 ps (``scan_in[3]``)
+     - 173.4 ps (``scan_out[11]``)
+     - 48.0 ps (``scan_out[0]``)
+
+Source: ``python3 scripts/port_slacks.py build/signoff/bipred_eval_3x1``
+on the recorded run's folder.
+
+.. list-table:: Worst port slack in shift, recorded sign-off of ``route_12``
+   :header-rows: 1
+
+   * - ports
+     - input setup, SS
+     - input hold, FF
+     - output setup, SS
+     - output hold, FF
+   * - north links
+     - 2,498.6 ps (``win_valid``)
+     - 10.2 ps (``orig_data[103]``)
+     - 2,630.8 ps (``orig_ready``)
+     - 48.2 ps (``cand_ready``)
+   * - ``res_*``
+     - 2,556.5 ps (``res_ready``)
+     - 16.1 ps (``res_ready``)
+     - 2,630.1 ps (``res_data[44]``)
+     - 53.9 ps (``res_data[54]``)
+   * - ring
+     - 2,382.3 ps (``ring_in[6]``)
+     - 20.3 ps (``ring_in[6]``)
+     - 2,613.6 ps (``ring_out[5]``)
+     - 74.2 ps (``ring_out[7]``)
+   * - scan
+     - 2,064.3 ps (``scan_en``)
+     - 10.7 ps (``scan_in[3]``)
+     - 2,615.4 ps (``scan_out[11]``)
+     - 48.0 ps (``scan_out[0]``)
+
+Source: ``python3 scripts/port_slacks.py build/signoff/bipred_eval_3x1
+--mode shift``. The resets meet their bound at SS with 683.4 ps to spare in
+func (``rst_n``, 833 ps) and 850.4 ps in shift (1,000 ps), as the run's
+timing/func/SS/sta.tsv and timing/shift/SS/sta.tsv give them.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Power and static IR drop at TT, recorded sign-off of ``route_12``
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - ``route_12``
+   * - static IR drop on ``VDD``
+     - 3% (21 mV)
+     - 2.17% (15.2 mV)
+   * - static IR drop on ``VSS``
+     - 3% (21 mV)
+     - 2.06% (14.4 mV)
+   * - power over the workload run
+     -
+     - 62.23 mW
+   * - of which memories, from their views and assumed
+     -
+     - 42.21 mW
+   * - of which standard cells
+     -
+     - 20.02 mW
+   * - supply current
+     -
+     - 88.9 mA
+
+Source: the recorded sign-off of ``route_12`` (runs/route_12.rst). The
+memories' 42.21 mW include the 31 mW assumed in the limits.
+
+Scan chains
+~~~~~~~~~~~
+
+.. list-table:: Scan chain lengths, run ``route_12``
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 13
+     - ``clk``
+     - 543
+     - inverted
+   * - 14
+     - ``clk``
+     - 544
+     - true
+   * - 15
+     - ``ring_clk``
+     - 324
+     - true
+
+Source: build/3x1/final/scan_chains.txt (``python3 scripts/scan_lengths.py
+build/3x1/final/scan_chains.txt``). The chains hold 8,470 flops in the order
+of the derivative's own placement, which the chain report gives.
+
+Scan enable
+~~~~~~~~~~~
+
+.. list-table:: ``scan_en`` at the scan enables in shift at SS, run ``route_12``
+   :header-rows: 1
+
+   * - scan enables
+     - pins
+     - worst arrival
+     - required
+     - slack
+   * - scan flops of ``clk``
+     - 8,146
+     - 2,890.4 ps
+     - 5,098.2 ps
+     - 2,207.8 ps
+   * - clock gates of ``clk``
+     - 29
+     - 2,926.5 ps
+     - 4,971.4 ps
+     - 2,044.9 ps
+   * - scan flops of ``ring_clk``
+     - 324
+     - 2,667.3 ps
+     - 4,992.9 ps
+     - 2,325.7 ps
+   * - clock gate of ``ring_clk``
+     - 1
+     - 2,630.5 ps
+     - 4,820.4 ps
+     - 2,189.9 ps
+
+Source: ``make scan_enable_report OUTLINE=3x1 CLOCK_TREE=1
+CHECK_DEF=build/3x1/final/bipred_eval.def
+CHECK_SPEF=build/3x1/final/bipred_eval.spef``. Sign-off gives 2,064.3 ps
+(see "Port slacks").

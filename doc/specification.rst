@@ -1684,3 +1684,53 @@ window row and a prediction column. The core is 64 um shorter and 18 um taller t
 
 Vt use is release 2.0's: LVT from synthesis, SLVT only by repair, at most
 32% of the cells.
+
+Results of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's layout is run ``route_12`` (runs/route_12.rst), the
+floorplan above routed with release 2.0's flow and settings. Its recorded
+sign-off passed, with ``frozen`` holding the ports and the order of the pins
+to release 2.0's layout, and against release 2.0's layout it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0, 5:1 (``route_11``)
+     - derivative, 3:1 (``route_12``)
+   * - setup at SS, func; E7 loop at SS
+     - +54.0 ps; +63.6 ps
+     - +47.9 ps; +101.2 ps
+   * - hold at FF
+     - +5.85 ps
+     - +8.2 ps
+   * - SLVT share of the block, of the E7 loop
+     - 21.6%, 16.4%
+     - 21.8%, 14.6%
+   * - power at TT on the workload; energy per CU (1,320 cycles)
+     - 61.89 mW; 68.0 nJ
+     - 62.23 mW; 68.4 nJ
+   * - static IR drop, VDD / VSS
+     - 2.09% / 1.50%
+     - 2.17% / 2.06%
+   * - wire length
+     - 422,208 um
+     - 424,063 um
+   * - kill register to the farthest prediction and original issue
+       registers (Manhattan)
+     - 200.1 um; 242.8 um
+     - 45.4 um; 85.8 um
+   * - longest prediction read net; longest operand net
+     - 17.9 um; 86.6 um
+     - 89.9 um; 72.8 um
+   * - placed cells, registers
+     - 47,870, 8,470
+     - 48,313, 8,470
+
+The distances come from scripts/wire_report.py on both final DEFs, by the
+same rule; the 187 and 230 um quoted in section "Timing budget" for release
+2.0 were measured to a subset of the issue registers. The derivative's kill
+is short because ``cost_accumulate`` stands in the evaluator band beside the
+issue registers. Its read nets are longer, because the upper macros' read
+pins lie at the north edge, and the read paths keep their slack at SS.

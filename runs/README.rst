@@ -46,6 +46,7 @@ place_3                        timing repair  +31.2     0         +28.6      0.0
 `place_9 <place_6.rst>`_       global route   +45.0     0         +10.0      14        --   37,533 (--)
 `place_10 <place_6.rst>`_      global route   +46.2     0         +10.0      1         --   37,533 (--)
 `place_11 <place_6.rst>`_      global route   +38.8     0         +10.0      0         --   37,533 (--)
+`route_12 <route_12.rst>`_     sign-off       +47.9     0         +8.2       0         0    37,533 (7,413)
 =============================  =============  ========  ========  =========  ========  ===  ==============
 
 ``place_3`` is ``place_2``'s flow on later RTL, and decided nothing, so it
@@ -123,3 +124,5 @@ are those after the clock tree. ``place_6`` is the plan as reviewed, and
 ``place_7`` to ``place_11`` change the floorplan one step at a time until
 global route leaves no edge over its capacity (`the record of the trial
 <place_6.rst>`_); ``place_7`` and ``place_9`` ran at four threads.
+``route_12`` is ``place_11`` routed, the derivative's layout, and its
+recorded sign-off passed (`the record of route_12 <route_12.rst>`_).

@@ -13,3 +13,17 @@ bipred_eval,setup_slack_ns,0.05404
 bipred_eval,synth_cells,43254
 bipred_eval,timed_endpoints,46072
 bipred_eval,wire_length_um,422208
+bipred_eval_3x1,bench_cycles_per_cu,1320
+bipred_eval_3x1,cell_area_um2,7413.13
+bipred_eval_3x1,core_area_um2,37532.5
+bipred_eval_3x1,die_area_um2,39496.5
+bipred_eval_3x1,excepted_endpoints,900
+bipred_eval_3x1,exceptions,13
+bipred_eval_3x1,hold_slack_ns,0.008197
+bipred_eval_3x1,max_delays_ns,1.833
+bipred_eval_3x1,period_ns,0.833
+bipred_eval_3x1,power_mw,62.2297
+bipred_eval_3x1,setup_slack_ns,0.047864
+bipred_eval_3x1,synth_cells,43254
+bipred_eval_3x1,timed_endpoints,46072
+bipred_eval_3x1,wire_length_um,424063
