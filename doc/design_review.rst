@@ -712,3 +712,12 @@ passes on the design as it stands.
        be about 65% full with all its planned contents.
      - None needed.
      - the derivative's trial placement (density by band)
+
+For the derivative the second reader found no fault in the pin counts and
+pitch per edge (360 north pins on M5, 66 south, 53 west, all on their
+tracks and in release 2.0's order), the tracks across the evaluator band
+(about 2,020 vertical tracks for about 770 bus wires) and between the
+stacked macros, the kill wire, the short rows and the area bar. Port skew
+and static IR drop needed a layout run: on ``route_12`` the port registers
+lie within 14.9 ps of the mean arrival and the drop is 2.17% on ``VDD`` and
+2.06% on ``VSS`` (runs/route_12.rst).

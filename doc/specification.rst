@@ -1608,11 +1608,12 @@ intake, between the original's capture and the evaluator band, and the E7
 loop (``cost_accumulate``, ``rank_three``), ``pair_issue`` and the issue
 registers at the evaluator band's west side, near the column's middle. No
 placement region holds them there: a region keeps every other cell out,
-the hold and repair buffers at the macro pins among them. The kill register
-then stands within about 50 um of the five read issue registers, against 187
-and 230 um in release 2.0's layout (section "Timing budget"), and the
-operand buses to ``bi_average`` run through the rows between ``u_pred_2`` and
-``u_pred_3`` and over that column on M6 and M7.
+the hold and repair buffers at the macro pins among them. On the layout
+``route_12`` the kill register stands 45 um at most from the prediction
+issue registers and 86 um from the original's, against 200 and 243 um on
+release 2.0's layout by the same measure (section "Results of the
+derivative"), and the operand buses to ``bi_average`` run through the rows
+between ``u_pred_2`` and ``u_pred_3`` and over that column on M6 and M7.
 
 Pins
 ~~~~
