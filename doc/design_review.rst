@@ -33,14 +33,14 @@ routed layout of ``place_5`` (``route_8``), compared the old and new tap
 filter in 400,000 cycles of simulation against a direct 8-tap model, and
 read the Liberty tables.
 The derivative of release 2.1 (the 3:1 outline) was reviewed twice before
-its first layout run. A reader of the plan's section on the derivative
-checked its budgets (D1 to D3). A second reader with no part in the plan had
-the requirements, the specification and the derivative's floorplan (its
-plan file and the floorplan script's output) and worked pins per edge, the
-stacked macros' pin faces and tracks, the kill and operand buses at SS, the
-clock spine and port skew, the straps and IR drop, and utilization by band
-through it, with release 2.0's routed layout for measured figures (D4 to
-D10).
+its first layout run. The review of the plan's section on the derivative
+checked its budgets (D1 to D3). The review of its floorplan, made with no
+part in the plan and with the requirements, the specification and the
+floorplan (the plan file and the floorplan script's output) in hand, worked
+pins per edge, the stacked macros' pin faces and tracks, the kill and
+operand buses at SS, the clock spine and port skew, the straps and IR drop,
+and utilization by band through it, with release 2.0's routed layout for
+measured figures (D4 to D10).
 Bench runs are named by their plusargs (``test=NAME``) and are defined
 in tb/ and design.json. Every test and run named below has been run and
 passes on the design as it stands.
@@ -651,10 +651,11 @@ passes on the design as it stands.
        (y 2.160 um) lies half a track off M4's tracks (0.012 um plus
        multiples of 0.048 um): ``u_pred_1``'s ``rd_out[0]`` at y 48.900 um,
        521 pins of ``u_pred_1`` and 521 of ``u_pred_3``.
-     - flow/floorplan.py moves a macro whose pins miss the tracks up by half
-       a track (``u_pred_1`` and ``u_pred_3`` at y 2.184 um) and stops if any
-       pin still misses. Before the move it stopped on the plan with
-       "u_pred_1: 521 pins off the M4 tracks, first rd_out[0] at y 48.900".
+     - flow/floorplan.py moves a macro whose pins miss the tracks half a
+       track away from its edge and stops if any pin still misses. Before the
+       move it stopped on the plan with "u_pred_1: 521 pins off the M4
+       tracks, first rd_out[0] at y 48.900". In the final floorplan the
+       upper macros are upside down and stand at y 65.736 um.
      - flow/floorplan.py in every ``make floorplan``; the derivative's
        detailed route and sign-off ``drc``
    * - D5
@@ -663,9 +664,10 @@ passes on the design as it stands.
        macros and the two lower prediction macros on one branch, with clock
        pins from (29.2, 85.7) to (254.9, 2.3) um, and give the two macros of
        one operand mux different branches.
-     - Branches by the row of the memories' clock pins: windows, upper
-       prediction macros with ``u_orig``, lower prediction macros. Release
-       2.0's grouping is the same under either rule.
+     - Branches by the row of the memories' clock pins, four in the final
+       floorplan: windows (y 89.9 um), lower prediction macros (48.8 um),
+       upper ones (65.9 um) and ``u_orig`` (112.4 um). Release 2.0's grouping
+       is the same under either rule.
      - the derivative's tree and sign-off ``slack`` (hold at the memory
        inputs at FF) and ``clocks``
    * - D6
@@ -692,12 +694,13 @@ passes on the design as it stands.
        their bands, which no region holds; in release 2.0's layout
        ``cost_accumulate`` stood at x 176 to 185 um and ``bi_average`` at
        x 311 to 362 um, against a band at x 265 to 276 um.
-     - The specification states the distances as planned and has the trial
-       measure them.
-     - the derivative's trial record (unit places, kill and operand nets)
+     - The specification gives the distances as measured on ``route_12``
+       (section "Results of the derivative").
+     - ``python3 scripts/wire_report.py`` on ``route_12``'s final DEF
+       (runs/route_12.rst)
    * - D9
      - note
-     - A start at 54.0% needs a core of at least 37,879 um2 and, at 3:1, a
+     - A start at 54.0% needs a core of about 37,880 um2 and, at 3:1, a
        die of about 39,830 um2, over the bar, so the derivative cannot start
        at release 2.0's planned 54%.
      - The specification states that the area bar sets the start (54.5%
@@ -713,7 +716,7 @@ passes on the design as it stands.
      - None needed.
      - the derivative's trial placement (density by band)
 
-For the derivative the second reader found no fault in the pin counts and
+For the derivative the review of the floorplan found no fault in the pin counts and
 pitch per edge (360 north pins on M5, 66 south, 53 west, all on their
 tracks and in release 2.0's order), the tracks across the evaluator band
 (about 2,020 vertical tracks for about 770 bus wires) and between the

@@ -26,7 +26,7 @@ macros and pins, and every figure measured on a layout.
    * - 3:1
      - ``bipred_eval_3x1`` (signoff/bipred_eval_3x1.toml)
      - 344.196 x 114.75 um
-     - not yet laid out
+     - run ``route_12``, the derivative's layout
 
 The sections up to "Estimates" hold for both outlines. The figures of each
 outline are in a section of its own, and each figure names the run that it
@@ -1234,7 +1234,8 @@ Source: the clocks check of ``signoff run signoff/bipred_eval_3x1.toml
 --record -j 8`` (runs/route_12.rst), the same in both modes. The same check
 gives a register clock skew of 20.6 ps and a clock slew of at most 23.4 ps
 at TT, and puts every port register within 14.9 ps of its clock's mean
-arrival. The top should take these means as the block's clock latency.
+arrival (in shift; 8.5 ps in func). The top should take these means as the
+block's clock latency.
 
 Port slacks
 ~~~~~~~~~~~

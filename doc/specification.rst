@@ -1523,7 +1523,7 @@ release 2.0's (37,532.5 against 37,332.9 um2) and the die 0.5 um2 smaller.
 The netlist's cells, taps and macros take an estimated 54.5% of the core,
 against 54.8% in release 2.0's (flow/floorplan.py, with the scan flops
 swapped and the taps estimated; the trial measures it on the floorplan). A
-start at 54.0% would need a core of 37,879 um2 and, at 3:1, a die of about
+start at 54.0% would need a core of about 37,880 um2 and, at 3:1, a die of about
 39,830 um2, over the bar, so the area bar sets the derivative's start.
 flow/outline_3x1.json holds the outline, and scripts/check_outline.py holds
 the floorplan and the final DEF to it.
@@ -1540,10 +1540,11 @@ reads, horizontal filters, vertical filters and packing, prediction macros
 and evaluator, original intake. The logic bands share what the macros and
 channels leave, in proportion to their nominal widths, and the original
 intake keeps its least width. The evaluator band replaces release 2.0's
-evaluator band and both prediction channels (11.5 + 2 x 10 um) and carries
+evaluator band and both prediction channels (11.7 + 2 x 10 um) and carries
 the four 256-bit read buses and the write bus along the columns' faces, so
 its nominal width is 40 um, and the interpolation band's is 40 um rather
-than release 2.0's 44 um, which its 25% density in the trial allows. Macros
+than release 2.0's 44 um, which its density of 25 to 28% in the trial
+allows. Macros
 are snapped to a 0.432 um grid in x, which takes up to one step from a band,
 so the original intake is 20.3 um wide in both outlines, still two 10 um
 channels. The floorplan below is the one that the trial confirmed or changed
@@ -1599,16 +1600,17 @@ of those rows, where the read buses met the traffic through them.
 Orientations R180 and MX keep the M4 pins on a vertical face like R0 and MY.
 In its own frame a macro's pins lie half a track off the M4 tracks, so an
 upside-down macro at the core's edge would have every pin between two
-tracks. The upper macros therefore stand 0.024 um below the core's north
-edge. flow/floorplan.py moves any macro whose pins miss the M4 tracks half
+tracks. The upper macros therefore stand half a track (0.024 um) lower
+than an upright macro would, at y 65.736 um. flow/floorplan.py moves any macro whose pins miss the M4 tracks half
 a track away from its edge, and stops if they still miss.
 
-The trial placement keeps ``bi_average`` and ``satd_4x4`` by the original
-intake, between the original's capture and the evaluator band, and the E7
-loop (``cost_accumulate``, ``rank_three``), ``pair_issue`` and the issue
-registers at the evaluator band's west side, near the column's middle. No
-placement region holds them there: a region keeps every other cell out,
-the hold and repair buffers at the macro pins among them. On the layout
+The placement of ``route_12`` keeps ``bi_average`` and ``satd_4x4`` by the
+original intake, between the original's capture and the evaluator band, and
+the E7 loop (``cost_accumulate``, ``rank_three``), ``pair_issue`` and the
+issue registers at the evaluator band's west side, near the column's
+middle. In the first trial the E7 loop stood west of the band. No placement
+region holds these units, because a region keeps every other cell out, the
+hold and repair buffers at the macro pins among them. On the layout
 ``route_12`` the kill register stands 45 um at most from the prediction
 issue registers and 86 um from the original's, against 200 and 243 um on
 release 2.0's layout by the same measure (section "Results of the

@@ -116,8 +116,8 @@ estimate_parasitics -placement
 # memory clock gates
 # Each memory's gate stands beside the memory's clock pin, sized up to drive
 # it. The gates of the memories whose clock pins stand in one row share a
-# branch of their own (in the 3:1 outline the upside-down macros have theirs
-# at the south edge, apart from their columns' upper macros): a buffer
+# branch of their own (in the 3:1 outline the two macros of a column have
+# theirs in different rows): a buffer
 # at the driver of the tree net that brings the row's clock nearest
 # MEMORY_CLOCK_LEAD ps ahead of the registers' mean arrival at the fast
 # corner, so that the long wire to the row loads that buffer and not the

@@ -3,8 +3,9 @@ Trial of the 3:1 derivative
 
 Run ``place_6`` took release 2.0's synthesized netlist through
 timing-repaired placement, the clock tree and global route in the 3:1
-outline of the plan that went to review (doc/specification.rst, "Release
-2.1: the 3:1 derivative"; review D1 to D10), with release 2.0's flow and
+outline of the plan that went to review (design review D1 to D10; the
+specification now gives the floorplan as this trial changed it), with
+release 2.0's flow and
 settings at six threads: the window macros on the south edge, the lower
 prediction macro of each column upside down (R180, MX) at 0.024 um above the
 south edge, and a nominal evaluator band of 36 um. Runs ``place_7`` to
@@ -86,7 +87,7 @@ edge, where the macro's lowest read pins leave it with no rows below. The
 others lay at column B's face, at the mouth of the rows between its macros.
 The read data of ``u_pred_2`` (its lowest pins at y 65.8 um) ran down the
 face to the L1 operand muxes beside ``u_pred_3``'s read pins (y 36.7 to
-49 um): turning the lower macro upside down had put both read zones next to
+49 um). Turning the lower macro upside down had put both read zones next to
 the rows between the macros, where the operand traffic to ``bi_average``
 also leaves the band.
 
@@ -97,20 +98,20 @@ Each run below is the one before it with one change; ``place_7`` and
 ``place_9`` ran at four threads, the others at six (``place_8`` gave the
 same figures at both).
 
-=============  ============================================================  ==============  ==========
-run            change                                                        setup after     overflow
-                                                                             tree (ps)       at global
-                                                                                             route
-=============  ============================================================  ==============  ==========
-``place_6``    plan as reviewed                                              +36.5           7
-``place_7``    window macros 4.128 um above the south edge, as in 2.0        +50.7           31
-``place_8``    no macro upside down                                          +42.7           3
-``place_9``    soft placement blockage over the rows between stacked macros  +45.0           14
-``place_10``   ``place_8`` with the upper macros upside down                 +46.2           1
-``place_11``   ``place_10`` with nominal widths of 40 um for the             +38.8           0
+=============  ============================================================  ================  ==========
+run            change                                                        setup / hold      overflow
+                                                                             after tree (ps)   at global
+                                                                                               route
+=============  ============================================================  ================  ==========
+``place_6``    plan as reviewed                                              +36.5 / +10.0     7
+``place_7``    window macros 4.128 um above the south edge, as in 2.0        +50.7 / --        31
+``place_8``    no macro upside down                                          +42.7 / +9.8      3
+``place_9``    soft placement blockage over the rows between stacked macros  +45.0 / +10.0     14
+``place_10``   ``place_8`` with the upper macros upside down                 +46.2 / +10.0     1
+``place_11``   ``place_10`` with nominal widths of 40 um for the             +38.8 / +10.0     0
                interpolation and evaluator bands (44 and 36 um before)
-``route_11``   release 2.0, 5:1                                              +45.6           4
-=============  ============================================================  ==============  ==========
+``route_11``   release 2.0, 5:1                                              +45.6 / +10.0     4
+=============  ============================================================  ================  ==========
 
 Lifting the window macros cleared their edges, but with the lower macros
 upside down the column faces then took 31 overflowing edges, all at the

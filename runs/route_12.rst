@@ -45,7 +45,8 @@ The block's own checks passed on the same layout: ``make loop_report`` with
 propagated clocks and the +25 ps target, ``make port_skew``, ``make
 scan_shift`` through all 16 chains, ``make scan_enable_report
 CLOCK_TREE=1``, and the outline, macro, pin, layer, SLVT and scan structure
-checks against flow/outline_3x1.json and the derivative's floorplan:
+checks (scripts/check_*.py) against flow/outline_3x1.json and the
+derivative's floorplan, whose printed lines were not kept in a log:
 
 ::
 
@@ -107,9 +108,9 @@ stand by the original intake, as in the trial, so the operand nets from the
 capture registers cross column B, through its middle rows or over it.
 
 The clock reaches the registers 26 ps later at SS than in release 2.0 (338
-against 312 ps), with the same skew bound. The nine memories hang on their
-branches 53 to 90 ps ahead of the register mean at FF at the tree stage
-(flow log of the tree).
+against 312 ps), with the same skew bound. On the routed layout the nine
+memories are clocked 64.5 to 89.7 ps ahead of the register mean at FF
+(``make clock_report OUTLINE=3x1``).
 
 Stock DRC markers
 -----------------
