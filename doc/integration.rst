@@ -1400,3 +1400,31 @@ Source: ``make scan_enable_report OUTLINE=3x1 CLOCK_TREE=1
 CHECK_DEF=build/3x1/final/bipred_eval.def
 CHECK_SPEF=build/3x1/final/bipred_eval.spef``. Sign-off gives 2,064.3 ps
 (see "Port slacks").
+
+Hand-off view comparison
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Views against sign-off at SS, TT and FF, hand-off views of ``route_12``
+   :header-rows: 1
+
+   * - view
+     - setup against sign-off
+     - hold against sign-off
+   * - Liberty, func
+     - 0.265 to 1.114 ps below
+     - 0.006 ps below to 0.033 ps above
+   * - Liberty, shift
+     - 2.374 to 4.849 ps below
+     - 0.006 ps below to 0.033 ps above
+   * - SDC, func
+     - 0.265 to 0.734 ps below
+     - 0.006 ps below to 0.033 ps above
+   * - SDC, shift
+     - 2.374 to 4.849 ps below
+     - 0.006 ps below to 0.033 ps above
+
+Source: build/3x1/handoff/compare.txt, written by ``make handoff_level
+OUTLINE=3x1`` in the clone of the release commit (runs/handoff_7.rst). No
+view shows a negative slack that sign-off does not, and no setup figure of
+the views lies above sign-off's, so a top can take the views' setup as it
+stands.

@@ -126,3 +126,6 @@ global route leaves no edge over its capacity (`the record of the trial
 <place_6.rst>`_); ``place_7`` and ``place_9`` ran at four threads.
 ``route_12`` is ``place_11`` routed, the derivative's layout, and its
 recorded sign-off passed (`the record of route_12 <route_12.rst>`_).
+Release 2.1 was built and signed off at both levels from a clean checkout
+(`the release run of release 2.1 <release_7.rst>`_, `the hand-off views of
+both outlines <handoff_7.rst>`_).
