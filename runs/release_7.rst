@@ -55,9 +55,11 @@ into a folder of its own, gave:
 
     signoff run signoff/bipred_eval.toml --release -j 6 --out build/signoff/bipred_eval.release
     SIGNOFF PASS bipred_eval: 31 passed; not applicable: antenna, rebuilt, levels
-    @RELEASE3@
+    signoff run signoff/bipred_eval_3x1.toml --release -j 6 --out build/signoff/bipred_eval_3x1.release
+    SIGNOFF PASS bipred_eval_3x1: 31 passed; not applicable: antenna, rebuilt, levels
 
 ``make handoff_level`` wrote and read back the views of each outline
 (runs/handoff_7.rst). Continuous integration's command (``bash .ci/run``
 with an empty HOME, on a clean clone of commit 85118c1) passed its 18 steps
-in 12.4 minutes, the layout steps of both outlines among them.
+in 12.4 minutes, the layout steps of both outlines among them, and again
+on the commit that records this run, in 15.2 minutes.
