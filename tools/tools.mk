@@ -11,8 +11,7 @@ SYNTH_LIBS = $(NLDM)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
              $(NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
              $(NLDM)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
              $(NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-             $(NLDM)/fakeram_256x128.lib \
-             $(NLDM)/fakeram7_64x256.lib
+             $(foreach master,$(MEMORY_MASTERS),$(NLDM)/$(master).lib)
 
 # DFFHQx4 has no scan twin, so flops map to DFFHQN; the RVT library only
 # serves the instantiated clock gate
@@ -41,6 +40,7 @@ FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(LAYOUT_DIR)/flow FLOORPLAN_DIR=$(FLOORPLAN_DIR) \
            OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
            CTS_ARGS="$(PNR_CTS_ARGS)" HOLD_REPAIR_ARGS="$(PNR_HOLD_ARGS)" \
+           PROJECT_NETLIST=$(SYNTH_NETLIST) MEMORY_MASTERS="$(MEMORY_MASTERS)" \
            -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # a Tcl script of the layout's commands on a saved database: run_pnr SCRIPT LOG
@@ -71,8 +71,7 @@ EQUIV_LIBS = $(NLDM)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
              $(NLDM)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
              $(NLDM)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
              $(NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-             $(NLDM)/fakeram_256x128.lib \
-             $(NLDM)/fakeram7_64x256.lib
+             $(foreach master,$(MEMORY_MASTERS),$(NLDM)/$(master).lib)
 
 # four-state reset check of the RTL: run_xcheck LOG EXTRA_ARGS
 SIM_EXE ?= poppy
