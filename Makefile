@@ -1,19 +1,26 @@
 TOP = bipred_eval
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-# the outline: 5x1, release 2.0's, or 3x1, the derivative; each has its own
-# plan, sign-off level and build folder, and both share the synthesized netlist
+# the layout: 5x1, release 2.0's; 3x1, the 3:1 derivative; or 256x256,
+# release 2.0's slot with two 256x256 prediction macros. Each has its own
+# plan, sign-off level and build folder. 5x1 and 3x1 share the synthesized
+# netlist of design.json; 256x256 has its own design file and netlist.
 OUTLINE ?= 5x1
 LEVEL = $(if $(filter 5x1,$(OUTLINE)),$(TOP),$(TOP)_$(OUTLINE))
 PLAN = flow/plan_$(OUTLINE).toml
 OUTLINE_FILE = $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(PLAN)", "rb"))["outline"])')
+DESIGN_FILE = $(if $(filter 256x256,$(OUTLINE)),design_256x256.json,design.json)
+SYNTH_NAME = $(if $(filter 256x256,$(OUTLINE)),synth_256x256,synth)
 LAYOUT_DIR = build/$(OUTLINE)
 RESULTS = $(CURDIR)/$(LAYOUT_DIR)/flow/results/asap7/$(TOP)/base
 REPORTS = $(CURDIR)/$(LAYOUT_DIR)/flow/reports/asap7/$(TOP)/base
 FLOORPLAN_DIR = $(CURDIR)/$(LAYOUT_DIR)/flow/floorplan
 PLACE_DIR = $(LAYOUT_DIR)/place
 STAMPS = $(LAYOUT_DIR)/stamps
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+# the memory masters that the design file names; every list of views below
+# takes them from here
+MEMORY_MASTERS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["macros"]))')
 # the constraint files of each mode, in the order that sign-off reads them
 FUNC_SDC_FILES = constraints/drivers.sdc constraints/func_timing.sdc
 SHIFT_SDC_FILES = constraints/drivers.sdc constraints/shift_timing.sdc
@@ -26,13 +33,11 @@ include flow/cells.mk
 
 LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-       $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-       $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+       $(foreach master,$(MEMORY_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 SLOW_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
             $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*) \
             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-            $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-            $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+            $(foreach master,$(MEMORY_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
 SLOW_LIBS := $(filter-out %FAKE.lib,$(SLOW_LIBS))
 
 .PHONY: all synth floorplan place picture equiv rtl_equiv early flowcheck checks xcheck ci clean FORCE
@@ -47,8 +52,8 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-build/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(SYNTH_DONT_USE) threads $(THREADS))
+build/stamps/$(SYNTH_NAME): FORCE
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(MEMORY_MASTERS) $(SYNTH_DONT_USE) threads $(THREADS))
 
 $(STAMPS)/floorplan: FORCE
 	$(call stamp,flow/config.mk flow/cells.mk $(PLAN) flow/plan_5x1.toml $(OUTLINE_FILE) flow/floorplan.py flow/macro_place.tcl flow/io.tcl flow/pin_table.txt flow/pdn.tcl flow/scan_swap.tcl flow/measure_floorplan.tcl,$(FLOW_DONT_USE) threads $(THREADS))
@@ -62,13 +67,14 @@ $(FLOW_SDC_FILE): $(FUNC_SDC_FILES)
 	  for file in $(FUNC_SDC_FILES); do echo "# $$file"; cat $$file; done; } > $@
 
 # synthesis
-SYNTH_NETLIST = build/synth/$(TOP).v
+SYNTH_DIR = build/$(SYNTH_NAME)
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): build/stamps/synth
-	@rm -rf build/synth && mkdir -p build/synth
-	$(call run_synth,$@.new,build/synth/stages,build/synth)
+$(SYNTH_NETLIST): build/stamps/$(SYNTH_NAME)
+	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(call run_synth,$@.new,$(SYNTH_DIR)/stages,$(SYNTH_DIR))
 	@mv $@.new $@
-	@grep -E "FLOW-040" build/synth/synth.log || true
+	@grep -E "FLOW-040" $(SYNTH_DIR)/synth.log || true
 
 # floorplan on the outline's plan
 FLOORPLAN_DB = $(RESULTS)/2_floorplan.odb
@@ -137,7 +143,7 @@ flowcheck: $(GLOBAL_PLACE_DB)
 EQUIV_DIR = $(realpath build)/$(OUTLINE)/equiv
 equiv: $(PLACE_DEF)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	cp -r build/synth/stages $(EQUIV_DIR)/in/stages
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	python3 flow/strip_scan_outputs.py $(PLACE_DIR)/$(TOP).v $(EQUIV_DIR)/in/net.v
 	$(call run_equiv,$(EQUIV_DIR))
 
@@ -165,10 +171,11 @@ ci:
 	python3 scripts/ci_steps.py
 
 # no control output unknown after either reset, in four-state simulation
+XCHECK_DIR = $(LAYOUT_DIR)/xcheck
 xcheck:
-	@mkdir -p build/xcheck
-	$(call run_xcheck,build/xcheck/xcheck.log,) || { tail -20 build/xcheck/xcheck.log; exit 1; }
-	@grep "XCHECK PASS" build/xcheck/xcheck.log
+	@mkdir -p $(XCHECK_DIR)
+	$(call run_xcheck,$(XCHECK_DIR)/xcheck.log,) || { tail -20 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	@grep "XCHECK PASS" $(XCHECK_DIR)/xcheck.log
 
 # proof that CU_COUNT and REFINE_WINS wrap at 2^32 and that a snapshot
 # carries them, on ring_sync from any counter value
@@ -181,7 +188,7 @@ wrap_proof:
 FORCE:
 
 clean:
-	rm -rf build/synth build/constraints build/5x1 build/3x1 build/stamps build/signoff
+	rm -rf build/synth build/synth_256x256 build/constraints build/5x1 build/3x1 build/256x256 build/stamps build/signoff
 include scripts/checks.mk
 
 include flow/layout.mk

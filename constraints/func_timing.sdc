@@ -9,9 +9,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the memories have a typical view only, so their own delays carry 10% either way.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+# the memories have a typical view only, so their own delays carry 10% either
+# way: every fakeram master that is loaded (fakeram_256x128 and
+# fakeram7_64x256, and fakeram7_256x256 in the variant with two 256x256
+# prediction macros)
+set memory_lib_cells [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -early 0.90 $memory_lib_cells
+set_timing_derate -cell_delay -late 1.10 $memory_lib_cells
 
 # functional mode holds the scan enable low. The layout flow leaves it free, so that
 # shift paths also get hold repair there.

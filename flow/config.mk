@@ -9,7 +9,13 @@ export FLOORPLAN_DIR
 export DESIGN_NAME = bipred_eval
 export DESIGN_NICKNAME = bipred_eval
 export PLATFORM = asap7
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/bipred_eval.v
+# the synthesized netlist and the memory masters come from the project's
+# Makefile, which reads them from the design file; these defaults are
+# release 2.0's
+PROJECT_NETLIST ?= build/synth/bipred_eval.v
+MEMORY_MASTERS ?= fakeram_256x128 fakeram7_64x256
+export MEMORY_MASTERS
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(PROJECT_NETLIST)
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_DIR)/build/constraints/func.sdc
 
@@ -21,10 +27,9 @@ export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 LIB_PATH = $(PLATFORM_DIR)/lib/NLDM
-MEMORY_LIBS = $(LIB_PATH)/fakeram_256x128.lib $(LIB_PATH)/fakeram7_64x256.lib
+MEMORY_LIBS = $(foreach master,$(MEMORY_MASTERS),$(LIB_PATH)/$(master).lib)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+                         $(foreach master,$(MEMORY_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 export ADDITIONAL_LIBS = $(LIB_PATH)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MEMORY_LIBS)
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_PATH)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MEMORY_LIBS)

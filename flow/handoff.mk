@@ -35,9 +35,9 @@ read_back = DESIGN_NAME=$(TOP) VIEW_MODE=$(1) VIEW_CORNERS="$(HANDOFF_CORNERS)" 
 
 .PHONY: handoff handoff_level
 
-# the views of both outlines, each into its own folder
+# the views of the three layouts, each into its own folder
 handoff:
-	$(MAKE) --no-print-directory handoff_level OUTLINE=5x1 && $(MAKE) --no-print-directory handoff_level OUTLINE=3x1
+	$(foreach outline,$(LEVEL_OUTLINES),$(MAKE) --no-print-directory handoff_level OUTLINE=$(outline) &&) true
 
 # views, their read-back and the comparison with sign-off
 handoff_level: $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_COPIES)

@@ -14,7 +14,7 @@ FINAL_FLOW_ARGS = $(if $(filter eco,$(LAYOUT_VARIANT)),$(ECO_FLOW_ARGS),FLOW_VAR
 FINAL_CHAINS = $(if $(filter eco,$(LAYOUT_VARIANT)),$(FINAL_REPORTS)/scan_chains_eco.txt,$(FINAL_REPORTS)/scan_chains_cts.txt)
 FLOW_LOGS = $(LAYOUT_DIR)/flow/logs/asap7/$(TOP)/base
 NLDM_DIR = $(PLATFORM_DIR)/lib/NLDM
-MEMORY_LIBS = $(NLDM_DIR)/fakeram_256x128.lib $(NLDM_DIR)/fakeram7_64x256.lib
+MEMORY_LIBS = $(foreach master,$(MEMORY_MASTERS),$(NLDM_DIR)/$(master).lib)
 
 # timing views by corner, every Vt in use and the macros' typical views
 corner_libs = $(filter-out %FAKE.lib,$(wildcard $(NLDM_DIR)/asap7sc7p5t_*_LVT_$(1)_nldm_*.lib*) \
@@ -70,19 +70,32 @@ $(FINAL_DEF): $(FINAL_ROUTE_DB) $(STAMPS)/final
 	cp $(FINAL_FLOORPLAN)/floorplan.json $(FINAL_DIR)/floorplan.json
 	cp $(FINAL_RESULTS)/6_final.def $@
 
-# the whole sign-off of both outlines, one after the other, then each one's
-# own checks of its routed layout; the frozen check of release 2.0 reads
-# release 1.3's layout, which make start rebuilds, and the derivative's reads
-# release 2.0's, which make start_2_0 rebuilds
+# the whole sign-off of the three layouts. The frozen starts and the layouts
+# are built first, one after the other, since they share the netlists and
+# release 2.0's start; release 2.0's frozen check reads release 1.3's layout
+# (make start), the other two read release 2.0's (make start_2_0). The three
+# sign-offs then run side by side, each with five cores and followed by its
+# own checks of its routed layout.
+LEVEL_OUTLINES = 5x1 3x1 256x256
 FROZEN_START = $(if $(filter 5x1,$(OUTLINE)),start,start_2_0)
+SIGNOFF_CORES ?= 5
 .PHONY: signoff_level
 signoff:
-	$(MAKE) --no-print-directory signoff_level OUTLINE=5x1; status=$$?; \
-	$(MAKE) --no-print-directory signoff_level OUTLINE=3x1 || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory start start_2_0
+	$(foreach outline,$(LEVEL_OUTLINES),$(MAKE) --no-print-directory final OUTLINE=$(outline) &&) true
+	@mkdir -p build/signoff
+	for outline in $(LEVEL_OUTLINES); do \
+		{ $(MAKE) --no-print-directory signoff_level OUTLINE=$$outline SIGNOFF_BUILT=1 > build/signoff/$$outline.log 2>&1; \
+		  echo $$? > build/signoff/$$outline.status; } & \
+	done; wait
+	@status=0; for outline in $(LEVEL_OUTLINES); do \
+		echo "== $$outline"; cat build/signoff/$$outline.log; \
+		test "$$(cat build/signoff/$$outline.status)" = 0 || status=1; \
+	done; exit $$status
 
-signoff_level: $(FINAL_DEF) $(FROZEN_START)
-	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL); status=$$?; \
+# SIGNOFF_BUILT leaves out the build steps, which make signoff has run
+signoff_level: $(if $(SIGNOFF_BUILT),,$(FINAL_DEF) $(FROZEN_START))
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) --out build/signoff/$(LEVEL); status=$$?; \
 	$(MAKE) --no-print-directory loop_report port_skew scan_shift LOOP_TARGET=25 CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_DIR)/$(TOP).spef \
 		CHECK_SDC=$(FINAL_DIR)/$(TOP).sdc CLOCK_TREE=1 SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v \
 		SCAN_CHAINS=$(FINAL_DIR)/scan_chains.txt || status=1; \
@@ -95,7 +108,7 @@ signoff_level: $(FINAL_DEF) $(FROZEN_START)
 	python3 scripts/check_scan.py $(FINAL_DIR)/$(TOP).v || status=1; \
 	exit $$status
 
-# picture of the routed layout for the README, one for each outline; the
+# picture of the routed layout for the README, one for each layout; the
 # ECO's picture marks the spare cells, those that the change used in red
 PICTURE = $(if $(filter 5x1,$(OUTLINE)),doc/layout.png,doc/layout_$(OUTLINE).png)
 layout_picture: $(PICTURE)

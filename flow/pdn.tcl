@@ -24,8 +24,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macros: M5 straps over each one reach its M4 supply rails
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} -halo {1.0 1.0 1.0 1.0}
+# macros: M5 straps over each one reach its M4 supply rails; the masters are
+# those that the design file names (MEMORY_MASTERS from flow/config.mk)
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells $::env(MEMORY_MASTERS) -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}

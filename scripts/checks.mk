@@ -31,8 +31,7 @@ CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS) $(PLATFORM_DIR
 FAST_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_*.lib*) \
             $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_*.lib*) \
             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
-            $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-            $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+            $(foreach master,$(MEMORY_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
 FAST_LIBS := $(filter-out %FAKE.lib,$(FAST_LIBS))
 CHECK_ENV = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF="$(CHECK_SPEF)" CHECK_LEFS="$(CHECK_LEFS)" CHECK_SDC="$(CHECK_SDC)" \
             CHECK_LIBS_ss="$(SLOW_LIBS)" CHECK_LIBS_ff="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR)

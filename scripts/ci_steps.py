@@ -17,6 +17,7 @@ ROOT = Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "ci"
 
 # steps in groups; the groups run side by side, the steps of a group in order
+LAYOUT_STEPS = ("flowcheck", "place", "scan_shift", "loop_report", "equiv", "early")
 GROUPS = [
     [
         ("model_tests", "python3 model/test_model.py"),
@@ -28,11 +29,14 @@ GROUPS = [
         ("xcheck", "make xcheck"),
         ("wrap_proof", "make wrap_proof"),
     ],
+    # release 2.0's two outlines share one netlist, so they run one after
+    # the other; the variant with two 256x256 prediction macros has its own
     [
         (f"{step}_{outline}", f"make {step} OUTLINE={outline}")
         for outline in ("5x1", "3x1")
-        for step in ("flowcheck", "place", "scan_shift", "loop_report", "equiv", "early")
+        for step in LAYOUT_STEPS
     ],
+    [(f"{step}_256x256", f"make {step} OUTLINE=256x256") for step in LAYOUT_STEPS],
 ]
 
 
@@ -98,14 +102,14 @@ def main():
         for name, status, seconds, log in results:
             if status == "pass":
                 passed += 1
-                print(f"PASS  {name:18s} {seconds:7.0f} s")
+                print(f"PASS  {name:22s} {seconds:7.0f} s")
                 continue
             if name in pending:
                 opened += 1
-                print(f"OPEN  {name:18s} {seconds:7.0f} s  {pending[name]}")
+                print(f"OPEN  {name:22s} {seconds:7.0f} s  {pending[name]}")
                 continue
             failed += 1
-            print(f"FAIL  {name:18s} {seconds:7.0f} s  see {log.relative_to(ROOT)}")
+            print(f"FAIL  {name:22s} {seconds:7.0f} s  see {log.relative_to(ROOT)}")
             if log.exists():
                 for line in log.read_text(errors="replace").splitlines()[-15:]:
                     print(f"      {line}")

@@ -74,7 +74,7 @@ def main():
         print(f"  {label}: {len(found)}, farthest {farthest[1]:.1f} um ({farthest[0]}), Manhattan")
 
     buses = {
-        "read nets, prediction macro to capture": re.compile(r"\( \S*u_pred_\d\S* rd_out\["),
+        "read nets, prediction macro to capture": re.compile(r"\( \S*u_pred_(\d|l[01])\.\S* rd_out\["),
         "operand nets, capture to bi_average": re.compile(r"\( u_pred_store\.op_l[01]\S* QN \)"),
     }
     for label, pattern in buses.items():
