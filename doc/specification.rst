@@ -1737,3 +1737,200 @@ same rule; the 187 and 230 um quoted in section "Timing budget" for release
 is short because ``cost_accumulate`` stands in the evaluator band beside the
 issue registers. Its read nets are longer, because the upper macros' read
 pins lie at the north edge, and the read paths keep their slack at SS.
+
+Release 2.2: two 256x256 prediction macros
+------------------------------------------
+
+Release 2.2 adds a variant for the prediction macros' two known risks, the
+kill's reach to the prediction issue registers and the operand mux after
+the read. It is release 2.0's design in release 2.0's slot: the 5:1 outline,
+die, ports, pins and pin order of ``route_11``, the ring register map,
+constraints, ``clk`` at 833 ps and six lanes. Only the prediction store
+changes. Its sixteen slots are held in two fakeram7_256x256 macros instead
+of four fakeram7_64x256, so the block carries seven macros. The variant is
+the sign-off level ``bipred_eval_256x256`` (signoff/bipred_eval_256x256.toml,
+limits signoff/bipred_eval_256x256.limits.toml). ``bipred_eval`` and
+``bipred_eval_3x1`` are built and signed off from the same checkout as
+before, from release 2.0's RTL and netlist.
+
+The variant has a design file of its own, design_256x256.json, which names
+rtl/pred_store_256x256.sv and rtl/sram_256x256.sv in place of
+rtl/pred_store.sv and beside rtl/sram_64x256.sv, which ``u_orig`` keeps. The
+module name ``pred_store`` and its ports are unchanged, so the top and every
+other unit are release 2.0's files. ``OUTLINE=256x256`` selects the variant
+in the flow. It synthesizes into build/synth_256x256 and lays out in
+build/256x256 from flow/plan_256x256.toml.
+
+Memory map
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+   * - ``u_pred_store.u_pred_l0``
+     - fakeram7_256x256
+     - L0 slots 0 to 7, slot s at words 16 s to 16 s + 15
+   * - ``u_pred_store.u_pred_l1``
+     - fakeram7_256x256
+     - L1 slots 8 to 15, slot s at words 16 (s - 8) to 16 (s - 8) + 15
+
+Words 128 to 255 are not used, and address bit 7 is tied to 0. A
+prediction write goes to the macro of its slot's bit 3, at word
+16 (slot mod 8) + index. The slot board, the block schedule, the pair
+schedule and the stall rule are release 2.0's. Every prediction write holds
+the read issue for its cycle (``issue_hold`` is ``pw_valid`` in the top), so
+a write never meets a read at a macro, as before. A pair reads its L0 block
+from ``u_pred_l0`` and its L1 block from ``u_pred_l1`` in the same cycle, and
+each operand register takes its macro's read data directly, where release
+2.0 chose between two macros of a list. ``pred_store`` asserts that every
+pair loads an L0 slot below 8 and an L1 slot of 8 or more (``a_list_slots``)
+and, as before, that every prediction write comes with the hold
+(``a_write_holds_reads``).
+
+Nothing outside ``pred_store`` can tell two macros from four: the read issue,
+the capture cycle and the operand data are release 2.0's on every input, so
+the ranked results and the cycle of every port transfer are too. The locked
+testbench runs unchanged on the variant's RTL and netlists. A comparison of
+every port transfer and ready level, cycle by cycle, of each bench run
+against the same run on release 2.0's RTL, and a proof of the variant's
+``pred_store`` against release 2.0's with the macros modelled as arrays,
+back the claim (section "Verification of the variant").
+
+Read, write and capture timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 256x256 view has the 64x256's timing: 218 ps from clock to read data,
+50 ps of setup and of hold on every input, and a minimum period of 157 ps.
+Both views are typical only, so the func and shift constraints give every
+fakeram master 10% either way on its own delays (240 ps late, 196 ps early),
+the new macro included. The derate is set on every loaded fakeram master
+rather than a list of names, so a master that a design adds cannot miss it.
+
+At 833 ps with 25 ps of uncertainty and the 5% derate, a read comes to the
+240 ps read, about 30 ps of wire from the read pins to the capture
+registers, and the capture register's setup, about 300 ps, against about
+375 ps in release 2.0, whose operand mux is gone. The operand registers
+feed ``bi_average`` across the evaluator band, up to about 50 um from each
+side. The address, enable and write data reach the macros from registers,
+the write bus from ``interp_pack`` on M6 across ``u_pred_l0`` (section
+"Floorplan of the variant"). The macro clocks lead the registers' mean by
+the memory branch's lead, which the setup into the macros can spend and the
+hold of their inputs needs.
+
+Clock gating and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The wrapper ``sram_256x256`` is ``sram_64x256`` with an 8-bit address: the
+macro is clocked through a clock gate whose enable is its chip enable, with
+``scan_en`` forcing the gate open, and it asserts that no edge reaches the
+macro without the chip enable outside shift (``edge_enabled``). The macros
+have no scan. The issue registers (2 enables and 2 x 7 address bits), the
+capture flag and the 512 operand registers are scan flops, 14 fewer than in
+release 2.0, and the operand registers keep their clock gate
+(``u_capture_gate``).
+
+Memory power
+~~~~~~~~~~~~
+
+The requirements give no power for the 256x256 macro. Each is taken at
+8 mW, the 4 mW of the 256x128 window macro, which has the same depth,
+scaled by width. The two 64x256 macros whose slots it holds would give
+6 mW, but never more than one of them is read in a cycle, while every
+access of the 256x256 macro drives 256-row bitlines. The assumed memory
+power is then 35 mW (four windows at 4 mW, ``u_orig`` at 3 mW, two
+prediction macros at 8 mW) against 31 mW in release 2.0, and the block
+comes to about 66 mW at TT on the workload against the 70.3 mW that 77.3 nJ
+per CU allows at 1,320 cycles. Each macro draws its 8 mW over 33.25 x 84 um
+(2.9 uW/um2), as a window macro does (2.8 uW/um2), so the grid over the
+memories is release 2.0's, with M5 straps every 2.16 um over every
+fakeram master that the design names.
+
+Floorplan of the variant
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is release 2.0's (flow/outline.json): core 404.298 x 92.34 um,
+die 408.618 x 96.66 um. The macros take 12,760 um2 against 13,398 um2 (the
+two prediction macros 5,586 um2 against 6,224 um2 for four), so the start
+is about 0.6 points below release 2.0's 54.87%, as flow/floorplan.py reports
+on the variant's netlist.
+
+The pins are ``route_11``'s and fix the columns. The candidate pins (x 138.6
+to 188.2 um) keep the vertical band where it is, and the original pins (x
+362.6 to 378.1 um) keep ``u_orig`` and the original intake at the east end.
+The order from west to east follows the data as in release 2.0, and the
+columns west of the prediction macros are release 2.0's to the grid step.
+In die coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - contents
+   * - 2.16 to 187.92
+     - release 2.0's ring band, window pairs, interpolation band and
+       vertical band (vertical filters, ``interp_pack``, ``cu_control``)
+   * - 187.92 to 221.17
+     - ``u_pred_l0`` (R180, north edge, pins east)
+   * - 221.17 to 319.25
+     - evaluator band (98.1 um): prediction issue registers and capture,
+       ``bi_average``, ``satd_4x4``, ``cost_accumulate``, ``pair_issue``,
+       ``rank_three``, ``result_out`` and the result link buffer
+   * - 319.25 to 352.50
+     - ``u_pred_l1`` (MX, north edge, pins west)
+   * - 352.50 to 372.82
+     - original intake (20.3 um, release 2.0's)
+   * - 372.82 to 406.07
+     - ``u_orig`` (R0, north edge, pins west), as in release 2.0
+
+The 84 um macros stand on the north edge and leave 8.3 um of rows (30 rows)
+below them. ``u_pred_l1`` stands where release 2.0's ``u_pred_3`` stood,
+which fixes the band at 98.1 um, the space between the two pin faces. The
+66 result pins lie on the south edge at x 319.3 to 325.9 um, just east of
+the band under ``u_pred_l1``'s south-west corner. Moving ``u_pred_l1`` east of
+them would leave the original intake about 13 um, narrower than its two
+channels. ``result_out`` and the result link buffer therefore stand in the
+band's south-east corner, and the result wires run at most 7 um east
+through the rows under ``u_pred_l1``, which nothing else needs there.
+
+Both macros are turned upside down (R180 and MX). That keeps their pin
+faces on the band and puts their read pins, the lowest 36.8 um of the
+macro in its own frame, at the north end of each face (y 57.6 to 94.4 um).
+The write pins then lie in the middle (y 18.0 to 54.7 um), and the address,
+enable and clock pins at the south end (y 10.7 to 15.0 um), away from the
+result wiring in the band's south-east corner. An upside-down macro's pins
+lie half a track off the M4 tracks, so flow/floorplan.py moves each macro
+half a track (0.024 um) down from the north edge, as on the 3:1 layout.
+
+Only M6 carries west-to-east wires over ``u_pred_l0``, since M5 and M7 run
+north to south and the macro blocks M1 to M4. The 256-bit write bus with
+its address and enables, about 265 wires, crosses the 33.25 um macro on M6
+to its east face and on to ``u_pred_l1``'s west face, beside the other
+crossings (the vertical band's outputs to the evaluator and the clock
+spine), against about 1,300 M6 tracks over the macro's 84 um and some 890
+after the router's adjustment and the straps. The 30 rows below the macro
+carry the rest. The kill reaches three issue groups, the two prediction
+issue registers at the band's two faces and ``u_orig``'s in the intake, so
+the farthest kill wire runs across the band and to the intake, about 150 um,
+against 200 and 243 um on ``route_11``, which the trial's kill path report
+confirms or corrects.
+
+The clock tree and grid are release 2.0's. The memory clock branches follow
+the rows of memory clock pins: the windows' and ``u_orig``'s as in release
+2.0, and the two prediction macros' at the south end of their faces. Vt use
+is release 2.0's: LVT from synthesis, SLVT only by repair, at most 32% of
+the cells.
+
+Verification of the variant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench and its cases run unchanged on the variant's RTL and
+on its synthesized and final netlists, in the variant's sign-off. Every run
+must be bit-exact, with the coverage and mutant bars of release 2.0. The
+port-transfer comparison and the unit proof of ``pred_store`` are the
+project's own checks (README, section "Checks"). The variant's mutant draw
+is traced mutant by mutant, and because the bench is locked, a survivor that
+no bench run can catch is listed in tb/pending with its trace and the test
+that it needs.
