@@ -96,7 +96,7 @@ signoff:
 # SIGNOFF_BUILT leaves out the build steps, which make signoff has run
 signoff_level: $(if $(SIGNOFF_BUILT),,$(FINAL_DEF) $(FROZEN_START))
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) --out build/signoff/$(LEVEL); status=$$?; \
-	$(MAKE) --no-print-directory loop_report port_skew scan_shift LOOP_TARGET=25 CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_DIR)/$(TOP).spef \
+	$(MAKE) --no-print-directory loop_report port_skew scan_shift memory_read_report LOOP_TARGET=25 CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_DIR)/$(TOP).spef \
 		CHECK_SDC=$(FINAL_DIR)/$(TOP).sdc CLOCK_TREE=1 SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v \
 		SCAN_CHAINS=$(FINAL_DIR)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \

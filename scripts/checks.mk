@@ -13,7 +13,7 @@ $(SCAN_DIR)/cells.v: $(CELL_MODELS)
 	for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CELL_MODELS); done > $@.new
 	mv $@.new $@
 
-.PHONY: scan_shift loop_report port_skew scan_enable_report
+.PHONY: scan_shift loop_report port_skew scan_enable_report memory_read_report
 scan_shift: $(SCAN_DIR)/cells.v
 	test -s $(SCAN_NETLIST)
 	python3 scripts/scan_lengths.py $(SCAN_CHAINS) > $(SCAN_DIR)/lengths.args
@@ -109,3 +109,11 @@ hold_survey:
 		grep "^hold survey done" $(CHECK_DIR)/hold_survey_$${mode}_$$corner.log || exit 1; \
 	done; done
 	python3 scripts/hold_survey.py $(CHECK_DIR)/hold_survey_*.tsv
+
+# the typical-only derate on every macro's read arc, at the slow corner
+memory_read_report:
+	@mkdir -p $(CHECK_DIR)
+	test -s $(CHECK_DEF)
+	CHECK_CORNERS=ss CLOCK_TREE=1 $(CHECK_ENV) $(call run_pnr,scripts/memory_read_report.tcl,$(CHECK_DIR)/memory_read_report.log)
+	@sed -n '/^memory read arcs/,$$p' $(CHECK_DIR)/memory_read_report.log
+	@grep -q "^PASS memory derate" $(CHECK_DIR)/memory_read_report.log

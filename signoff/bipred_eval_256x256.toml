@@ -104,6 +104,13 @@ says = "port register arrivals lie more than 30.0 ps"
 needs = ["build/256x256/final/bipred_eval.def", "build/256x256/final/bipred_eval.spef"]
 
 [[fault]]
+name = "memory_derate_dropped"
+build = "LAYOUT_DIR=build/256x256 python3 tests/faults/memory_derate_dropped.py fakeram7_256x256"
+command = "make OUTLINE=256x256 memory_read_report CHECK_DEF=build/256x256/final/bipred_eval.def CHECK_SPEF=build/256x256/final/bipred_eval.spef CHECK_SDC=build/256x256/final/bipred_eval.sdc THREADS=4"
+says = "u_pred_store.u_pred_l0.u_macro reads without the memory derate"
+needs = ["build/256x256/final/bipred_eval.def", "build/256x256/final/bipred_eval.spef", "build/256x256/final/bipred_eval.sdc"]
+
+[[fault]]
 name = "die_grown"
 build = "LAYOUT_DIR=build/256x256 python3 tests/faults/die_grown.py"
 command = "python3 scripts/check_outline.py flow/outline.json --def build/256x256/final/bipred_eval.def"
