@@ -41,6 +41,17 @@ pins per edge, the stacked macros' pin faces and tracks, the kill and
 operand buses at SS, the clock spine and port skew, the straps and IR drop,
 and utilization by band through it, with release 2.0's routed layout for
 measured figures (D4 to D10).
+The variant of release 2.2 with two 256x256 prediction macros was reviewed
+twice. The review of the plan's section on the variant (M1 to M5) checked
+its memory masters, columns, power, kill and crossings. The review of the
+specification's section on it, made with no part in the plan and with the
+requirements, the specification, the RTL, the macro views, the constraints
+and the floorplan script's output in hand, worked the memory map, writes
+meeting reads, out-of-range slots, reset, scan and the macro clock gates,
+the read and write paths, the result pins, the upside-down macros' tracks,
+the kill, power, IR and utilization through it, with the trial placement
+``place_12`` for measured figures and a side-by-side simulation of both
+``pred_store`` units (N1 to N8).
 Bench runs are named by their plusargs (``test=NAME``) and are defined
 in tb/ and design.json. Every test and run named below has been run and
 passes on the design as it stands.
@@ -715,6 +726,132 @@ passes on the design as it stands.
        be about 65% full with all its planned contents.
      - None needed.
      - the derivative's trial placement (density by band)
+   * - M1
+     - medium
+     - The typical-only derate in the func and shift constraints listed
+       ``fakeram_256x128`` and ``fakeram7_64x256`` only, so the new macros
+       would be timed at 218 ps read at SS instead of 240 ps, and 218 instead
+       of 196 ps for hold, with no check complaining. The grid, the view
+       lists, sign-off's macro models and the simulation model name the
+       masters too.
+     - Both modes derate every loaded fakeram master. The view lists, the
+       grid's memory straps and the synthesis libraries take the masters of
+       the design file; the variant's sign-off configuration names the
+       256x256 model, which gives unknown data after a write or idle cycle.
+     - ``make memory_read_report`` on ``route_13`` (every macro's read arc
+       239.8 ps late and 196.2 ps early at SS, the full ``u_pred_l0`` read
+       path in its log), seen to fail on the fault
+       ``memory_derate_dropped`` (228.9 ps); the bench on the variant's RTL
+       and netlists in its sign-off
+   * - M2
+     - medium
+     - ``route_11``'s pins fix the columns, and the 66 result pins (x 319.3
+       to 325.9 um) fall where ``u_pred_l1`` starts with a band of about
+       98 um; moving the macro east of them leaves the intake about 13 um,
+       and read pins 4 um above the south edge repeat the corner that
+       overflowed in the 3:1 trial.
+     - ``u_pred_l1`` stays in ``u_pred_3``'s place with the result link by
+       the pins under its corner, and both macros are turned upside down
+       with their pins on the M4 tracks.
+     - trial ``place_12``: no gcell edge over capacity at global route;
+       ``scripts/check_pins.py`` and sign-off's ``frozen`` (pins) on
+       ``route_13``
+   * - M3
+     - medium
+     - 6 mW for each 256x256 macro undercounts, since every access drives
+       256-row bitlines; about 8 mW, so the assumed memory power is 35 mW.
+     - 8 mW for each macro in the limits, marked as an estimate.
+     - sign-off's ``power`` and ``ir`` on ``route_13``
+   * - M4
+     - note
+     - The kill reaches ``u_orig``'s issue registers too, so three issue
+       groups, not two.
+     - The specification names them.
+     - ``make loop_report`` ("kill to issue registers") and
+       ``scripts/wire_report.py`` on ``route_13``
+   * - M5
+     - note
+     - Only M6 carries west-to-east wires over ``u_pred_l0``, and a
+       simulation comparison covers only the inputs that it runs.
+     - The specification names M6; a unit proof of ``pred_store`` backs the
+       claim of equal behaviour beside the port-transfer comparison.
+     - ``scripts/column_crossings.py`` on ``route_13``; ``make
+       pred_store_proof`` and ``make transfer_compare``
+   * - N1
+     - medium
+     - The specification placed ``interp_pack`` west of ``u_pred_l0``,
+       the issue registers at the two faces and ``result_out`` in the band's
+       south-east corner, and derived the M6 crossing from that, but no
+       region holds these units. In ``place_12`` ``interp_pack`` and part of
+       the vertical filters stand in the band (median x 271 um), so the
+       write bus never crosses ``u_pred_l0``, 244 nets cross its column and
+       182 cross ``u_pred_l1``'s, and ``result_out`` stands in the band's
+       north-west.
+     - The specification gives the places and crossings as placed, with
+       the net counts over each column; no region was added, since a
+       region keeps the hold and repair buffers at the macro pins out.
+     - ``scripts/unit_places.py`` and ``scripts/column_crossings.py`` on
+       ``route_13`` (272 and 178 nets); global route overflow of
+       ``place_12``
+   * - N2
+     - medium
+     - The read budget assumed about 30 ps of wire with issue registers by
+       each macro. In ``place_12`` the L0 read nets reach 91.6 um, every
+       issue register stands by ``pair_issue`` at x 222 to 225 um, and
+       ``u_pred_l1``'s address and enable run 113 to 166 um, the enable into
+       a clock gate whose clock leads.
+     - The specification states the read and issue wiring as placed, which
+       wires the variant lengthens and which it shortens.
+     - ``scripts/wire_report.py``, ``make memory_read_report`` and sign-off's
+       ``slack`` at SS and FF on ``route_13``
+   * - N3
+     - medium
+     - "Release 2.0's on every input" is false for ``pred_store`` alone: with
+       L0 slots of 8 or more, 273 of 20,257 cycles of a side-by-side
+       simulation gave a different ``op_l0``; with in-list slots none did.
+     - The claim is restricted to in-list slots, which ``cu_control``
+       builds and ``pair_issue`` asserts (``a_slot_lists``); the unit proof
+       assumes them, and an undecided proof is a listed miss.
+     - ``make pred_store_proof``; ``make transfer_compare`` over every bench
+       run
+   * - N4
+     - note
+     - The section gave the start as 0.6 points below 54.87% (it is
+       52.96%), 30 rows under each macro (26 with the row halo) and the
+       macros' top 0.024 um below the core edge (0.06 um).
+     - Figures corrected.
+     - ``scripts/check_outline.py --measured`` and the ROW statements of the
+       placed DEF
+   * - N5
+     - note
+     - ``u_pred_l1``'s address, enable and clock pins, its clock gate and
+       the memory clock branch lie in the band's south-east corner, with
+       the result link.
+     - Reworded.
+     - global route of ``place_12`` (no edge over capacity) and detailed
+       route of ``route_13`` (no router violation)
+   * - N6
+     - note
+     - ``u_orig`` shares the prediction row's memory clock branch in
+       ``route_11`` but has its own in the variant, so there are three
+       branches.
+     - The specification states three branches.
+     - the tree of ``place_12`` (``u_orig`` 28.8 ps, prediction macros 55.1
+       and 43.6 ps ahead at FF); sign-off's ``slack`` and ``clocks`` on
+       ``route_13``
+   * - N7
+     - note
+     - The section said ``issue_hold`` is ``pw_valid`` in the top (it is in
+       ``pair_issue``) and cited a README section that does not exist.
+     - Corrected; the README names the checks.
+     - reading of the specification and README
+   * - N8
+     - note
+     - A mutant that drops the slot-bit term of ``load_enable`` changes no
+       reachable behaviour, because ``cu_control`` holds bit 3 of each pair
+       slot constant, and would survive with the bench locked.
+     - The specification names these sites; the RTL and the draw stay.
+     - the variant's mutant draw, each survivor traced in tb/pending
 
 For the derivative the review of the floorplan found no fault in the pin counts and
 pitch per edge (360 north pins on M5, 66 south, 53 west, all on their
@@ -724,3 +861,15 @@ stacked macros, the kill wire, the short rows and the area bar. Port skew
 and static IR drop needed a layout run: on ``route_12`` the port registers
 lie within 14.9 ps of the mean arrival and the drop is 2.17% on ``VDD`` and
 2.06% on ``VSS`` (runs/route_12.rst).
+
+For the variant the review of the specification found no fault in the
+memory map (slot s at ``{0, s[2:0], index}`` of macro s / 8, the read
+counter wrapping within a slot), a write meeting a read (``issue_hold``
+stops every read and capture in its cycle), reset and the first pair, the
+wrapper's clock gate and scan (14 fewer flops in ``pred_store``), the
+256x256 view against the 64x256 one (same read, setup, hold and minimum
+period), the upside-down macros' pins (all 523 signal pins on M4 tracks at
+y 10.44 um), the columns and pin table (byte-identical to release 2.0's),
+the M6 track count, the memory power (about 65.6 mW, 72.1 nJ per CU) and the
+power per area over the new macro. Five bench runs on the variant's RTL gave
+port traces identical to release 2.0's RTL.

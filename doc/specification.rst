@@ -1788,11 +1788,18 @@ each operand register takes its macro's read data directly, where release
 2.0 chose between two macros of a list. ``pred_store`` asserts that every
 pair loads an L0 slot below 8 and an L1 slot of 8 or more (``a_list_slots``)
 and, as before, that every prediction write comes with the hold
-(``a_write_holds_reads``).
+(``a_write_holds_reads``). The hold is ``pair_issue``'s: ``issue_hold`` is
+``pw_valid`` there.
 
-Nothing outside ``pred_store`` can tell two macros from four: the read issue,
-the capture cycle and the operand data are release 2.0's on every input, so
-the ranked results and the cycle of every port transfer are too. The locked
+A pair's L0 slot is below 8 and its L1 slot 8 or more on every input to the
+block, because ``cu_control`` builds bit 3 of each pair slot as a constant
+(0 for L0, 1 for L1), and ``pair_issue`` asserts it (``a_slot_lists``). On
+such inputs nothing outside ``pred_store`` can tell two macros from four:
+the read issue, the capture cycle and the operand data are release 2.0's,
+so the ranked results and the cycle of every port transfer are too. A
+``pred_store`` driven alone with an L0 slot of 8 or more reads no L0 block
+in either design and captures whatever its L0 macro last read, which
+differs between them, so the unit proof assumes the slot lists. The locked
 testbench runs unchanged on the variant's RTL and netlists. A comparison of
 every port transfer and ready level, cycle by cycle, of each bench run
 against the same run on release 2.0's RTL, and a proof of the variant's
@@ -1810,15 +1817,18 @@ the new macro included. The derate is set on every loaded fakeram master
 rather than a list of names, so a master that a design adds cannot miss it.
 
 At 833 ps with 25 ps of uncertainty and the 5% derate, a read comes to the
-240 ps read, about 30 ps of wire from the read pins to the capture
-registers, and the capture register's setup, about 300 ps, against about
-375 ps in release 2.0, whose operand mux is gone. The operand registers
-feed ``bi_average`` across the evaluator band, up to about 50 um from each
-side. The address, enable and write data reach the macros from registers,
-the write bus from ``interp_pack`` on M6 across ``u_pred_l0`` (section
-"Floorplan of the variant"). The macro clocks lead the registers' mean by
-the memory branch's lead, which the setup into the macros can spend and the
-hold of their inputs needs.
+240 ps read, the wire from the read pins to the capture registers and the
+capture register's setup. Release 2.0 had an operand mux there and read
+nets of at most 17.9 um. The variant drops the mux, but the placement puts
+the operand registers of both lists beside ``bi_average``, so the read nets
+of ``u_pred_l0`` cross the evaluator band (up to 94 um on ``route_13``) and
+the operand nets are short. The read path keeps over 500 ps of slack at SS
+on ``route_13``. The issue registers of both macros stand beside
+``pair_issue`` at the band's west side, so the address and enable of
+``u_pred_l1`` run about 120 um and its enable reaches the macro's clock
+gate, whose clock leads the registers by the memory branch's lead. These
+paths are timed at SS in sign-off like every other. The kill's wire is the
+one that the variant shortens (section "Floorplan of the variant").
 
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1853,9 +1863,9 @@ Floorplan of the variant
 
 The outline is release 2.0's (flow/outline.json): core 404.298 x 92.34 um,
 die 408.618 x 96.66 um. The macros take 12,760 um2 against 13,398 um2 (the
-two prediction macros 5,586 um2 against 6,224 um2 for four), so the start
-is about 0.6 points below release 2.0's 54.87%, as flow/floorplan.py reports
-on the variant's netlist.
+two prediction macros 5,586 um2 against 6,224 um2 for four), and the cells
+617 um2 less, so the start is 52.96% against release 2.0's 54.87%, as
+scripts/check_outline.py measures it on the floorplan.
 
 The pins are ``route_11``'s and fix the columns. The candidate pins (x 138.6
 to 188.2 um) keep the vertical band where it is, and the original pins (x
@@ -1885,8 +1895,8 @@ In die coordinates:
    * - 372.82 to 406.07
      - ``u_orig`` (R0, north edge, pins west), as in release 2.0
 
-The 84 um macros stand on the north edge and leave 8.3 um of rows (30 rows)
-below them. ``u_pred_l1`` stands where release 2.0's ``u_pred_3`` stood,
+The 84 um macros stand on the north edge and leave 8.3 um below them, 26
+rows once the 1 um row halo is taken. ``u_pred_l1`` stands where release 2.0's ``u_pred_3`` stood,
 which fixes the band at 98.1 um, the space between the two pin faces. The
 66 result pins lie on the south edge at x 319.3 to 325.9 um, just east of
 the band under ``u_pred_l1``'s south-west corner. Moving ``u_pred_l1`` east of
@@ -1900,26 +1910,41 @@ faces on the band and puts their read pins, the lowest 36.8 um of the
 macro in its own frame, at the north end of each face (y 57.6 to 94.4 um).
 The write pins then lie in the middle (y 18.0 to 54.7 um), and the address,
 enable and clock pins at the south end (y 10.7 to 15.0 um), away from the
-result wiring in the band's south-east corner. An upside-down macro's pins
-lie half a track off the M4 tracks, so flow/floorplan.py moves each macro
-half a track (0.024 um) down from the north edge, as on the 3:1 layout.
+result link. ``u_pred_l1``'s address, enable and clock pins, its clock gate
+and the memory clock branch share the band's south-east corner with the
+result link buffer. An upside-down macro's pins lie half a track off the M4
+tracks, so flow/floorplan.py moves each macro half a track (0.024 um) down,
+as on the 3:1 layout, which with the 0.048 um grid puts its top 0.06 um
+below the core's north edge (y 10.44 to 94.44 um).
 
-Only M6 carries west-to-east wires over ``u_pred_l0``, since M5 and M7 run
-north to south and the macro blocks M1 to M4. The 256-bit write bus with
-its address and enables, about 265 wires, crosses the 33.25 um macro on M6
-to its east face and on to ``u_pred_l1``'s west face, beside the other
-crossings (the vertical band's outputs to the evaluator and the clock
-spine), against about 1,300 M6 tracks over the macro's 84 um and some 890
-after the router's adjustment and the straps. The 30 rows below the macro
-carry the rest. The kill reaches three issue groups, the two prediction
-issue registers at the band's two faces and ``u_orig``'s in the intake, so
-the farthest kill wire runs across the band and to the intake, about 150 um,
-against 200 and 243 um on ``route_11``, which the trial's kill path report
-confirms or corrects.
+Only M6 carries west-to-east wires over a prediction macro, since M5 and
+M7 run north to south and the macro blocks M1 to M4. The plan had
+``interp_pack`` in the vertical band, so that its 256-bit write bus with
+address and enables (about 265 wires) would cross ``u_pred_l0`` on M6. No
+region holds the units, and the placer draws ``interp_pack`` into the
+evaluator band beside both macros' write pins (median x 271 um, every
+``pw_data`` register between x 224.7 and 307.5 um), with part of the
+vertical filters. The write bus then stays in the band, and the wires over
+``u_pred_l0`` are the filters' outputs to ``interp_pack``: on ``route_13``
+272 nets cross the macro's middle, 166 of them over it on M6, and 178
+cross ``u_pred_l1``'s (111 over it on M6), ``bi_average``'s original
+operands and ``orig_store``'s nets among them
+(scripts/column_crossings.py). Over each 84 um macro M6 has about 1,300
+tracks, some 890 after the router's adjustment and the straps, and global
+route leaves no edge over capacity. ``result_out`` stands with
+``rank_three`` in the band's west half, and the result link buffer by the
+result pins, so the result link crosses the band.
+
+The kill reaches three issue groups: both prediction issue groups, which
+stand together beside ``pair_issue`` at the band's west side, and
+``u_orig``'s in the intake. On ``route_13`` the kill register stands 62 um
+at most from the prediction issue registers and 138 um from the
+original's, against 200 and 243 um on ``route_11`` (scripts/wire_report.py).
 
 The clock tree and grid are release 2.0's. The memory clock branches follow
-the rows of memory clock pins: the windows' and ``u_orig``'s as in release
-2.0, and the two prediction macros' at the south end of their faces. Vt use
+the rows of memory clock pins, which here makes three: the windows', the
+two prediction macros' at the south end of their faces, and ``u_orig``'s,
+which in release 2.0 shared the prediction row's. Vt use
 is release 2.0's: LVT from synthesis, SLVT only by repair, at most 32% of
 the cells.
 
@@ -1928,9 +1953,15 @@ Verification of the variant
 
 The locked testbench and its cases run unchanged on the variant's RTL and
 on its synthesized and final netlists, in the variant's sign-off. Every run
-must be bit-exact, with the coverage and mutant bars of release 2.0. The
-port-transfer comparison and the unit proof of ``pred_store`` are the
-project's own checks (README, section "Checks"). The variant's mutant draw
-is traced mutant by mutant, and because the bench is locked, a survivor that
-no bench run can catch is listed in tb/pending with its trace and the test
-that it needs.
+must be bit-exact, with the coverage and mutant bars of release 2.0. Two
+checks of the project's own back the claim of equal behaviour: the
+port-transfer comparison of every bench run against release 2.0's RTL, and
+the unit proof of ``pred_store`` against release 2.0's with the macros
+modelled as arrays and the slot lists assumed. An undecided proof is a
+listed miss, and the comparison, which covers only the inputs that the
+bench runs, does not stand in for it. The variant's mutant draw is traced
+mutant by mutant, and because the bench is locked, a survivor that no bench
+run can catch is listed in tb/pending with its trace and the test that it
+needs. Mutants that drop the slot-bit terms of ``load_enable`` change no
+reachable behaviour, since ``cu_control`` holds bit 3 of each pair slot
+constant, and would survive for that reason.
