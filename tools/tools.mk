@@ -108,3 +108,11 @@ mutant_equiv:
 	SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" tools/mutant_equiv.sh
 .DEFAULT_GOAL := $(mutant_equiv_goal)
+
+# bench run with the port probe bound into the top, on one thread, with its
+# exit status beside the log (124 at the time limit):
+# run_probe_sim LOG RECORD STATUS FILES PLUSARGS SECONDS
+define run_probe_sim
+timeout $(6) $(SIM_EXE) sim $(4) -v $(SEQ_MODEL) --top bipred_eval_tb --seed 1 --threads 1 --build-threads 1 \
+	+transfer_record=$(2) $(5) > $(1) 2>&1; echo $$? > $(3)
+endef
