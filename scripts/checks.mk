@@ -110,3 +110,36 @@ hold_survey:
 		grep "^hold survey done" $(CHECK_DIR)/hold_survey_$${mode}_$$corner.log || exit 1; \
 	done; done
 	python3 scripts/hold_survey.py $(CHECK_DIR)/hold_survey_*.tsv
+
+# every port transfer, ready level and ring byte of each bench run, on release
+# 2.0's RTL and on the variant's, compared cycle by cycle. TRANSFER_FAULT names
+# a patch that is applied to a copy of the variant's RTL in build/.
+TRANSFER_FAULT ?=
+TRANSFER_JOBS = 4
+TRANSFER_DIR = build/transfer$(if $(TRANSFER_FAULT),_$(basename $(notdir $(TRANSFER_FAULT))))
+TRANSFER_RUNS := $(shell python3 scripts/transfer_compare.py runs design.json)
+BENCH_SECONDS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["seconds"])')
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["$(2)"]))')
+BENCH_SIM_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+PROBE_FILES = tests/models/*.sv tests/transfer_probe.sv
+RELEASE_SIM_FILES = $(BENCH_SIM_FILES) $(call design_files,design.json,files) $(PROBE_FILES)
+VARIANT_SIM_FILES = $(BENCH_SIM_FILES) $(addprefix $(if $(TRANSFER_FAULT),$(TRANSFER_DIR)/copy/),$(call design_files,design_256x256.json,files)) $(PROBE_FILES)
+TRANSFER_RECORDS = $(foreach side,release variant,$(foreach run,$(TRANSFER_RUNS),$(TRANSFER_DIR)/$(side)/run_$(run).rec))
+
+$(TRANSFER_DIR)/release/run_%.rec: FORCE
+	@mkdir -p $(@D)
+	$(call run_probe_sim,$(@:.rec=.log),$@,$(@:.rec=.status),$(RELEASE_SIM_FILES),$(shell python3 scripts/transfer_compare.py plusargs design.json $*),$(BENCH_SECONDS))
+
+$(TRANSFER_DIR)/variant/run_%.rec: FORCE
+	@mkdir -p $(@D)
+	$(call run_probe_sim,$(@:.rec=.log),$@,$(@:.rec=.status),$(VARIANT_SIM_FILES),$(shell python3 scripts/transfer_compare.py plusargs design.json $*),$(BENCH_SECONDS))
+
+.PHONY: transfer_compare transfer_records
+transfer_records: $(TRANSFER_RECORDS)
+
+transfer_compare:
+	@rm -rf $(TRANSFER_DIR) && mkdir -p $(TRANSFER_DIR)
+	$(if $(TRANSFER_FAULT),mkdir -p $(TRANSFER_DIR)/copy && cp -r rtl $(TRANSFER_DIR)/copy/ && patch -s -p1 -d $(TRANSFER_DIR)/copy < $(TRANSFER_FAULT))
+	@$(MAKE) --no-print-directory -j $(TRANSFER_JOBS) transfer_records TRANSFER_FAULT=$(TRANSFER_FAULT) > $(TRANSFER_DIR)/runs.log 2>&1
+	python3 scripts/transfer_compare.py compare design.json $(TRANSFER_DIR)/release $(TRANSFER_DIR)/variant > $(TRANSFER_DIR)/compare.txt; \
+		status=$$?; cat $(TRANSFER_DIR)/compare.txt; exit $$status
