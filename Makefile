@@ -178,6 +178,27 @@ wrap_proof:
 	sby -f --prefix build/wrap_proof/ring_wrap tb/ring_wrap.sby > build/wrap_proof/sby.log 2>&1 || { grep -E "summary|DONE" build/wrap_proof/sby.log; exit 1; }
 	@grep -E "DONE" build/wrap_proof/sby.log
 
+# proof that the variant's pred_store gives release 2.0's operands from reset,
+# on copies of both renamed apart. The copies drop the RTL's concurrent
+# assertions, which the proof's reader does not take, and the proof assumes
+# what they check. PROOF_FAULT names a patch for the variant's copy.
+PROOF_DIR = build/pred_store_proof
+PROOF_FAULT ?=
+PROOF_TASK ?= prove
+strip_assertions = -e '/^    a_[a-z_]*: assert property/,/else \$$error/d'
+.PHONY: pred_store_proof
+pred_store_proof:
+	@rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)/rtl
+	cp rtl/pred_store.sv rtl/pred_store_256x256.sv $(PROOF_DIR)/rtl/
+	$(if $(PROOF_FAULT),patch -s -p1 -d $(PROOF_DIR) < $(PROOF_FAULT))
+	sed -e 's/^module pred_store (/module release_pred_store (/' $(strip_assertions) $(PROOF_DIR)/rtl/pred_store.sv > $(PROOF_DIR)/release_pred_store.sv
+	sed -e 's/^module pred_store (/module variant_pred_store (/' $(strip_assertions) $(PROOF_DIR)/rtl/pred_store_256x256.sv > $(PROOF_DIR)/variant_pred_store.sv
+	@start=$$(date +%s); sby -f --prefix $(PROOF_DIR)/pred_store tests/formal/pred_store.sby $(PROOF_TASK) > $(PROOF_DIR)/sby.log 2>&1; \
+	seconds=$$(( $$(date +%s) - start )); grep -E "summary|DONE" $(PROOF_DIR)/sby.log | tail -4; \
+	if grep -q "DONE (PASS" $(PROOF_DIR)/sby.log; then echo "PRED_STORE PROOF PASS ($(PROOF_TASK), $$seconds s)"; \
+	elif grep -q "DONE (FAIL" $(PROOF_DIR)/sby.log; then echo "PRED_STORE PROOF FAIL ($(PROOF_TASK), $$seconds s)"; exit 1; \
+	else echo "PRED_STORE PROOF UNDECIDED ($(PROOF_TASK), $$seconds s)"; exit 1; fi
+
 FORCE:
 
 clean:
