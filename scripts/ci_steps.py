@@ -28,6 +28,8 @@ GROUPS = [
          "--out build/ci/signoff_function"),
         ("xcheck", "make xcheck"),
         ("wrap_proof", "make wrap_proof"),
+        ("transfer_compare", "make transfer_compare"),
+        ("pred_store_proof", "make pred_store_proof"),
     ],
     # release 2.0's two outlines share one netlist, so they run one after
     # the other; the variant with two 256x256 prediction macros has its own
@@ -36,7 +38,10 @@ GROUPS = [
         for outline in ("5x1", "3x1")
         for step in LAYOUT_STEPS
     ],
-    [(f"{step}_256x256", f"make {step} OUTLINE=256x256") for step in LAYOUT_STEPS],
+    [(f"{step}_256x256", f"make {step} OUTLINE=256x256") for step in LAYOUT_STEPS]
+    + [("signoff_function_256x256",
+        "signoff run signoff/bipred_eval_256x256.toml --only lock,design,bench,coverage,mutants -j 4 "
+        "--out build/ci/signoff_function_256x256")],
 ]
 
 
