@@ -1224,6 +1224,12 @@ module cu_control #(
   pair_slot_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     cand_go |-> slot_busy[cand_slot0] && slot_busy[cand_slot1]);
 
+  // prepare counter at the average step only while busy, written without an
+  // implication because the proof's reader takes none
+  average_step_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    prep_step != PREP_AVERAGE || prep_busy)
+    else $error("prepare counter at the average step while idle");
+
   // refinement win event
   refine_win_event: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ev_refine_win == $past(cu_end_fire && rank_best_valid && rank_best_index >= 5'd17));

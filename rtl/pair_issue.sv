@@ -102,4 +102,24 @@ module pair_issue (
         issue_load && issue_valid && issue_index != 4'd15 |-> kill_valid && kill_tag == issue_tag)
         else $error("pair cut short without a kill of its own tag");
 
+    // tags two pairs apart never meet: no kill of the pair two before the
+    // issuing one, and no start while a block of the pair two before it has
+    // still to read its table row (a block at the operand register reads it
+    // five cycles later). Both are written without an implication, because
+    // the proof's reader takes none.
+    a_kill_two_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        !(kill_valid && issue_valid) || kill_tag != (issue_tag ^ 2'd2))
+        else $error("kill of the pair two before the issuing one");
+
+    a_row_two_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        !start_valid
+        || !(issue_valid && !issue_hold && issue_tag == (start_tag ^ 2'd2))
+        && !(read_valid && read_tag == (start_tag ^ 2'd2))
+        && !(op_valid && op_tag == (start_tag ^ 2'd2))
+        && !($past(op_valid, 1) && $past(op_tag, 1) == (start_tag ^ 2'd2))
+        && !($past(op_valid, 2) && $past(op_tag, 2) == (start_tag ^ 2'd2))
+        && !($past(op_valid, 3) && $past(op_tag, 3) == (start_tag ^ 2'd2))
+        && !($past(op_valid, 4) && $past(op_tag, 4) == (start_tag ^ 2'd2)))
+        else $error("pair started before the pair two before it read its table row");
+
 endmodule
