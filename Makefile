@@ -178,6 +178,31 @@ wrap_proof:
 	sby -f --prefix build/wrap_proof/ring_wrap tb/ring_wrap.sby > build/wrap_proof/sby.log 2>&1 || { grep -E "summary|DONE" build/wrap_proof/sby.log; exit 1; }
 	@grep -E "DONE" build/wrap_proof/sby.log
 
+# proofs of the assertions that mutants 30 and 109 rest on, each on the module
+# that holds it, by PDR; each file's copy keeps only the assertions under
+# proof. Every task must end PASS: a time-out or an unknown result fails the
+# target. ASSERT_PROOF_RTL takes another RTL folder, such as a faulty copy.
+ASSERT_PROOF_DIR = build/assert_proof
+ASSERT_PROOF_RTL ?= rtl
+ASSERT_PROOF_TASKS = cu_control:pdr pair_issue:kill_pdr pair_issue:row_pdr
+.PHONY: assert_proof
+assert_proof:
+	@rm -rf $(ASSERT_PROOF_DIR) && mkdir -p $(ASSERT_PROOF_DIR)/src
+	python3 formal/keep_assertions.py $(ASSERT_PROOF_RTL)/cu_control.sv $(ASSERT_PROOF_DIR)/src/cu_control.sv --keep average_step_busy
+	python3 formal/keep_assertions.py $(ASSERT_PROOF_RTL)/pair_issue.sv $(ASSERT_PROOF_DIR)/src/pair_issue.sv \
+		--keep a_kill_two_apart --keep a_row_two_apart
+	@printf '%s\n' $(ASSERT_PROOF_TASKS) | xargs -P $(THREADS) -I{} sh -c 'module=$${1%%:*}; task=$${1#*:}; \
+		sby -f -d $(ASSERT_PROOF_DIR)/$${module}_$$task formal/$$module.sby $$task > $(ASSERT_PROOF_DIR)/$$module.$$task.log 2>&1' sh {} || true
+	@status=0; for job in $(ASSERT_PROOF_TASKS); do \
+		module=$${job%%:*}; task=$${job#*:}; log=$(ASSERT_PROOF_DIR)/$${module}_$$task/logfile.txt; \
+		verdict=$$(grep -o 'DONE (.*)' $$log 2>/dev/null | tail -1); \
+		seconds=$$(grep -o 'Elapsed clock time \[H:MM:SS (secs)\]: .*' $$log 2>/dev/null | sed 's/.*(\([0-9]*\))/\1/' | tail -1); \
+		failed=$$(grep -o 'failed assertion .*' $$log 2>/dev/null | sed 's/ at .*//' | tr '\n' ' '); \
+		printf '%-11s %-9s %s %s s %s\n' $$module $$task "$${verdict:-DONE (no verdict)}" "$${seconds:-?}" "$$failed"; \
+		case "$$verdict" in "DONE (PASS, rc=0)") ;; *) status=1 ;; esac; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "ASSERT PROOF PASS"; else echo "ASSERT PROOF FAIL"; fi; exit $$status
+
 FORCE:
 
 clean:
