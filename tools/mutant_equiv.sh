@@ -371,6 +371,8 @@ write_unit rtl/bipred_eval.sv "$BUILD/unit/control_core.sv"
 status=0
 summary=$BUILD/summary.txt
 : > "$summary"
+closing=()
+failed=()
 for job in $JOBS; do
     dir=$BUILD/$job
     rm -rf "$dir" && mkdir -p "$dir/orig" "$dir/mutated" "$dir/in"
@@ -445,6 +447,16 @@ EOF
         status=1
     fi
     printf '%-8s expected %-10s found %-10s exit %s  %4d s  %s\n' "$job" "$expect" "$found" "$code" "$seconds" "$result" | tee -a "$summary"
+    case $code in
+        0) word=equal ;;
+        1) word=different ;;
+        2) word=undecided ;;
+        *) word="failed (exit $code)" ;;
+    esac
+    closing+=("$(printf '%-8s %-10s %5d s  (expected %s)' "$job" "$word" "$seconds" "${expect/equivalent/equal}")")
+    if [ "$result" = FAIL ]; then
+        failed+=("$job")
+    fi
     echo "    $verdict" | tee -a "$summary"
     python3 - "$dir/report.json" <<'EOF' | tee -a "$summary"
 import json, re, sys
@@ -466,15 +478,20 @@ EOF
     fi
 done
 
+# closing lines: every job with its verdict and wall time
+echo "verdicts:" | tee -a "$summary"
+for line in "${closing[@]}"; do
+    echo "  $line" | tee -a "$summary"
+done
 for job in m30 m98 m108 control; do
     case " $JOBS " in
         *" $job "*) ;;
-        *) echo "FAIL: job $job was not run" | tee -a "$summary"; status=1 ;;
+        *) echo "  $(printf '%-8s %-10s' "$job" "not run")" | tee -a "$summary"; failed+=("$job"); status=1 ;;
     esac
 done
 if [ $status -eq 0 ]; then
     echo "PASS: mutants 30, 98 and 108 are equivalent to the RTL, and the control mutant differs" | tee -a "$summary"
 else
-    echo "FAIL: see $summary" | tee -a "$summary"
+    echo "FAIL: ${failed[*]} (every job must run and end as expected, and an undecided job fails); see $summary" | tee -a "$summary"
 fi
 exit $status
