@@ -296,7 +296,15 @@ a prediction write only delays the issue. The CU-end base mutant is proved
 on the control core with the inputs free (job m98 of ``make mutant_equiv``,
 runs/mutants_2.rst). The other two gave the equivalence checker no answer
 (jobs m30 and m108, runs/mutants_2.rst and runs/mutant_equiv_1.rst) and rest
-on this reasoning.
+on this reasoning. Its invariants are assertions, checked in every bench run:
+``average_step_busy`` of ``cu_control`` for the prepare counter, and
+``a_kill_two_apart`` and ``a_row_two_apart`` of ``pair_issue`` for the tags.
+``make assert_proof`` proves the first on ``cu_control`` with its inputs
+free. It proves the other two on ``pair_issue`` given two facts of the top,
+that a kill carries the tag of the block that the accumulator took in the
+cycle before and that no pair is offered in the four cycles after a reset
+(runs/mutant_equiv_2.rst). The live tag compare of ``cost_accumulate`` rests
+on its assertion ``a_no_interleave``, which only the bench checks.
 
 Each memory wrapper clocks its macro through a clock gate whose enable is the
 chip enable, so the macro sees an edge only in a cycle that reads or writes

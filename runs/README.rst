@@ -81,7 +81,9 @@ route_7 <release_3.rst>`_, `the hand-off views of route_7 <handoff_3.rst>`_). Po
 `equiv_3 <equiv_3.rst>`_, and the equivalence runs of two surviving mutants
 in `mutant_equiv_1 <mutant_equiv_1.rst>`_. The surviving mutants of release
 2.0's draw, the slot fill check that catches two of them and the equivalence
-runs of the others are in `mutants_2 <mutants_2.rst>`_. ``eco_1`` is the layout of
+runs of the others are in `mutants_2 <mutants_2.rst>`_, and the assertions,
+proofs and equivalence run behind mutants 30 and 109 in
+`mutant_equiv_2 <mutant_equiv_2.rst>`_. ``eco_1`` is the layout of
 release 1.2, ``route_7`` rebuilt from its commit and patched with the
 ``REFINE_WINS`` change by the ECO stage (`the record of eco_1 <eco_1.rst>`_,
 `the recorded sign-off of eco_1 <signoff_6.rst>`_, `the power of eco_1 <power_4.rst>`_, `the

@@ -27,6 +27,7 @@ GROUPS = [
          "--out build/ci/signoff_function"),
         ("xcheck", "make xcheck"),
         ("wrap_proof", "make wrap_proof"),
+        ("assert_proof", "make assert_proof THREADS=4"),
     ],
     [
         (f"{step}_{outline}", f"make {step} OUTLINE={outline}")
