@@ -30,6 +30,7 @@ GROUPS = [
         ("wrap_proof", "make wrap_proof"),
         ("transfer_compare", "make transfer_compare"),
         ("pred_store_proof", "make pred_store_proof"),
+        ("assert_proof", "make assert_proof THREADS=4"),
     ],
     # release 2.0's two outlines share one netlist, so they run one after
     # the other; the variant with two 256x256 prediction macros has its own
