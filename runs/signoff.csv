@@ -13,6 +13,20 @@ bipred_eval,setup_slack_ns,0.05404
 bipred_eval,synth_cells,43254
 bipred_eval,timed_endpoints,46072
 bipred_eval,wire_length_um,422208
+bipred_eval_256x256,bench_cycles_per_cu,1320
+bipred_eval_256x256,cell_area_um2,7310
+bipred_eval_256x256,core_area_um2,37332.9
+bipred_eval_256x256,die_area_um2,39497
+bipred_eval_256x256,excepted_endpoints,900
+bipred_eval_256x256,exceptions,13
+bipred_eval_256x256,hold_slack_ns,0.006094
+bipred_eval_256x256,max_delays_ns,1.833
+bipred_eval_256x256,period_ns,0.833
+bipred_eval_256x256,power_mw,65.0405
+bipred_eval_256x256,setup_slack_ns,0.059723
+bipred_eval_256x256,synth_cells,42788
+bipred_eval_256x256,timed_endpoints,44944
+bipred_eval_256x256,wire_length_um,396303
 bipred_eval_3x1,bench_cycles_per_cu,1320
 bipred_eval_3x1,cell_area_um2,7413.13
 bipred_eval_3x1,core_area_um2,37532.5
