@@ -3,39 +3,47 @@ bipred_eval integration notes
 
 bipred_eval is one flat hard macro on ASAP7 that evaluates bi-prediction
 merge pairs for one wavefront row of a VVC encoder. It holds nine SRAM
-macros and about 50,000 placed cells, and the encoder core places four
+macros (seven in the variant with two 256x256 prediction macros) and about
+50,000 placed cells, and the encoder core places four
 instances of it. Its ports and protocols are specified in *bipred_eval
 interface*, and its plan in *bipred_eval specification*.
 
-Release 2.1 clocks ``clk`` at 833 ps and comes in two outlines. Both are
-built from the same RTL and synthesized netlist and have the same ports,
-constraints and ring registers. They differ in the die, the places of the
-macros and pins, and every figure measured on a layout.
+Release 2.2 clocks ``clk`` at 833 ps and comes in three layouts. All have
+the same ports, constraints and ring registers. The 5:1 and 3:1 outlines
+are built from one RTL and synthesized netlist and differ in the die, the
+places of the macros and pins, and every figure measured on a layout. The
+variant takes the 5:1 outline's die and pins unchanged and holds the
+prediction slots in two 256x256 macros instead of four 64x256, so it has
+seven macros and a netlist of its own.
 
-.. list-table:: Outlines of release 2.1
+.. list-table:: Layouts of release 2.2
    :header-rows: 1
 
-   * - outline
+   * - layout
      - sign-off level
      - die
-     - layout
+     - layout run
    * - 5:1
      - ``bipred_eval`` (signoff/bipred_eval.toml)
      - 408.618 x 96.66 um
-     - run ``route_11``, release 2.0's layout
+     - ``route_11``, release 2.0's layout
    * - 3:1
      - ``bipred_eval_3x1`` (signoff/bipred_eval_3x1.toml)
      - 344.196 x 114.75 um
-     - run ``route_12``, the derivative's layout
+     - ``route_12``, the 3:1 derivative's layout
+   * - two 256x256 prediction macros, 5:1
+     - ``bipred_eval_256x256`` (signoff/bipred_eval_256x256.toml)
+     - 408.618 x 96.66 um
+     - ``route_13``, the variant's layout
 
-The sections up to "Estimates" hold for both outlines. The figures of each
-outline are in a section of its own, and each figure names the run that it
+The sections up to "Estimates" hold for every layout. The figures of each
+layout are in a section of its own, and each figure names the run that it
 comes from. The README lists the changes between releases.
 
 Outline and pins
 ----------------
 
-In both outlines the long edges face north and south. The window, candidate
+In every layout the long edges face north and south. The window, candidate
 and original links enter on the north edge, results leave on the south edge,
 and clocks, resets, the ring and scan are on the west edge. The east edge
 carries no pin. Signal wires inside the block use M2 to M7, and the supply
@@ -381,9 +389,9 @@ stand, since they drive nothing and fall out of the comparison.
 Hand-off views
 --------------
 
-``make handoff`` (flow/handoff.mk) writes the views of both outlines in
-turn, and ``make handoff_level OUTLINE=5x1`` or ``OUTLINE=3x1`` those of
-one. For each outline it takes the final database, netlist, SPEF and GDS of
+``make handoff`` (flow/handoff.mk) writes the views of the three layouts
+in turn, and ``make handoff_level OUTLINE=5x1``, ``OUTLINE=3x1`` or
+``OUTLINE=256x256`` those of one. For each outline it takes the final database, netlist, SPEF and GDS of
 the outline's layout and the sign-off run of its level in
 build/signoff/LEVEL (build/signoff/bipred_eval or
 build/signoff/bipred_eval_3x1), which must have been run on the same layout,
@@ -1428,3 +1436,276 @@ OUTLINE=3x1`` in the clone of the release commit (runs/handoff_7.rst). No
 view shows a negative slack that sign-off does not, and no setup figure of
 the views lies above sign-off's, so a top can take the views' setup as it
 stands.
+
+Variant with two 256x256 prediction macros (bipred_eval_256x256)
+----------------------------------------------------------------
+
+The variant is sign-off level ``bipred_eval_256x256`` (limits
+signoff/bipred_eval_256x256.limits.toml), and its layout is run ``route_13``
+(runs/route_13.rst), with the floorplan of *bipred_eval specification*,
+section "Release 2.2: two 256x256 prediction macros". ``make final
+OUTLINE=256x256`` builds it into build/256x256/final, and its final DEF has
+sha256 62d57671... It takes release 2.0's place unchanged: the die, core,
+rows, signal pins and supply pins are those of the 5:1 outline above
+(sections "Outline", "Pins" and "Supply pins" of the 5:1 outline), which
+sign-off's ``frozen`` check holds to ``route_11`` and a comparison of the two
+final DEFs' PINS sections confirms (all 481 pins equal). Every other figure
+of this section comes from ``route_13``'s final DEF, netlist, SPEF and chain
+report, from its recorded sign-off, or from its records, as each table's
+source line says. The ports, their functions and budgets, the supplies'
+form, the clocks, resets, ring and scan rules are those of the sections
+above.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Insertion delay and skew, run ``route_13``
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - clock pins
+     - count
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - skew (ps)
+   * - ``clk``
+     - SS
+     - registers
+     - 8,132
+     - 304.6
+     - 312.5
+     - 317.9
+     - 13.3
+   * - ``clk``
+     - SS
+     - macros
+     - 7
+     - 209.8
+     - 229.0
+     - 261.9
+     - 52.1
+   * - ``ring_clk``
+     - SS
+     - registers
+     - 324
+     - 211.5
+     - 215.3
+     - 219.5
+     - 8.0
+   * - ``clk``
+     - FF
+     - registers
+     - 8,132
+     - 178.6
+     - 192.5
+     - 198.8
+     - 20.2
+   * - ``clk``
+     - FF
+     - macros
+     - 7
+     - 119.9
+     - 135.1
+     - 158.6
+     - 38.8
+   * - ``ring_clk``
+     - FF
+     - registers
+     - 324
+     - 115.0
+     - 120.9
+     - 128.6
+     - 13.6
+
+Source: ``make clock_report OUTLINE=256x256
+CHECK_DEF=build/256x256/final/bipred_eval.def
+CHECK_SPEF=build/256x256/final/bipred_eval.spef``, build/256x256/checks/clock_report_ss.log
+and clock_report_ff.log. At FF the memories clock 33.9 to 72.6 ps ahead of
+the registers' mean, ``u_orig`` the least, on a branch of its own.
+
+Clock arrivals at sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Mean register clock arrival, recorded sign-off of ``route_13``
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 313.4
+     - 237.3
+     - 194.2
+   * - ``ring_clk``
+     - 213.0
+     - 153.9
+     - 120.0
+
+Source: the clocks check of ``signoff run signoff/bipred_eval_256x256.toml
+--record -j 8`` (runs/route_13.rst), the same in both modes. The same check
+gives a register clock skew of 22.5 ps and a clock slew of at most 27.9 ps
+at TT, and puts every port register within 15.3 ps of its clock's mean
+arrival (in shift at FF; 11.2 ps in func). The top should take these means
+as the block's clock latency.
+
+Port slacks
+~~~~~~~~~~~
+
+.. list-table:: Worst port slack in func, recorded sign-off of ``route_13``
+   :header-rows: 1
+
+   * - ports
+     - input setup, SS
+     - input hold, FF
+     - output setup, SS
+     - output hold, FF
+   * - north links
+     - 77.1 ps (``orig_valid``)
+     - 12.2 ps (``win_data[3]``)
+     - 143.7 ps (``orig_ready``)
+     - 49.6 ps (``orig_ready``)
+   * - ``res_*``
+     - 91.0 ps (``res_ready``)
+     - 23.1 ps (``res_ready``)
+     - 177.0 ps (``res_data[60]``)
+     - 48.6 ps (``res_data[48]``)
+   * - ring
+     - 5,164.6 ps (``ring_in[7]``)
+     - 18.4 ps (``ring_in[3]``)
+     - 5,418.0 ps (``ring_out[7]``)
+     - 86.5 ps (``ring_out[6]``)
+   * - scan
+     - 145.4 ps (``scan_in[12]``)
+     - 15.5 ps (``scan_in[15]``)
+     - 120.4 ps (``scan_out[9]``)
+     - 58.6 ps (``scan_out[0]``)
+
+Source: ``python3 scripts/port_slacks.py build/signoff/bipred_eval_256x256``
+on the recorded run's folder. In shift every port keeps over 2.3 ns of
+setup but ``scan_en``, 1,150.4 ps (``--mode shift``), with the hold slacks
+of func.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Power and static IR drop at TT, recorded sign-off of ``route_13``
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - ``route_13``
+   * - static IR drop on ``VDD``
+     - 3% (21 mV)
+     - 2.13% (14.9 mV)
+   * - static IR drop on ``VSS``
+     - 3% (21 mV)
+     - 2.10% (14.7 mV)
+   * - power over the workload run
+     -
+     - 65.04 mW
+   * - of which memories, from their views and assumed
+     -
+     - 45.83 mW
+   * - of which standard cells
+     -
+     - 19.21 mW
+
+Source: the recorded sign-off of ``route_13`` (runs/route_13.rst) and
+``python3 scripts/power_record.py build/signoff/bipred_eval_256x256``. The
+memories' 45.83 mW include the 35 mW assumed in the limits, 8 mW of it for
+each 256x256 macro (an estimate).
+
+Scan chains
+~~~~~~~~~~~
+
+.. list-table:: Scan chain lengths, run ``route_13``
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 6, 8 to 13
+     - ``clk``
+     - 542
+     - true
+   * - 7, 14
+     - ``clk``
+     - 543
+     - inverted
+   * - 15
+     - ``ring_clk``
+     - 324
+     - true
+
+Source: build/256x256/final/scan_chains.txt (``python3
+scripts/scan_lengths.py build/256x256/final/scan_chains.txt``). The chains
+hold 8,456 flops, 14 fewer than release 2.0's, in the order of the
+variant's own placement, which the chain report gives.
+
+Scan enable
+~~~~~~~~~~~
+
+.. list-table:: ``scan_en`` at the scan enables in shift at SS, run ``route_13``
+   :header-rows: 1
+
+   * - scan enables
+     - pins
+     - worst arrival
+     - required
+     - slack
+   * - scan flops of ``clk``
+     - 8,132
+     - 3,921.3 ps
+     - 5,075.4 ps
+     - 1,154.1 ps
+   * - clock gates of ``clk``
+     - 27
+     - 3,822.3 ps
+     - 4,942.3 ps
+     - 1,120.1 ps
+   * - scan flops of ``ring_clk``
+     - 324
+     - 3,281.0 ps
+     - 4,985.9 ps
+     - 1,704.9 ps
+   * - clock gate of ``ring_clk``
+     - 1
+     - 2,990.5 ps
+     - 4,785.8 ps
+     - 1,795.3 ps
+
+Source: ``make scan_enable_report OUTLINE=256x256 CLOCK_TREE=1
+CHECK_DEF=build/256x256/final/bipred_eval.def
+CHECK_SPEF=build/256x256/final/bipred_eval.spef``. Sign-off gives 1,150.4 ps
+(see "Port slacks").
+
+Hand-off view comparison
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Views against sign-off at SS, TT and FF, hand-off views of ``route_13``
+   :header-rows: 1
+
+   * - view
+     - setup against sign-off
+     - hold against sign-off
+   * - Liberty, func
+     - 1.495 ps below to 1.031 ps above
+     - 0.003 to 0.006 ps below
+   * - Liberty, shift
+     - 6.452 to 12.798 ps below
+     - 0.003 to 0.006 ps below
+   * - SDC, func
+     - 1.385 ps below to 0.146 ps above
+     - 0.003 to 0.006 ps below
+   * - SDC, shift
+     - 6.452 to 12.798 ps below
+     - 0.003 to 0.006 ps below
+
+Source: build/256x256/handoff/compare.txt, written by ``make handoff_level
+OUTLINE=256x256`` on the recorded layout. No view shows a negative slack
+that sign-off does not. The functional Liberty view reads setup 1.0 ps above
+sign-off at FF, so a top should take that view's setup 1 ps short.

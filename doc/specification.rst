@@ -1973,3 +1973,54 @@ run can catch is listed in tb/pending with its trace and the test that it
 needs. Mutants that drop the slot-bit terms of ``load_enable`` change no
 reachable behaviour, since ``cu_control`` holds bit 3 of each pair slot
 constant, and would survive for that reason.
+
+Results of the variant
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trial ``place_12`` (runs/place_12.rst) confirmed the floorplan above:
+global route left no gcell edge over capacity, with +46.0 ps of setup after
+its repair, so the layout ``route_13`` (runs/route_13.rst) routes that
+floorplan unchanged. Its recorded sign-off passed, with ``frozen`` holding
+the outline, ports, pins and pin order to ``route_11``, and against release
+2.0's layout it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (``route_11``)
+     - variant (``route_13``)
+   * - prediction macros; their area; starting utilization
+     - four fakeram7_64x256; 6,224 um2; 54.87%
+     - two fakeram7_256x256; 5,586 um2; 52.96%
+   * - setup at SS, func; E7 loop at SS
+     - +54.0 ps; +63.6 ps
+     - +59.7 ps; +79.8 ps
+   * - hold at FF
+     - +5.85 ps
+     - +6.1 ps
+   * - SLVT share of the block, of the E7 loop
+     - 21.6%, 16.4%
+     - 16.5%, 5.6%
+   * - power at TT on the workload; energy per CU (1,320 cycles)
+     - 61.89 mW; 68.0 nJ
+     - 65.04 mW; 71.5 nJ
+   * - static IR drop, VDD / VSS
+     - 2.09% / 1.50%
+     - 2.13% / 2.10%
+   * - kill register to the farthest prediction and original issue
+       registers (Manhattan)
+     - 200.1 um; 242.8 um
+     - 62.0 um; 138.0 um
+   * - longest prediction read net; longest operand net
+     - 17.9 um; 86.6 um
+     - 93.9 um; 60.5 um
+   * - wire length; placed cells; registers
+     - 422,208 um; 47,870; 8,470
+     - 396,300 um; 47,167; 8,456
+
+The kill is shorter because the evaluator band lies between the two
+prediction faces and the issue registers of both macros stand by
+``pair_issue``. The L0 read nets are longer, since the operand registers of
+both lists stand by ``bi_average``, and the read paths keep over 500 ps of
+slack at SS.

@@ -47,6 +47,8 @@ place_3                        timing repair  +31.2     0         +28.6      0.0
 `place_10 <place_6.rst>`_      global route   +46.2     0         +10.0      1         --   37,533 (--)
 `place_11 <place_6.rst>`_      global route   +38.8     0         +10.0      0         --   37,533 (--)
 `route_12 <route_12.rst>`_     sign-off       +47.9     0         +8.2       0         0    37,533 (7,413)
+`place_12 <place_12.rst>`_     global route   +37.4     0         +10.1      0         --   37,333 (--)
+`route_13 <route_13.rst>`_     sign-off       +59.7     0         +6.1       0         0    37,333 (7,310)
 =============================  =============  ========  ========  =========  ========  ===  ==============
 
 ``place_3`` is ``place_2``'s flow on later RTL, and decided nothing, so it
@@ -131,3 +133,12 @@ recorded sign-off passed (`the record of route_12 <route_12.rst>`_).
 Release 2.1 was built and signed off at both levels from a clean checkout
 (`the release run of release 2.1 <release_7.rst>`_, `the hand-off views of
 both outlines <handoff_7.rst>`_).
+
+``place_12`` is the trial of release 2.2's variant with two 256x256
+prediction macros, its own netlist in release 2.0's outline
+(``OUTLINE=256x256``); its slack and hold are those after the clock tree.
+Global route left no edge over its capacity, so the floorplan went to
+detailed routing unchanged (`the record of the trial <place_12.rst>`_).
+``route_13`` is the variant's layout, and its recorded sign-off passed (`the
+record of route_13 <route_13.rst>`_, `the verification of the variant
+<variant_verification_1.rst>`_).
