@@ -812,8 +812,11 @@ passes on the design as it stands.
      - The claim is restricted to in-list slots, which ``cu_control``
        builds and ``pair_issue`` asserts (``a_slot_lists``); the unit proof
        assumes them, and an undecided proof is a listed miss.
-     - ``make pred_store_proof``; ``make transfer_compare`` over every bench
-       run
+     - ``make pred_store_proof`` (proved for every cycle after a capture
+       since the last reset; before the first capture the two differ, which
+       runs/variant_verification_1.rst shows), seen to fail on the fault
+       tests/faults/pred_l1_slot_swap.patch; ``make transfer_compare`` over
+       every bench run
    * - N4
      - note
      - The section gave the start as 0.6 points below 54.87% (it is
