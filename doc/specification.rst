@@ -1945,9 +1945,11 @@ result pins, so the result link crosses the band.
 
 The kill reaches three issue groups: both prediction issue groups, which
 stand together beside ``pair_issue`` at the band's west side, and
-``u_orig``'s in the intake. On ``route_13`` the kill register stands 62 um
-at most from the prediction issue registers and 138 um from the
-original's, against 200 and 243 um on ``route_11`` (scripts/wire_report.py).
+``u_orig``'s in the intake. On ``route_13`` the kill register stands at most 62.0 um
+from ``u_pred_l0``'s issue registers, 50.8 um from ``u_pred_l1``'s and
+138.0 um from ``u_orig``'s, against 109.0 to 200.1 um from the four
+prediction groups and 242.8 um from ``u_orig``'s on ``route_11``
+(scripts/wire_report.py).
 
 The clock tree and grid are release 2.0's. The memory clock branches follow
 the rows of memory clock pins, which here makes three: the windows', the

@@ -107,6 +107,9 @@ static IR drop at TT, VDD / VSS                   2.09% / 1.50%                 
 wire length                                       422,208 um                        396,300 um
 kill register to farthest prediction / original
 issue register (Manhattan)                        200.1 / 242.8 um                  62.0 / 138.0 um
+the same, to each prediction macro's issue
+registers                                         109.0, 116.1, 199.2, 200.1 um     62.0 (``u_pred_l0``), 50.8 um
+                                                                                    (``u_pred_l1``)
 longest prediction read net; operand net          17.9; 86.6 um                     93.9; 60.5 um
 router violations, judged DRC markers, LVS        0, 0, clean                       0, 0, clean
 stock DRC markers                                 33,452 in 15 rules                31,415 in 15 rules

@@ -54,6 +54,24 @@ def routed_lengths(path, units, wanted):
     return lengths
 
 
+def print_by_macro(found):
+    """The prediction issue registers of each macro: read_enable[m], and read_addr's bits m * width on."""
+    bits = {}
+    for register_name, distance in found:
+        kind, index = re.match(r"^u_pred_store\.(read_addr|read_enable)\[(\d+)\]", register_name).groups()
+        bits.setdefault(kind, []).append((int(index), distance))
+    if set(bits) != {"read_addr", "read_enable"} or len(bits["read_addr"]) % len(bits["read_enable"]):
+        sys.exit("FAIL: the prediction issue registers do not split evenly by macro")
+    width = len(bits["read_addr"]) // len(bits["read_enable"])
+    groups = {}
+    for index, distance in bits["read_enable"]:
+        groups.setdefault(index, []).append(distance)
+    for index, distance in bits["read_addr"]:
+        groups.setdefault(index // width, []).append(distance)
+    for macro, distances in sorted(groups.items()):
+        print(f"    macro {macro} ({len(distances)} registers): farthest {max(distances):.1f} um")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -72,6 +90,8 @@ def main():
             sys.exit(f"FAIL: no {label} in {args.def_file}")
         farthest = max(found, key=lambda item: item[1])
         print(f"  {label}: {len(found)}, farthest {farthest[1]:.1f} um ({farthest[0]}), Manhattan")
+        if label.startswith("prediction"):
+            print_by_macro(found)
 
     buses = {
         "read nets, prediction macro to capture": re.compile(r"\( \S*u_pred_(\d|l[01])\.\S* rd_out\["),
