@@ -138,7 +138,7 @@ both outlines <handoff_7.rst>`_).
 prediction macros, its own netlist in release 2.0's outline
 (``OUTLINE=256x256``); its slack and hold are those after the clock tree.
 Global route left no edge over its capacity, so the floorplan went to
-detailed routing unchanged (`the record of the trial <place_12.rst>`_).
+detailed routing unchanged (`the record of the variant's trial <place_12.rst>`_).
 ``route_13`` is the variant's layout, and its recorded sign-off passed (`the
 record of route_13 <route_13.rst>`_, `the verification of the variant
 <variant_verification_1.rst>`_).

@@ -96,7 +96,7 @@ SLVT share of the block                           21.6% (10,326 of 47,870)      
 placed standard cells (fill and taps aside)       47,870                            47,167
 standard cell area                                7,390 um2                         7,310 um2
 registers                                         8,470                             8,456
-clock latency at SS, register skew               312 ps, 19.8 ps                   313 ps, 22.5 ps
+clock latency at SS, register skew                312 ps, 19.8 ps                   313 ps, 22.5 ps
 clock slew at TT                                  24.4 ps                           27.9 ps
 port registers from the mean arrival, worst       11.6 ps                           15.3 ps
 power at TT on the workload                       61.89 mW                          65.04 mW
