@@ -141,4 +141,7 @@ Global route left no edge over its capacity, so the floorplan went to
 detailed routing unchanged (`the record of the variant's trial <place_12.rst>`_).
 ``route_13`` is the variant's layout, and its recorded sign-off passed (`the
 record of route_13 <route_13.rst>`_, `the verification of the variant
-<variant_verification_1.rst>`_).
+<variant_verification_1.rst>`_). Release 2.2 was built and signed off at
+the three levels from a clean checkout (`the release run of release 2.2
+<release_8.rst>`_, `the hand-off views of the three layouts
+<handoff_8.rst>`_).
