@@ -393,8 +393,8 @@ Hand-off views
 in turn, and ``make handoff_level OUTLINE=5x1``, ``OUTLINE=3x1`` or
 ``OUTLINE=256x256`` those of one. For each outline it takes the final database, netlist, SPEF and GDS of
 the outline's layout and the sign-off run of its level in
-build/signoff/LEVEL (build/signoff/bipred_eval or
-build/signoff/bipred_eval_3x1), which must have been run on the same layout,
+build/signoff/LEVEL (build/signoff/bipred_eval,
+build/signoff/bipred_eval_3x1 or build/signoff/bipred_eval_256x256), which must have been run on the same layout,
 because the comparison checks the GDS. It then reads each mode's views back
 in a top that holds the block alone and compares their worst slacks with
 sign-off's. Views of a layout kept elsewhere are made by setting
@@ -432,8 +432,8 @@ nothing. The files in build/OUTLINE/handoff are:
    * - compare.txt
      - worst setup and hold of the views against the sign-off's
 
-The cell and file names are those of the module ``bipred_eval`` in both
-outlines. The timing models are made from the routed layout with clocks
+The cell and file names are those of the module ``bipred_eval`` in every
+layout. The timing models are made from the routed layout with clocks
 propagated, each from sign-off's extraction of its own corner. They carry
 the block's derates, and they are characterized without an input driver,
 because the top's own driver takes that place. The comment of each model
@@ -447,6 +447,15 @@ The timing models leave out the exceptions between ``clk`` and ``ring_clk``
 cut). The top must therefore declare the two clocks asynchronous to each
 other in both modes. The per-mode SDC keeps the exceptions for flat timing
 with the netlist and SPEF.
+
+Hold inside the block was timed with the block alone: sign-off reads it at
+FF as +5.85 ps on the 5:1 layout, +8.2 ps on the 3:1 layout and +6.1 ps on
+the 256x256 variant (runs/signoff.csv, the recorded sign-offs of
+``route_11``, ``route_12`` and ``route_13``). Flat timing of the block in a
+top, with the final netlist and SPEF under the top's clock driver and wires,
+was not run. It can read hold inside the block some picoseconds worse than
+the block alone, so a top that times the block flat must check hold on the
+block's internal paths at FF and not count these margins as its own.
 
 Estimates
 ---------
