@@ -81,3 +81,11 @@ layout (runs/handoff_8.rst). Continuous integration's command (``bash
 .ci/run`` with an empty HOME, on a clean clone of commit 3c5670d) passed
 its 28 steps in 14.8 minutes, the three layouts' steps among them, while
 the build of this run went on beside it.
+
+A later clean clone of commit 4f8dbd6, which changes only the integration
+notes and the README after this record, stood under /work with an empty
+build folder and ran ``make signoff`` in 39 minutes (rc 0). The three final
+DEFs were again those of ``route_11`` (dea576d2...), ``route_12``
+(53b0993e...) and ``route_13`` (62d57671...), each level gave ``SIGNOFF
+PASS NAME: 31 passed; not applicable: antenna, rebuilt, levels`` with
+``lock`` passing, and no own check after them failed.
