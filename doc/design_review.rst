@@ -706,7 +706,7 @@ passes on the design as it stands.
        ``cost_accumulate`` stood at x 176 to 185 um and ``bi_average`` at
        x 311 to 362 um, against a band at x 265 to 276 um.
      - The specification gives the distances as measured on ``route_12``
-       (section "Results of the derivative").
+       (specification, section "Results of the derivative").
      - ``python3 scripts/wire_report.py`` on ``route_12``'s final DEF
        (runs/route_12.rst)
    * - D9
@@ -846,7 +846,7 @@ passes on the design as it stands.
      - note
      - The section said ``issue_hold`` is ``pw_valid`` in the top (it is in
        ``pair_issue``) and cited a README section that does not exist.
-     - Corrected; the README names the checks.
+     - Corrected; the checks are named in doc/flow.rst.
      - reading of the specification and README
    * - N8
      - note
