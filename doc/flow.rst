@@ -399,10 +399,11 @@ Paths under build/ are products of the flow and are counted, not checked.
 A section of a work outside the project is listed, not checked. The step
 ``doc_check_fault`` runs tests/faults/doc_link_broken.py, which copies the
 checkout, runs the check on the copy unchanged, which must pass, and then on
-three copies, each with one planted fault: a reference to
-runs/route_11.rst or the like made to name a record that does not exist,
-the first quoted section title with a path cut by its last letter, and a
-heading underline one character short. The check must fail on each, with a
+four copies, each with one planted fault: the first link of
+runs/README.rst made to name a record that does not exist, the first
+reference in the README to a record such as runs/route_11.rst made to name
+one that does not exist, the first quoted section title with a path cut by
+its last letter, and a heading underline one character short. The check must fail on each, with a
 line that names the fault.
 
 Own checks after sign-off

@@ -43,6 +43,12 @@ GROUPS = [
     + [("signoff_function_256x256",
         "signoff run signoff/bipred_eval_256x256.toml --only lock,design,bench,coverage,mutants -j 4 "
         "--out build/ci/signoff_function_256x256")],
+    # the documents' links and sections, apart so that a fault there leaves
+    # the other steps running
+    [
+        ("doc_check", "python3 scripts/check_docs.py"),
+        ("doc_check_fault", "python3 tests/faults/doc_link_broken.py"),
+    ],
 ]
 
 
