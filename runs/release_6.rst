@@ -69,3 +69,27 @@ issue to accumulator; IR drop 2.09% on VDD and 1.50% on VSS; die
 synthesized and final netlists; coverage 99.5% of lines and 98.8% of
 branches; mutants 27 of 30 and 18 of 20; no judged DRC marker and LVS
 clean; 47,870 placed cells. Every target is met.
+
+Open items of release 1.3 closed
+--------------------------------
+
+Four open items of release 1.3 were dropped from the README with release
+2.0, and this record says where each was closed:
+
+* The FF hold drop of 0.2 ps at the shadow gate's clock leaf on ``eco_2``
+  (runs/eco_2.rst) belongs to release 1.3's layout, which release 2.0
+  replaced with a fresh one. Its worst hold at FF is +5.85 ps in
+  ``cu_control`` (runs/route_11.rst), listed among the open items of the
+  release in force.
+* The four stock DRC markers that ``eco_2`` added were never located. From
+  release 2.0 the stock markers are kept by rule and 10 um tile
+  (scripts/drc_markers.py, commit 6f49a0d, runs/drc_route_11.txt), so a
+  later run's added marker is located by its tile.
+* Sign-off's input hashes held the two mode files, which only sourced the
+  constraint files (runs/flow_steps.rst). Commit b265c64 names every
+  constraint file of a mode in the mode's ``sdc`` list of
+  signoff/bipred_eval.toml, so every file is read and hashed.
+* The ring logic stood east of the plan's west edge. From release 2.0 the
+  placement region ``ring_band`` holds ``ring_node`` and ``ring_sync`` in
+  the planned west band beside the ring pins (commit 175d63b,
+  doc/specification.rst, "Floorplan").
