@@ -38,7 +38,8 @@ seven macros and a netlist of its own.
 
 The sections up to "Estimates" hold for every layout. The figures of each
 layout are in a section of its own, and each figure names the run that it
-comes from. The README lists the changes between releases.
+comes from. The changes between releases are listed in runs/README.rst,
+"Releases".
 
 Outline and pins
 ----------------
@@ -1042,6 +1043,13 @@ source line says. The ports, their functions and budgets, the supplies'
 form, the clocks, resets, ring and scan rules are those of the sections
 above.
 
+.. image:: layout_3x1.png
+   :width: 400
+   :alt: routed layout of run route_12, the 3:1 outline, west to east: the ring band, window macros, interpolator, two columns of stacked prediction macros facing the evaluator band, original macro
+
+The picture is drawn from ``route_12``'s final DEF by ``make layout_picture
+OUTLINE=3x1``.
+
 Outline
 ~~~~~~~
 
@@ -1465,6 +1473,13 @@ source line says. The ports, their functions and budgets, the supplies'
 form, the clocks, resets, ring and scan rules are those of the sections
 above.
 
+.. image:: layout_256x256.png
+   :width: 600
+   :alt: routed layout of run route_13, the variant in the 5:1 outline, west to east: the ring band, window macros, interpolator, u_pred_l0 and u_pred_l1 facing across the evaluator band, original macro
+
+The picture is drawn from ``route_13``'s final DEF by ``make layout_picture
+OUTLINE=256x256``.
+
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1718,3 +1733,80 @@ Source: build/256x256/handoff/compare.txt, written by ``make handoff_level
 OUTLINE=256x256`` on the recorded layout. No view shows a negative slack
 that sign-off does not. The functional Liberty view reads setup 1.0 ps above
 sign-off at FF, so a top should take that view's setup 1 ps short.
+
+Release 2.0 against its derivatives
+-----------------------------------
+
+The three layouts of release 2.2 carry one function and one set of ports
+and constraints. The table sets the 3:1 derivative and the variant beside
+release 2.0's layout. Each column head names the run, and a row that sign-off
+does not measure names the script that did. The picture of
+``route_11`` is at the head of the README, and those of ``route_12`` and
+``route_13`` are in the sections of their layouts above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sign-off at TT on the workload unless named
+     - release 2.0, 5:1 (``route_11``)
+     - derivative, 3:1 (``route_12``)
+     - variant, two 256x256 prediction macros (``route_13``)
+   * - outline and die
+     - 408.618 x 96.66 um, 39,497 um2
+     - 344.196 x 114.75 um, 39,496.5 um2
+     - 408.618 x 96.66 um, 39,497 um2 (release 2.0's)
+   * - starting utilization
+     - 54.87%
+     - 54.59%
+     - 52.96%
+   * - macros; macro area (prediction macros)
+     - nine; 13,398 um2 (four fakeram7_64x256, 6,224 um2)
+     - nine; 13,398 um2 (the same)
+     - seven; 12,760 um2 (two fakeram7_256x256, 5,586 um2)
+   * - macro arrangement
+     - nine macros in a row: two facing window pairs, the prediction macros
+       in two facing pairs on the north edge over the evaluator, ``u_orig``
+     - two facing window pairs, the prediction macros stacked two high in
+       two columns facing across a 35.9 um evaluator band (upper macros
+       upside down), ``u_orig``
+     - seven macros in a row: two facing window pairs, ``u_pred_l0`` and
+       ``u_pred_l1`` upside down on the north edge facing across a 98.1 um
+       evaluator band, ``u_orig``
+   * - wire length (sign-off)
+     - 422,208 um
+     - 424,063 um
+     - 396,300 um
+   * - kill register to the farthest prediction and original issue
+       registers (Manhattan, scripts/wire_report.py)
+     - 200.1 um; 242.8 um
+     - 45.4 um; 85.8 um
+     - 62.0 um; 138.0 um
+   * - longest prediction read net; longest operand net from capture to
+       ``bi_average`` (routed, scripts/wire_report.py)
+     - 17.9 um; 86.6 um
+     - 89.9 um; 72.8 um
+     - 93.9 um; 60.5 um
+   * - setup at SS, func; E7 loop at SS
+     - +54.0 ps; +63.6 ps
+     - +47.9 ps; +101.2 ps
+     - +59.7 ps; +79.8 ps
+   * - hold at FF
+     - +5.85 ps
+     - +8.2 ps
+     - +6.1 ps
+   * - SLVT share of the block; of the E7 loop
+     - 21.6%; 16.4%
+     - 21.8%; 14.6%
+     - 16.5%; 5.6%
+   * - placed cells; registers
+     - 47,870; 8,470
+     - 48,313; 8,470
+     - 47,167; 8,456
+   * - power_mw; energy per CU (power x 1,320 cycles x 833 ps)
+     - 61.89; 68.0 nJ
+     - 62.23; 68.4 nJ
+     - 65.04; 71.5 nJ
+   * - static IR drop, VDD / VSS
+     - 2.09% / 1.50%
+     - 2.17% / 2.06%
+     - 2.13% / 2.10%

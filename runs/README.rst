@@ -145,3 +145,94 @@ record of route_13 <route_13.rst>`_, `the verification of the variant
 the three levels from a clean checkout (`the release run of release 2.2
 <release_8.rst>`_, `the hand-off views of the three layouts
 <handoff_8.rst>`_).
+
+Releases
+--------
+
+Releases 1.0 to 1.3 ran ``clk`` at 1.0 GHz with their own limits, and from
+release 2.0 on ``clk`` runs at 833 ps. Each release rebuilds from its own
+commit with ``git checkout`` and ``make signoff``, with its own scripts and
+the limits of that commit. The verdict is that of ``signoff run
+signoff/NAME.toml --release`` in the release run, for each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - layout runs
+     - release run; hand-off views
+     - ``--release`` verdict
+   * - 1.0
+     - 3cf2201
+     - ``route_5``
+     - `release_1 <release_1.rst>`_; `handoff_1 <handoff_1.rst>`_
+     - SIGNOFF PASS, 30 passed (``frozen`` not applicable)
+   * - 1.1, first build
+     - 4c512ee
+     - ``route_6``
+     - `release_2 <release_2.rst>`_; `handoff_2 <handoff_2.rst>`_
+     - SIGNOFF PASS, 30 passed (``frozen`` not applicable)
+   * - 1.1
+     - 07f72be
+     - ``route_7``
+     - `release_3 <release_3.rst>`_; `handoff_3 <handoff_3.rst>`_
+     - SIGNOFF PASS, 30 passed (``frozen`` not applicable)
+   * - 1.2
+     - c05da5f
+     - ``eco_1``
+     - `release_4 <release_4.rst>`_; `handoff_4 <handoff_4.rst>`_
+     - SIGNOFF PASS, 31 passed
+   * - 1.3
+     - 19dc33f
+     - ``eco_2``
+     - `release_5 <release_5.rst>`_; `handoff_5 <handoff_5.rst>`_
+     - SIGNOFF PASS, 31 passed
+   * - 2.0
+     - a294aea
+     - ``route_11``
+     - `release_6 <release_6.rst>`_; `handoff_6 <handoff_6.rst>`_
+     - SIGNOFF PASS, 31 passed
+   * - 2.1
+     - 85118c1
+     - ``route_11``, ``route_12``
+     - `release_7 <release_7.rst>`_; `handoff_7 <handoff_7.rst>`_
+     - SIGNOFF PASS at both levels, 31 passed each
+   * - 2.2
+     - 3c5670d
+     - ``route_11``, ``route_12``, ``route_13``
+     - `release_8 <release_8.rst>`_; `handoff_8 <handoff_8.rst>`_
+     - SIGNOFF PASS at the three levels, 31 passed each
+
+Release 1.1 was first released as commit 4c512ee with the layout of
+``route_6``, and released again as commit 07f72be with ``route_7``, which
+took the padding out of the hold repair. Release 2.0 laid release 1.3's
+design out afresh at 833 ps with one RTL change, the filters' registered
+half sums. Release 2.1 adds the 3:1 derivative and changes no RTL. Release
+2.2 adds the variant with two 256x256 prediction macros, whose
+``pred_store`` and memory wrapper are files of its own, and assertions in
+``cu_control`` and ``pair_issue`` that leave the synthesized netlist byte for
+byte as it was. Built from release 2.2's checkout, the 5:1 and 3:1 layouts
+are ``route_11``'s and ``route_12``'s final DEFs byte for byte (sha256
+dea576d2... and 53b0993e...). ``make start`` in the checkout builds release
+1.3's layout from its commit, which builds releases 1.2 and 1.1 in turn, and
+``make start_2_0`` builds release 2.0's. These are the starts of the
+``frozen`` checks.
+
+From a clean checkout of release 2.1, ``make signoff`` built both outlines
+and gave SIGNOFF PASS at both levels, 31 passed each, in 92 minutes, with
+the block's own checks passing after each (the scan shift simulation
+through all 16 chains, the E7 loop report with its +25 ps target,
+port-register skew, the four-state reset check, the outline, macro
+orientation and pin faces, pin sides, routing layers, SLVT share and scan
+chain structure). The rebuild gave the final DEFs of ``route_11`` and
+``route_12`` byte for byte, and ``make handoff`` wrote and read back the
+views of both outlines at 833 ps with no view showing a negative slack that
+sign-off does not.
+
+From a clean clone of release 2.2, ``make signoff`` built the three layouts
+and gave SIGNOFF PASS at each level in 78 minutes, 30 passed each, with
+``lock`` not applicable because no locked copy of the limits lay beside the
+clone. The block's own checks passed after each, the memory derate report
+among them. The ``--release`` runs, from a clean clone beside the locked
+limits, passed ``lock`` as well.
