@@ -216,7 +216,7 @@ output keeps its value until that edge.
      -
      - 833 ps from the port to the first synchronizer stage, clock latency
        ignored, hold not checked
-     - 1,000 ps, as in func
+     - 1,000 ps
 
 At 833 ps the block keeps 433 ps of each cycle for its north paths and
 383 ps for its south paths. Every input is driven by a BUFx4_ASAP7_75t_L and
@@ -241,8 +241,11 @@ The reset behaviour is specified in *bipred_eval interface*, section
   the port changes. No register has an asynchronous clear.
 * The reset's clock must run while the reset is low, and the reset must stay
   low for at least four cycles of that clock (40 ns for ``ring_rst_n`` at
-  100 MHz). Every clock gate is open during reset. At power-up both resets
-  are held low together while both clocks run.
+  100 MHz). A clock gate in front of registers with a synchronous reset is
+  open during reset. The gates of the link buffers' data registers, the
+  vector table, the ``ring_sync`` shadow and the memories open only on a
+  transfer, a write or a chip enable. At power-up both resets are held low
+  together while both clocks run.
 * After a core reset the core takes a fresh copy of ``COST_LIMIT`` and
   ``CONTROL`` from the ring, and holds the first header until it has. If the
   ring is still in reset, the core waits until the ring reset ends. Either
@@ -252,6 +255,9 @@ The reset behaviour is specified in *bipred_eval interface*, section
 * A core reset alone leaves the ring and its registers as they are, and a
   ring reset alone leaves the core evaluating with the limits it holds.
   During a ring reset ``ring_out`` carries 0x00 and ``ring_in`` is ignored.
+* ``ring_clk`` may stop while the core holds its limits. The core evaluates
+  with its copy meanwhile, and after a core reset during the stop it holds
+  the first header until ``ring_clk`` runs again and the fetch completes.
 
 Register ring
 -------------

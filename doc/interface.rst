@@ -227,7 +227,7 @@ Every CU gives exactly three result beats, rank 0 (best) first.
      - ``pair``, index of the pair (see below)
    * - [33:29]
      - ``base``, index of the first-phase winner, the same in all three beats
-       (0 when the CU has no costed pair)
+       (0 when the CU has no winner)
    * - [35:34]
      - ``rank``, 0, 1 or 2
    * - [36]
@@ -355,8 +355,8 @@ on stored samples is ``(a0 + a1 + 16400) >> 5``.
 
 The 4x4 SATD of residual ``d = o - b`` (original minus bi-average) is
 ``(sum of |H d H| + 1) >> 1``, with ``H`` the 4 x 4 Hadamard matrix of
-entries +1 and -1, which is the 4x4 Hadamard cost of the VVC reference
-software. It is below 2^15, and a pair's cost fits 24 bits.
+entries +1 and -1. The DC coefficient is not scaled. The SATD is below 2^15,
+and a pair's cost fits 24 bits.
 
 Register ring
 -------------
@@ -449,9 +449,15 @@ unmapped address is ignored. The byte after byte 5 may be the next header.
        refinement pair (index 17 to 24)
 
 Unused bits read as zero. ``COST_LIMIT`` and ``CONTROL`` are per-picture
-limits. The core takes a copy of both within 16 ``clk`` cycles of the
-``ring_clk`` edge on which byte 5 of the write arrives, and each CU uses the
-copy held when its header is accepted.
+limits. With ``clk`` at least as fast as ``ring_clk``, the core takes a
+copy of both within 16 ``clk`` cycles of the ``ring_clk`` edge on which byte
+5 of the write arrives. Each CU uses the copy held when its header is
+accepted. A header is accepted when the core takes it from the link buffer
+into its table of two CUs. That happens on the ``clk`` edge after its
+transfer if the table has room, the core holds its limits and the previous
+CU's descriptors have been prepared (14 cycles after its pairwise
+descriptor), and otherwise as soon as all three hold. The table has room once
+the CU two before it has ended its evaluation.
 
 Limits pending
 ~~~~~~~~~~~~~~
@@ -466,7 +472,8 @@ limits to the core:
 * The ring starts the transfer on that edge, unless the previous transfer's
   handshake has not ended yet. The write then waits, with the bit set, and its
   transfer starts on the first edge after the handshake ends on which no
-  write to this node is due.
+  write to this node is due. A write is due from the edge that brings its
+  header (any write addressed to this node) until its byte 5.
 * The core takes its copy and acknowledges. The acknowledge reaches the ring
   through a two-flop synchronizer, and the bit clears on the next edge,
   together with the ring's request, unless another write waits.
@@ -475,7 +482,9 @@ limits to the core:
 
 At the clock rates of normal operation the handshake of one write ends
 before the next write can arrive, so a write waits only where ``clk`` runs
-slower than that.
+slower than that. No fetch starts while a write is due, so at the normal
+rates no write waits behind the fetch either, and the bit clears three edges
+after the write's byte 5 wherever it falls.
 
 A read that returns 0 therefore means that the core holds a copy with every
 write to ``COST_LIMIT`` and ``CONTROL`` whose byte 5 arrived before the
@@ -519,9 +528,12 @@ The fetch after a core reset is a transfer like a write's. The core raises it
 one ``clk`` cycle after it leaves reset (two to three ``clk`` cycles after
 ``rst_n`` rises), it passes a two-flop synchronizer in the ring on edges R1
 and R2, and the ring starts the transfer on R3, unless a write to this node is
-due, which then carries it. The bit is set after R3, R4 and R5, so reads whose
-byte 2 arrives on R4, R5 or R6 return 1. The core holds its first header
-until the fetched copy is loaded.
+due, which then carries it. With ``clk`` at least five times as fast as
+``ring_clk``, the bit is set after R3, R4 and R5, so reads whose byte 2
+arrives on R4, R5 or R6 return 1. The core holds its first header until the
+fetched copy is loaded. A second core reset that comes before the ring has
+started the first reset's fetch may be served by the same transfer, and the
+bit then reads as after a single fetch.
 
 After a ring reset, a 0 promises nothing about the limits that the core holds.
 The ring's registers are back at their reset values while the core keeps its
@@ -538,8 +550,9 @@ fetched copy is loaded.
 
 The status counters count in the core and wrap at 2^32. Reads return the
 values of the last snapshot, which are consistent with each other: all six
-are copied from the core in one ``clk`` cycle. The copy is complete 8
-``ring_clk`` cycles after byte 5 of the ``SNAPSHOT`` write arrives. Whether
+are copied from the core in one ``clk`` cycle. With ``clk`` at least as fast
+as ``ring_clk``, the copy is complete 8 ``ring_clk`` cycles after byte 5 of
+the ``SNAPSHOT`` write arrives. Whether
 ``PAIRS_COMPLETED`` and ``PAIRS_KILLED`` split a pair one way or the other
 depends on timing. Their sum counts every costed pair (first-phase pairs
 with both vectors inside, the pairwise pair when costed, and refinement pairs
@@ -570,6 +583,8 @@ Core reset alone (``rst_n`` low, ``ring_rst_n`` high):
   copy is in transfer ("Limits pending"). Every link can accept a beat in
   the first cycle after the reset ends, and up to two descriptors wait in the
   link buffer meanwhile.
+* The window contents are undefined after a core reset, so the first CU must
+  write every word that it reads, as after power-up.
 
 ``rst_n`` is the reset of the encoder's core clock domain, which the link
 partners share, so after a core reset every link starts again at a CU
@@ -585,6 +600,14 @@ Ring reset alone (``ring_rst_n`` low, ``rst_n`` high):
   copy of the limits until the ring reset ends. The ring starts that
   transfer once its synchronized acknowledge is low, and ``LIMITS_PENDING``
   is set while it runs.
+* A ring reset treats the core's fetch as a write. A fetch whose transfer
+  had started when the ring reset acts gives the core the ring's limits of
+  before the reset. One whose transfer had not started waits for the ring
+  reset to end and gives the core the reset values.
+
+``ring_clk`` may stop while the core holds its limits. The core evaluates
+with its copy meanwhile, and after a core reset during the stop it holds the
+first header until ``ring_clk`` runs again and the fetch completes.
 
 The first byte after a ring reset ends may be a header.
 

@@ -242,7 +242,10 @@ blocks, CU n can hold five L0 slots and CU n+1 has the other three. A CU n+1
 with at most three L0 blocks and three L1 blocks is then written in full when
 CU n ends, no prediction write delays its reads, and its first result beat
 follows the last beat of CU n by at most 16 P + 23 cycles, where P is the
-number of its costed pairs and the result link is always ready:
+number of its costed pairs, at least 1, and the result link is always ready.
+With no costed pair the first beat follows by 28 cycles.
+
+The bound is made up as follows:
 
 .. list-table:: Cycles from the last beat of CU n to the first beat of CU n+1
    :header-rows: 1
@@ -327,10 +330,12 @@ changes power only.
 All macros are single-port. The outcome of every request that meets another
 is given in *bipred_eval interface*, section "Requests that meet". The
 window is written only where the motion-estimation block changes it, one
-strip of words per CU in sliding operation. The next CU's L0 writes have the
-whole L1 and refinement phases (about 1,200 cycles), and its L1 writes have
-its L0 phase (460 cycles). A full 512-word reload of the L1 window costs
-about 50 cycles.
+strip of words per CU in sliding operation. At six lanes the next CU's L0
+writes have the whole L1 and refinement phases (thirteen blocks, about 900
+cycles), and its L1 writes have its L0 phase (five blocks of 69 cycles, 345
+cycles). A full 512-word reload of the L1 window in every CU raises the
+sustained worst case (25 pairs, no kill) from 1,323 to 1,503 cycles per CU,
+about 180 cycles a reload, against about 65 at four lanes.
 
 Clocks, resets and modes
 ------------------------
