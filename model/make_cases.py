@@ -626,8 +626,50 @@ def limit_timing():
     return [run]
 
 
+def kill_timing():
+    limit = 500
+    flat = np.full((model.BLOCK, model.BLOCK), 500, dtype=np.int64)
+    run = Run("kill_timing", None, None, cost_limit=limit, control=0)
+    position = (40, 24)
+
+    # flat window, no vectors
+    lines = [[model.pack_window_word(list_index, row, word, [500] * 12)
+              for row in range(model.WINDOW_ROWS) for word in range(8)] for list_index in range(2)]
+    run.apply(lines[0] + lines[1])
+    run.add(position, lines[0], lines[1], [], [], (0, 0, 0, 1, 0, 1), flat)
+
+    # Each CU pair is a CU with three fractional blocks a list, whose original
+    # blocks the bench withholds, and a CU with three integer blocks a list
+    # and nine pairs (l1_first 3 names no vector, so there is no pairwise
+    # pair). Every prediction on the flat window is 500. In the first pair
+    # the rate alone exceeds the limit, so every pair stops at block 0. In
+    # the second the original is 508, each 4x4 block costs (16 x 8 + 1) >> 1
+    # = 64, and 8 x 64 = 512 is the first running cost over 500, so every
+    # pair stops at block 7.
+    fractional0 = [((53, -23), 0), ((-53, 19), 0)]
+    fractional1 = [((39, 52), 0), ((-14, -35), 0)]
+    integer0 = [(32, 16), (-48, 0), (0, -32)]
+    integer1 = [(16, -16), (-32, 32), (64, 0)]
+    plans = [
+        (list(zip(integer0, (600, 700, 800))), list(zip(integer1, (650, 750, 900))), flat, 0),
+        ([(mv, 0) for mv in integer0], [(mv, 0) for mv in integer1], flat + 8, 7),
+    ]
+    for l0, l1, original, _ in plans:
+        run.add(position, [], [], fractional0, fractional1, (0, 0, 0, 1, 0, 1), flat)
+        run.add(position, [], [], l0, l1, (0, 0, 0, 1, 3, 0), original)
+        assert prediction_blocks(fractional0, fractional1, (0, 0, 0, 1, 0, 1)) == [3, 3]
+        assert prediction_blocks(l0, l1, (0, 0, 0, 1, 3, 0)) == [3, 3]
+
+    outcomes, _ = model.run_stream(run.cand, run.win, run.orig, limit, 0)
+    for n, (_, _, _, block) in enumerate(plans):
+        points = model.kill_points(outcomes[2 * n + 2], limit)
+        assert len(points) == 9 and set(points.values()) == {block}
+        assert len(outcomes[2 * n + 1].ranked) == 3
+    return [run]
+
+
 RUNS = [workload, stalls, core_reset, ring_reset, ring_regs, kills, window_rules, sparse, corner_values,
-        limit_timing]
+        limit_timing, kill_timing]
 
 
 def generate(root, verbose=False):

@@ -20,7 +20,15 @@ module bipred_eval_tb;
   localparam int SLOT_FILL_CU = 8;
   localparam int SLOT_FILL_HOLD = 600;
   localparam int SLOT_FILL_PAIRS = 3;
+  localparam int KILL_TIMING_CUS = 5;
+  localparam int KILL_TIMING_CU = 1;
+  localparam int KILL_TIMING_BLOCK = 0;
+  localparam int KILL_TIMING_LATE_CU = 3;
+  localparam int KILL_TIMING_LATE_BLOCK = 7;
+  localparam int KILL_TIMING_HOLD = 3000;
+  localparam int KILL_TIMING_PAIRS = 9;
   localparam string REFINE_CASE = "kills";
+  localparam string KILL_TIMING_CASE = "kill_timing";
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_COST_LIMIT = 8'h01;
@@ -89,6 +97,8 @@ module bipred_eval_tb;
   int control_reads;
   logic last_pending;
   logic pending_rule = 1'b1;
+
+  string kill_timing_misses = "";
 
   string test_name = "";
   string case_name = "";
@@ -1150,6 +1160,94 @@ module bipred_eval_tb;
     end
   endtask
 
+  // CU n waits for its original blocks while the six blocks of CU n + 1 are
+  // written, so the reads of CU n + 1 follow the end of CU n with no
+  // prediction write among them. Its nine pairs all stop at the same block,
+  // and each must hold the read issue for that block and 8 cycles more. The
+  // bound is the slot fill's 16 P + 23 with block + 8 cycles a pair, less
+  // the 7 cycles in which the last pair waits for its own kill.
+  task automatic kill_timing_step(input int cu, input int block);
+    longint last_beat;
+    longint gap;
+    int bound;
+    while (cand_sent < descriptors_before(cu + 2)) begin
+      @(posedge clk);
+    end
+    repeat (KILL_TIMING_HOLD) @(posedge clk);
+    if (orig_sent != 16 * cu || beats != 3 * cu || win_sent != win_count) begin
+      fail($sformatf("original blocks of CU %0d withheld: expected %0d original blocks, %0d beats and %0d window words taken, seen %0d, %0d and %0d",
+                     cu, 16 * cu, 3 * cu, win_count, orig_sent, beats, win_sent));
+    end
+
+    @(posedge clk);
+    orig_open = 16 * (cu + 2);
+    wait_for_beats(3 * cu + 3);
+    last_beat = cycle;
+    wait_for_beats(3 * cu + 4);
+    gap = cycle - last_beat;
+    bound = KILL_TIMING_PAIRS * (block + 8) + 16;
+    $display("kill timing: CU %0d's first beat %0d cycles after CU %0d's last, %0d pairs stopped at block %0d, bound %0d",
+             cu + 1, gap, cu, KILL_TIMING_PAIRS, block, bound);
+    if (gap > bound) begin
+      kill_timing_misses = {kill_timing_misses, kill_timing_misses == "" ? "" : "; ",
+                            $sformatf("CU %0d's first beat came %0d cycles after CU %0d's last, expected at most %0d",
+                                      cu + 1, gap, cu, bound)};
+    end
+
+    // descriptors of the next pair only now, so that no block of it is
+    // written while CU n + 1 is costed
+    @(posedge clk);
+    cand_open = descriptors_before(cu + 4);
+  endtask
+
+  // limits taken by the core before the first header
+  task automatic poll_limits();
+    logic [31:0] seen;
+    int polls;
+    polls = 0;
+    do begin
+      u_ring.read_register(ADDRESS_CONTROL, seen);
+      check_control(seen, info[5][0], "polling CONTROL");
+      polls = polls + 1;
+    end while (seen[31] && polls < 4);
+    if (seen[31]) begin
+      fail($sformatf("LIMITS_PENDING still set after %0d polls", polls));
+    end
+  endtask
+
+  // The kill timing case runs after a core reset with its own limits. A gap
+  // over the bound fails the run only after the end checks, so that both
+  // gaps are measured and the results still compared.
+  task automatic kill_timing_checks();
+    $display("%0d result beats bit-exact", expect_count);
+    @(posedge clk);
+    flush = 1'b1;
+    active = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    load_case({"tests/cases/", KILL_TIMING_CASE});
+    if (info[9] != KILL_TIMING_CUS || info[4] != 32'd500 || info[5] != 32'd0) begin
+      fail($sformatf("case %s: expected %0d CUs, COST_LIMIT 500 and CONTROL 0, seen %0d, %0d and %h",
+                     KILL_TIMING_CASE, KILL_TIMING_CUS, info[9], info[4], info[5]));
+    end
+    program_limits();
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    poll_limits();
+
+    cand_open = descriptors_before(KILL_TIMING_CU + 2);
+    orig_open = 16 * KILL_TIMING_CU;
+    start_traffic();
+    kill_timing_step(KILL_TIMING_CU, KILL_TIMING_BLOCK);
+    kill_timing_step(KILL_TIMING_LATE_CU, KILL_TIMING_LATE_BLOCK);
+    finish_traffic();
+    check_counters();
+    if (kill_timing_misses != "") begin
+      fail({"kill timing: ", kill_timing_misses});
+    end
+  endtask
+
   // Limit writes across the fetch after a core reset, five idle bytes apart
   // so that each arrives as the transfer of the one before ends. The header
   // is offered 16 to 20 clk cycles after byte 5 of the last write, so the CU
@@ -1324,6 +1422,8 @@ module bipred_eval_tb;
       limits_again_step();
       ring_reset_snapshot_step(1'b0);
       core_reset_in_ring_reset_step();
+    end else if (test_name == "kills") begin
+      kill_timing_checks();
     end
 
     if (test_name == "workload") begin
