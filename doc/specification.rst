@@ -167,7 +167,8 @@ The evaluator costs one 4x4 block of one pair per cycle.
      - work
    * - E0
      - issue registers beside each prediction macro and the original macro
-       present address and enable
+       present address and enable, or in the cycle after a kill the kill
+       register selects the following pair's first read
    * - E1
      - SRAM read (218 ps typical, 240 ps with the 10% derate of a
        typical-only view), captured at the operand muxes beside the macros
@@ -191,9 +192,16 @@ exception. The threshold is the third-best ranked cost when three pairs are
 ranked, and ``COST_LIMIT`` otherwise.
 
 A kill is registered at E7 with the tag of the killed pair. If
-``pair_issue`` is still issuing that pair, then in the next cycle all five
-issue registers load the first read of the following pair. If it has moved
-on, the kill stops nothing. Blocks that carry a killed pair's tag are dropped
+``pair_issue`` is still issuing that pair, then in the next cycle the kill
+register selects the address and chip enable of every prediction macro and
+of ``u_orig``: they read the following pair's first block, or nothing when no
+pair waits, and the issue registers load its second read. A pair stopped at
+its block b therefore holds the read issue for b + 8 cycles, and the next
+pair's first read follows with no bubble. The paths from the kill register
+to the macros' address and chip enable pins and to the enables of their clock
+gates are timed at SS beside the E7 loop (``make loop_report``, leg "kill to
+macro read pins"). If ``pair_issue`` has
+moved on, the kill stops nothing. Blocks that carry a killed pair's tag are dropped
 at E7, so a pair is never restarted or cut short by another pair's kill.
 Costs only grow, so a killed pair can never enter the top three, and ranked
 results do not depend on when kills happen. The reference model therefore
@@ -243,7 +251,9 @@ with at most three L0 blocks and three L1 blocks is then written in full when
 CU n ends, no prediction write delays its reads, and its first result beat
 follows the last beat of CU n by at most 16 P + 23 cycles, where P is the
 number of its costed pairs, at least 1, and the result link is always ready.
-With no costed pair the first beat follows by 28 cycles.
+With no costed pair the first beat follows by 28 cycles. If every pair is
+stopped at its block b, the reads take b + 8 cycles a pair and the bound is
+P (b + 8) + 16.
 
 The bound is made up as follows:
 
@@ -267,7 +277,7 @@ The bound is made up as follows:
    * - end handshake, ranks taken by ``result_out``, first beat
      - 3
 
-A pair stopped early has fewer reads. The ``ring_regs`` run builds this case
+The ``ring_regs`` run builds this case
 with CUs 8 and 9 of its stream (CU 9 has three L0 blocks, one L1 block and
 three pairs). It withholds the original blocks of CU 8 until every window
 word is in and 600 more cycles have passed, more than twice the 276 cycles
@@ -292,7 +302,7 @@ serves as well, because no tag is ever compared with, or reads the table row
 of, a tag two pairs apart. A block issued in cycle t reaches the accumulator
 in cycle t + 7, and its kill reaches ``pair_issue`` in cycle t + 8. If pair
 m - 1 issues its first block in cycle t0, pair m issues no block before
-cycle t0 + 9. The last block of pair m - 2, issued by cycle t0 - 1, has been
+cycle t0 + 8. The last block of pair m - 2, issued by cycle t0 - 1, has been
 accumulated, with its table row read, by cycle t0 + 6, and its kill has met
 the issue registers of pair m - 1 by cycle t0 + 7. A hold of the issue for
 a prediction write only delays the issue. The CU-end base mutant is proved

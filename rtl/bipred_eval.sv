@@ -395,6 +395,7 @@ module bipred_eval #(
     // evaluator
     logic         issue_load;
     logic         issue_hold;
+    logic         issue_restart;
     logic         load_valid;
     logic [3:0]   load_slot0;
     logic [3:0]   load_slot1;
@@ -437,6 +438,7 @@ module bipred_eval #(
         .kill_tag    (kill_tag),
         .issue_load  (issue_load),
         .issue_hold  (issue_hold),
+        .issue_restart (issue_restart),
         .load_valid  (load_valid),
         .load_slot0  (load_slot0),
         .load_slot1  (load_slot1),
@@ -460,6 +462,7 @@ module bipred_eval #(
         .pw_data    (pw_data),
         .issue_load (issue_load),
         .issue_hold (issue_hold),
+        .issue_restart (issue_restart),
         .load_valid (load_valid),
         .load_slot0 (load_slot0),
         .load_slot1 (load_slot1),
@@ -478,6 +481,7 @@ module bipred_eval #(
         .orig_release (orig_release),
         .issue_load   (issue_load),
         .issue_hold   (issue_hold),
+        .issue_restart (issue_restart),
         .load_valid   (load_valid),
         .load_buf     (load_buf),
         .op_orig      (op_orig)

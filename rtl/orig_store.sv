@@ -11,6 +11,7 @@ module orig_store (
 
     input  logic         issue_load,
     input  logic         issue_hold,
+    input  logic         issue_restart,
     input  logic         load_valid,
     input  logic         load_buf,
 
@@ -19,6 +20,8 @@ module orig_store (
 
     logic         read_enable;
     logic [4:0]   read_addr;
+    logic         issue_enable;
+    logic [4:0]   issue_addr;
     logic         read_now;
     logic         write_buffer;
     logic [3:0]   write_index;
@@ -42,13 +45,16 @@ module orig_store (
 
     always_ff @(posedge clk) begin
         if (issue_load) begin
-            read_addr <= {load_buf, 4'd0};
+            read_addr <= {load_buf, 4'(issue_restart && !issue_hold)};
         end else if (!issue_hold && read_enable) begin
             read_addr[3:0] <= read_addr[3:0] + 4'd1;
         end
     end
 
-    assign read_now = read_enable && !issue_hold;
+    // a kill reads the next pair's first block in place of the killed pair's
+    assign issue_enable = issue_restart ? load_valid : read_enable;
+    assign issue_addr = issue_restart ? {load_buf, 4'd0} : read_addr;
+    assign read_now = issue_enable && !issue_hold;
 
     // link writes wait for a free cycle and a free buffer
     assign ow_ready = !full[write_buffer] && !read_now;
@@ -72,7 +78,7 @@ module orig_store (
         end
     end
 
-    assign macro_addr = read_now ? {1'b0, read_addr} : {1'b0, write_buffer, write_index};
+    assign macro_addr = read_now ? {1'b0, issue_addr} : {1'b0, write_buffer, write_index};
     assign macro_wdata = {96'd0, ow_data};
 
     sram_64x256 u_orig (

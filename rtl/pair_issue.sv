@@ -17,6 +17,7 @@ module pair_issue (
 
     output logic        issue_load,
     output logic        issue_hold,
+    output logic        issue_restart,
     output logic        load_valid,
     output logic [3:0]  load_slot0,
     output logic [3:0]  load_slot1,
@@ -42,7 +43,10 @@ module pair_issue (
     logic [3:0] read_index;
 
     // next state of the issue registers
+    // A kill of the issuing pair steers the macros to the following pair's
+    // first read in the same cycle, so the registers then load its second.
     assign restart = kill_valid && issue_valid && kill_tag == issue_tag;
+    assign issue_restart = restart;
     assign issue_hold = pw_valid;
     assign issue_load = restart || (!issue_hold && (!issue_valid || issue_index == 4'd15));
 
@@ -67,7 +71,7 @@ module pair_issue (
         end else if (issue_load) begin
             issue_valid <= pair_valid;
             issue_tag <= next_tag;
-            issue_index <= 4'd0;
+            issue_index <= 4'(restart && !issue_hold);
             if (pair_valid) begin
                 next_tag <= next_tag + 2'd1;
             end
@@ -82,14 +86,14 @@ module pair_issue (
             read_valid <= 1'b0;
             op_valid <= 1'b0;
         end else begin
-            read_valid <= issue_valid && !issue_hold;
+            read_valid <= (restart ? pair_valid : issue_valid) && !issue_hold;
             op_valid <= read_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        read_tag <= issue_tag;
-        read_index <= issue_index;
+        read_tag <= restart ? next_tag : issue_tag;
+        read_index <= restart ? 4'd0 : issue_index;
         op_tag <= read_tag;
         op_index <= read_index;
     end

@@ -10,6 +10,7 @@ module pred_store (
 
     input  logic         issue_load,
     input  logic         issue_hold,
+    input  logic         issue_restart,
     input  logic         load_valid,
     input  logic [3:0]   load_slot0,
     input  logic [3:0]   load_slot1,
@@ -22,6 +23,8 @@ module pred_store (
     logic [3:0][5:0]   load_addr;
     logic [3:0]        read_enable;
     logic [3:0][5:0]   read_addr;
+    logic [3:0]        issue_enable;
+    logic [3:0][5:0]   issue_addr;
     logic [3:0]        write_enable;
     logic [3:0]        macro_ce;
     logic [3:0][5:0]   macro_addr;
@@ -56,10 +59,18 @@ module pred_store (
     always_ff @(posedge clk) begin
         for (int m = 0; m < 4; m++) begin
             if (issue_load) begin
-                read_addr[m] <= load_addr[m];
+                read_addr[m] <= {load_addr[m][5:4], 4'(issue_restart && !issue_hold)};
             end else if (!issue_hold && read_enable[m]) begin
                 read_addr[m][3:0] <= read_addr[m][3:0] + 4'd1;
             end
+        end
+    end
+
+    // a kill reads the next pair's first block in place of the killed pair's
+    always_comb begin
+        for (int m = 0; m < 4; m++) begin
+            issue_enable[m] = issue_restart ? load_enable[m] : read_enable[m];
+            issue_addr[m] = issue_restart ? load_addr[m] : read_addr[m];
         end
     end
 
@@ -67,8 +78,8 @@ module pred_store (
     always_comb begin
         for (int m = 0; m < 4; m++) begin
             write_enable[m] = pw_valid && pw_slot[3:2] == 2'(m);
-            macro_ce[m] = write_enable[m] || (read_enable[m] && !issue_hold);
-            macro_addr[m] = write_enable[m] ? {pw_slot[1:0], pw_index} : read_addr[m];
+            macro_ce[m] = write_enable[m] || (issue_enable[m] && !issue_hold);
+            macro_addr[m] = write_enable[m] ? {pw_slot[1:0], pw_index} : issue_addr[m];
         end
     end
 
@@ -117,13 +128,13 @@ module pred_store (
         if (rst) begin
             capture <= 1'b0;
         end else begin
-            capture <= |read_enable && !issue_hold;
+            capture <= |issue_enable && !issue_hold;
         end
     end
 
     always_ff @(posedge clk) begin
-        l0_from_1 <= read_enable[1];
-        l1_from_3 <= read_enable[3];
+        l0_from_1 <= issue_enable[1];
+        l1_from_3 <= issue_enable[3];
     end
 
     clock_gate u_capture_gate (

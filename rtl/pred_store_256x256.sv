@@ -16,6 +16,7 @@ module pred_store (
 
     input  logic         issue_load,
     input  logic         issue_hold,
+    input  logic         issue_restart,
     input  logic         load_valid,
     input  logic [3:0]   load_slot0,
     input  logic [3:0]   load_slot1,
@@ -29,6 +30,8 @@ module pred_store (
     logic [1:0][6:0]   load_addr;
     logic [1:0]        read_enable;
     logic [1:0][6:0]   read_addr;
+    logic [1:0]        issue_enable;
+    logic [1:0][6:0]   issue_addr;
     logic [1:0]        write_enable;
     logic [1:0]        macro_ce;
     logic [1:0][7:0]   macro_addr;
@@ -57,10 +60,18 @@ module pred_store (
     always_ff @(posedge clk) begin
         for (int m = 0; m < 2; m++) begin
             if (issue_load) begin
-                read_addr[m] <= load_addr[m];
+                read_addr[m] <= {load_addr[m][6:4], 4'(issue_restart && !issue_hold)};
             end else if (!issue_hold && read_enable[m]) begin
                 read_addr[m][3:0] <= read_addr[m][3:0] + 4'd1;
             end
+        end
+    end
+
+    // a kill reads the next pair's first block in place of the killed pair's
+    always_comb begin
+        for (int m = 0; m < 2; m++) begin
+            issue_enable[m] = issue_restart ? load_enable[m] : read_enable[m];
+            issue_addr[m] = issue_restart ? load_addr[m] : read_addr[m];
         end
     end
 
@@ -68,8 +79,8 @@ module pred_store (
     always_comb begin
         for (int m = 0; m < 2; m++) begin
             write_enable[m] = pw_valid && pw_slot[3] == 1'(m);
-            macro_ce[m] = write_enable[m] || (read_enable[m] && !issue_hold);
-            macro_addr[m] = write_enable[m] ? {1'b0, pw_slot[2:0], pw_index} : {1'b0, read_addr[m]};
+            macro_ce[m] = write_enable[m] || (issue_enable[m] && !issue_hold);
+            macro_addr[m] = write_enable[m] ? {1'b0, pw_slot[2:0], pw_index} : {1'b0, issue_addr[m]};
         end
     end
 
@@ -98,7 +109,7 @@ module pred_store (
         if (rst) begin
             capture <= 1'b0;
         end else begin
-            capture <= |read_enable && !issue_hold;
+            capture <= |issue_enable && !issue_hold;
         end
     end
 

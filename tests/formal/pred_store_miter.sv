@@ -9,6 +9,7 @@ module pred_store_miter (
     input logic [255:0] pw_data,
     input logic         issue_load,
     input logic         issue_hold,
+    input logic         issue_restart,
     input logic         load_valid,
     input logic [3:0]   load_slot0,
     input logic [3:0]   load_slot1
@@ -29,6 +30,7 @@ module pred_store_miter (
         .pw_data    (pw_data),
         .issue_load (issue_load),
         .issue_hold (issue_hold),
+        .issue_restart (issue_restart),
         .load_valid (load_valid),
         .load_slot0 (load_slot0),
         .load_slot1 (load_slot1),
@@ -46,6 +48,7 @@ module pred_store_miter (
         .pw_data    (pw_data),
         .issue_load (issue_load),
         .issue_hold (issue_hold),
+        .issue_restart (issue_restart),
         .load_valid (load_valid),
         .load_slot0 (load_slot0),
         .load_slot1 (load_slot1),
@@ -56,6 +59,7 @@ module pred_store_miter (
     // what the top guarantees
     always @* begin
         assume (!pw_valid || issue_hold);
+        assume (!issue_restart || issue_load);
         assume (!(issue_load && load_valid) || (!load_slot0[3] && load_slot1[3]));
     end
 

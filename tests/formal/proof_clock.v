@@ -15,6 +15,7 @@ module pred_store_proof;
     wire [255:0] pw_data = $anyseq;
     wire         issue_load = $anyseq;
     wire         issue_hold = $anyseq;
+    wire         issue_restart = $anyseq;
     wire         load_valid = $anyseq;
     wire [3:0]   load_slot0 = $anyseq;
     wire [3:0]   load_slot1 = $anyseq;
@@ -28,6 +29,7 @@ module pred_store_proof;
         .pw_data    (pw_data),
         .issue_load (issue_load),
         .issue_hold (issue_hold),
+        .issue_restart (issue_restart),
         .load_valid (load_valid),
         .load_slot0 (load_slot0),
         .load_slot1 (load_slot1)
