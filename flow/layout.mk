@@ -79,6 +79,8 @@ $(FINAL_DEF): $(FINAL_ROUTE_DB) $(STAMPS)/final
 LEVEL_OUTLINES = 5x1 3x1 256x256
 FROZEN_START = $(if $(filter 5x1,$(OUTLINE)),start,start_2_0)
 SIGNOFF_CORES ?= 5
+# --release applies the release bars in the same run
+SIGNOFF_FLAGS ?=
 .PHONY: signoff_level
 signoff:
 	$(MAKE) --no-print-directory start start_2_0
@@ -95,7 +97,7 @@ signoff:
 
 # SIGNOFF_BUILT leaves out the build steps, which make signoff has run
 signoff_level: $(if $(SIGNOFF_BUILT),,$(FINAL_DEF) $(FROZEN_START))
-	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) --out build/signoff/$(LEVEL); status=$$?; \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL); status=$$?; \
 	$(MAKE) --no-print-directory loop_report port_skew scan_shift memory_read_report LOOP_TARGET=25 CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_DIR)/$(TOP).spef \
 		CHECK_SDC=$(FINAL_DIR)/$(TOP).sdc CLOCK_TREE=1 SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v \
 		SCAN_CHAINS=$(FINAL_DIR)/scan_chains.txt || status=1; \

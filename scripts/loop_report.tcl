@@ -9,6 +9,34 @@ set accumulator [registers_matching {^u_cost_accumulate\.(cost|live|live_tag|cou
 set kill [registers_matching {^u_cost_accumulate\.(kill_valid|kill_tag)(\\?\[|\$)}]
 set issue_side [registers_matching {^u_(pred_store|orig_store|pair_issue)\.}]
 
+# read ports of the macros that the kill steers
+set read_macros {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_(pred_store|orig_store)\.} [$inst getName]] && [string match fakeram* [[$inst getMaster] getName]]} {
+        lappend read_macros $inst
+    }
+}
+if {![llength $read_macros]} {
+    error "no prediction or original macro found"
+}
+set read_pins {}
+set read_nets {}
+foreach inst $read_macros {
+    foreach iterm [$inst getITerms] {
+        if {[regexp {^(addr_in|ce_in)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend read_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            lappend read_nets [$iterm getNet]
+        }
+    }
+
+    # the chip enable also opens the macro's clock gate
+    set gate [$block findInst [regsub {u_macro$} [$inst getName] u_clock_gate.u_icg]]
+    if {$gate eq "NULL"} {
+        error "no clock gate beside [$inst getName]"
+    }
+    lappend read_pins "[$gate getName]/ENA"
+}
+
 # worst setup slack of each leg at the slow corner
 proc leg_slack {name args} {
     set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
@@ -30,12 +58,15 @@ lappend slacks [leg_slack "accumulator to accumulator" -from [sta_cells $accumul
 lappend slacks [leg_slack "into the accumulator" -to [sta_cells $accumulator]]
 lappend slacks [leg_slack "out of the accumulator" -from [sta_cells $accumulator]]
 lappend slacks [leg_slack "kill to issue registers" -from [sta_cells $kill] -to [sta_cells $issue_side]]
+set kill_slack [leg_slack "kill to macro read pins" -from [sta_cells $kill] -to [get_pins $read_pins]]
+lappend slacks $kill_slack
 set worst [tcl::mathfunc::min {*}$slacks]
 
-# cells of the loop: the accumulator's own cone, and the kill path into the issue registers
+# cells of the loop: the accumulator's own cone, and the kill path into the
+# issue registers and the macros' read pins
 set loop_cells [cone_back [data_nets $accumulator]]
 set kill_cone [cone_forward [concat {*}[lmap inst $kill { output_nets $inst }]]]
-set issue_cone [cone_back [data_nets $issue_side]]
+set issue_cone [cone_back [concat [data_nets $issue_side] $read_nets]]
 foreach inst [dict keys $kill_cone] {
     if {[dict exists $issue_cone $inst]} {
         dict set loop_cells $inst 1
@@ -85,6 +116,7 @@ puts [format "  %-28s %9s %9s %7s" cells total SLVT share]
 puts [format "  %-28s %9d %9d %6.1f%%" "E7 loop" $loop_total $loop_slvt [expr {100.0 * $loop_slvt / $loop_total}]]
 puts [format "  %-28s %9d %9d %6.1f%%" "block" $block_total $block_slvt [expr {100.0 * $block_slvt / $block_total}]]
 puts [format "  issue registers reached by the kill: %d" [dict size $reached]]
+puts [format "  macro read pins and gate enables behind the kill: %d on %d macros" [llength $read_pins] [llength $read_macros]]
 
 # the specification's target on a routed layout, 0 on a placed one
 set target [expr {[info exists ::env(LOOP_TARGET)] ? $::env(LOOP_TARGET) : 0}]
@@ -100,4 +132,4 @@ if {$block_slvt > $slvt_limit * $block_total} {
 if {$faults} {
     exit 1
 }
-puts "PASS loop: worst slack [format %.1f $worst] ps"
+puts "PASS loop: worst slack [format %.1f $worst] ps, kill to macro read pins [format %.1f $kill_slack] ps"
