@@ -52,6 +52,17 @@ the read and write paths, the result pins, the upside-down macros' tracks,
 the kill, power, IR and utilization through it, with the trial placement
 ``place_12`` for measured figures and a side-by-side simulation of both
 ``pred_store`` units (N1 to N8).
+The repair of release 2.3, which makes a kill stop its pair's reads on the
+next cycle (K1), was reviewed before its layouts were signed off by a reader
+with no part in it, who had the requirements, the specification with the
+changed text and the RTL change. The reader worked a kill meeting a
+prediction write, a kill with no pair waiting, kills at block 7 and later,
+the tags and the rate table, the original's link writes, the operand
+capture of both prediction stores, reset and scan through the RTL, checked
+every macro's chip enable and address cycle by cycle against an issue model
+written from the specification in 30 simulations of 20,000 cycles with
+resets in mid-traffic, and timed the kill's paths on the three layouts
+(K2 to K6).
 Bench runs are named by their plusargs (``test=NAME``) and are defined
 in tb/ and design.json. Every test and run named below has been run and
 passes on the design as it stands.
@@ -855,6 +866,60 @@ passes on the design as it stands.
        slot constant, and would survive with the bench locked.
      - The specification names these sites; the RTL and the draw stay.
      - the variant's mutant draw, each survivor traced in tb/pending
+   * - K1
+     - medium
+     - A kill registered at E7 made the issue registers load the following
+       pair's first read in the next cycle, so every macro still read the
+       killed pair's next block in that cycle and a pair stopped at block b
+       held the read issue for b + 9 cycles. Nine pairs stopped at block 0
+       gave the next CU's first beat 96 cycles after the last beat of the CU
+       before it, against 88, and nine stopped at block 7 gave 159 against
+       151. Ranked results were right.
+     - In the cycle after the compare the kill selects every prediction
+       macro's and ``u_orig``'s address and chip enable, which read the
+       following pair's first block, and the issue registers load its second
+       read.
+     - ``test=kills`` (its kill timing case: 88 and 151 cycles, 96 and 159
+       before the repair); ``make loop_report`` (leg "kill to macro read
+       pins") on ``route_14``, ``route_15`` and ``route_16``
+   * - K2
+     - medium
+     - The timing budget still gave the kill's path into five issue
+       registers with over 200 ps of slack. The kill now ends at the macros'
+       pins and clock gate enables, the closest end being ``u_orig``'s gate,
+       whose clock leads by about 200 ps and whose enable needs about 80 ps
+       of setup (+96.1 ps on the 3:1 layout).
+     - The specification's timing budget gives the new ends, the lead and
+       the measured slack.
+     - ``make loop_report`` on the three layouts
+   * - K3
+     - note
+     - The figures first quoted for the kill leg came from two versions of
+       the loop report, one without the gate enables (+254.0 and +177.9 ps
+       where the gates give +134.3 and +124.9 ps).
+     - Every figure is taken from the loop report of the release run.
+     - ``make signoff`` of the release run
+   * - K4
+     - note
+     - With a prediction write in the kill's cycle the macros take only the
+       write, and the issue registers load the following pair's first read,
+       not its second.
+     - The specification says so.
+     - the review's cycle model (a write in the kill's cycle, with and
+       without a pair waiting); the bench's bit-exact runs
+   * - K5
+     - note
+     - The leg left out ``u_orig``'s write enable, which the kill reaches
+       through ``ow_ready``, and the original link buffer behind it.
+     - The leg includes every macro's write enable, and the specification
+       names the link buffer, which sign-off times with every other path.
+     - ``make loop_report``; sign-off's ``slack``
+   * - K6
+     - note
+     - The proof environment of ``pair_issue`` left the new output
+       ``issue_restart`` unconnected, with a warning.
+     - Connected.
+     - ``make assert_proof``
 
 For the derivative the review of the floorplan found no fault in the pin counts and
 pitch per edge (360 north pins on M5, 66 south, 53 west, all on their

@@ -125,6 +125,10 @@ Make variables
    * - ``SCAN_NETLIST``, ``SCAN_CHAINS``
      - the placed netlist and build/OUTLINE/place/scan_chains.txt
      - netlist and chain report of ``make scan_shift``
+   * - ``SIGNOFF_FLAGS``
+     - empty
+     - further options of each level's sign-off run in ``make signoff``,
+       such as ``--release`` or ``--record``
    * - ``SIGNOFF_CORES``
      - 5
      - cores of each level in ``make signoff``
@@ -445,7 +449,10 @@ each layout.
      - ``make loop_report LOOP_TARGET=25``
      - E7 loop in one cycle with at least +25 ps at SS and propagated
        clocks, no multicycle exception, and the block's SLVT share at most
-       32%
+       32%. The loop's legs include the kill's paths into the issue
+       registers and to the address, chip enable and clock gate enable of
+       every prediction macro and ``u_orig`` ("kill to macro read pins"),
+       whose slack the PASS line prints beside the loop's
      - ``loop_net_detour``: the net on the D pin of
        ``u_cost_accumulate.live`` carries 60 fF of wire
    * - port-register skew

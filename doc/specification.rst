@@ -195,7 +195,9 @@ A kill is registered at E7 with the tag of the killed pair. If
 ``pair_issue`` is still issuing that pair, then in the next cycle the kill
 register selects the address and chip enable of every prediction macro and
 of ``u_orig``: they read the following pair's first block, or nothing when no
-pair waits, and the issue registers load its second read. A pair stopped at
+pair waits, and the issue registers load its second read. A prediction
+write in that cycle takes the macros alone, and the registers then load the
+first read, which issues in the next free cycle. A pair stopped at
 its block b therefore holds the read issue for b + 8 cycles, and the next
 pair's first read follows with no bubble. The paths from the kill register
 to the macros' address and chip enable pins and to the enables of their clock
@@ -502,12 +504,18 @@ The E7 loop at SS with LVT cells: clock to Q of a scan flop about 80 ps, one
 full-adder level of 3:2 compression about 95 ps, a 24-bit prefix adder about
 275 ps with the compare in parallel, an AO22 hold mux, setup, 25 ps of
 uncertainty and the 5% derate come to about 570 ps of the 833 ps period
-(575 ps of 1,000 ps up to release 1.3). The kill register reaches the five
-issue registers through a 4-bit tag compare, one 2:1 mux and buffered wire,
-about 340 ps. The wire was planned at 135 um, but on the layout of release
-2.0 the farthest prediction issue register stands 187 um from the kill
-register and the original's 230 um (Manhattan distance, ``route_11``), and
-the path keeps over 200 ps of slack at SS. Window and prediction reads are 240 ps plus
+(575 ps of 1,000 ps up to release 1.3). The kill register reaches the
+address, chip enable and write enable pins of the five prediction and
+original macros through the 2-bit tag compare, the select between the issue
+registers and the following pair's first read, and buffered wire of up to
+about 240 um. The chip enable goes on into each macro's clock gate, whose
+clock leads the registers by the memory branch's lead (about 200 ps at SS)
+and whose enable needs about 80 ps of setup, so the gate of ``u_orig`` is
+the kill's nearest end. Through the original's read the kill also reaches
+``ow_ready`` and the original link buffer's gates and registers. On the
+layouts of release 2.3 the kill keeps +134.3 ps (5:1), +96.1 ps (3:1) and
++124.9 ps (variant) at SS to ``u_orig``'s gate enable (``make
+loop_report``, leg "kill to macro read pins"). Window and prediction reads are 240 ps plus
 the operand mux and setup, about 375 ps. The 256-bit prediction write bus
 runs about 200 um and needs about 330 ps, so it leaves ``interp_pack`` from
 a register.

@@ -35,6 +35,7 @@ module pair_issue_env (
         .kill_tag    (kill_tag),
         .issue_load  (),
         .issue_hold  (),
+        .issue_restart (),
         .load_valid  (),
         .load_slot0  (),
         .load_slot1  (),

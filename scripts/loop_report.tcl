@@ -23,7 +23,7 @@ set read_pins {}
 set read_nets {}
 foreach inst $read_macros {
     foreach iterm [$inst getITerms] {
-        if {[regexp {^(addr_in|ce_in)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        if {[regexp {^(addr_in|ce_in|we_in)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
             lappend read_pins "[$inst getName]/[[$iterm getMTerm] getName]"
             lappend read_nets [$iterm getNet]
         }
