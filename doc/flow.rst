@@ -239,12 +239,11 @@ tree a link to this repository's ``.git``, from which release 1.3's scripts
 build their own start. Their build logs are build/start/build.log and
 build/start_2_0/build.log.
 
-From a clean checkout of commit 3c5670d, ``make signoff`` built the starts
-and the three layouts and passed at the three levels in 78 minutes, with the
-own checks passing after each (runs/release_8.rst). The release verdict of
-each level comes from ``signoff run signoff/LEVEL.toml --release`` in a
-clean checkout beside the locked limits, on the layouts that ``make
-signoff`` built (runs/release_8.rst).
+From a clean checkout of commit bc8b624 beside the locked limits, ``make
+signoff SIGNOFF_FLAGS=--release`` built the starts and the three layouts and
+passed at the three levels with the release bars in 43 minutes, with the own
+checks passing after each (runs/release_9.rst). The release verdict of each
+level is the last line of its sign-off in that run.
 
 Hand-off
 --------
@@ -515,9 +514,9 @@ each layout.
 
 The memory derate report has its planted fault in
 signoff/bipred_eval_256x256.toml alone, so on the 5:1 and 3:1 levels it is
-not seen to fail. In the release run of commit 3c5670d every own check
+not seen to fail. In the release run of commit bc8b624 every own check
 passed on the three levels, and the log lines are kept in
-runs/release_8.rst. Outline, macros, pins, layers, SLVT share and scan are
+runs/release_9.rst. Outline, macros, pins, layers, SLVT share and scan are
 also checked on the placed layout by ``make checks``.
 
 Proofs and comparisons

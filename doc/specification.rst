@@ -81,7 +81,8 @@ with no costed pair skips refinement and releases both lists at the end of
 its L1 phase.
 
 The workload run (``test=workload``) sends 24 CUs back to back and takes
-33,099 ns, so the CU logic is busy in about 96% of its cycles. In the encoder
+33,379 ``clk`` cycles (27.8 us at 833 ps), so the CU logic is busy in about
+95% of its cycles. In the encoder
 the block has 2,048 cycles per CU and needs 1,320 of them, a planned duty of
 64%. Activity that follows the work (data switching, and the clocks of gated
 registers and memories) is therefore about 1.5 times higher on the workload
@@ -307,11 +308,11 @@ m - 1 issues its first block in cycle t0, pair m issues no block before
 cycle t0 + 8. The last block of pair m - 2, issued by cycle t0 - 1, has been
 accumulated, with its table row read, by cycle t0 + 6, and its kill has met
 the issue registers of pair m - 1 by cycle t0 + 7. A hold of the issue for
-a prediction write only delays the issue. The CU-end base mutant is proved
-on the control core with the inputs free (job m98 of ``make mutant_equiv``,
-runs/mutants_2.rst). The other two gave the equivalence checker no answer
-(jobs m30 and m108, runs/mutants_2.rst and runs/mutant_equiv_1.rst) and rest
-on this reasoning. Its invariants are assertions, checked in every bench run:
+a prediction write only delays the issue. The CU-end base mutant and the
+tag counter mutant are proved equal on the control core with the inputs free
+(jobs m98 and m108 of ``make mutant_equiv``, runs/mutant_equiv_3.rst). The
+prepare flag mutant gives the equivalence checker no answer (job m30) and
+rests on this reasoning. Its invariants are assertions, checked in every bench run:
 ``average_step_busy`` of ``cu_control`` for the prepare counter, and
 ``a_kill_two_apart`` and ``a_row_two_apart`` of ``pair_issue`` for the tags.
 ``make assert_proof`` proves the first on ``cu_control`` with its inputs
@@ -2049,3 +2050,75 @@ prediction faces and the issue registers of both macros stand by
 ``pair_issue``. The L0 read nets are longer, since the operand registers of
 both lists stand by ``bi_average``, and the read paths keep over 500 ps of
 slack at SS.
+
+Release 2.3: the kill's read stop
+---------------------------------
+
+Release 2.3 repairs the kill's timing at the read issue. Up to release 2.2
+a kill registered at E7 made the issue registers load the following pair's
+first read in the next cycle, so in that cycle every macro still read the
+killed pair's next block, and a pair stopped at block b held the read issue
+for b + 9 cycles. The requirement is that a kill stops its pair's reads on
+the next cycle, so the kill register now selects the macros' address and
+chip enable in that cycle (section "Evaluation pipeline"), in
+``pred_store``, in the variant's ``pred_store`` and in ``orig_store``. A
+stopped pair holds the read issue for b + 8 cycles, and each stopped pair
+saves one cycle, up to 24 in a CU. The ranked results do not change. The
+change reaches all three levels, so each is laid out afresh with the flow,
+plans and settings of release 2.2, and the ``frozen`` checks keep their
+starts: release 1.3's layout for ``bipred_eval``, and release 2.0's
+(``route_11``) for ``bipred_eval_3x1`` and ``bipred_eval_256x256``. The
+ports, pins and pin order, the outlines, the ring register map (``ID``
+0x42500206), the constraints and every limit of release 2.2 stand.
+
+The variant and the 5:1 design carry the same change, so the port-transfer
+comparison of the variant against the 5:1 RTL and the proof of the two
+``pred_store`` units (section "Verification of the variant") compare the
+repaired units. The layouts of release 2.3 are runs ``route_14`` (5:1),
+``route_15`` (3:1) and ``route_16`` (variant). The results of sections
+"Release 2.0", "Results of the derivative" and "Results of the variant" are
+those of release 2.2's layouts, and the figures of the new ones are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 5:1 (``route_14``)
+     - 3:1 (``route_15``)
+     - variant (``route_16``)
+   * - setup at SS, func
+     - +50.9 ps
+     - +44.3 ps
+     - +56.8 ps
+   * - E7 loop at SS; kill to the macros' read pins and gates
+     - +85.3 ps; +134.3 ps
+     - +76.3 ps; +96.1 ps
+     - +114.4 ps; +124.9 ps
+   * - hold at FF
+     - +8.8 ps
+     - +7.1 ps
+     - +7.2 ps
+   * - SLVT share of the block, of the E7 loop
+     - 15.5%, 11.7%
+     - 8.6%, 4.6%
+     - 24.1%, 15.0%
+   * - power at TT on the workload; energy per CU (1,320 cycles)
+     - 62.28 mW; 68.5 nJ
+     - 62.11 mW; 68.3 nJ
+     - 65.89 mW; 72.5 nJ
+   * - static IR drop, VDD / VSS
+     - 2.08% / 1.52%
+     - 2.06% / 1.79%
+     - 2.04% / 1.96%
+   * - wire length; placed cells
+     - 418,174 um; 48,040
+     - 417,251 um; 47,206
+     - 402,664 um; 47,496
+
+Each passed its recorded sign-off and the block's own checks
+(runs/route_14.rst, runs/route_15.rst and runs/route_16.rst). The E7 loop
+now counts the kill's cone into the macros' pins. On every layout the
+kill's nearest end is the enable of ``u_orig``'s clock gate (section
+"Timing budget"). The workload still gives 1,320 cycles per CU, the read
+issue reaches the accumulator in seven cycles, and a kill at block b ends
+its pair's reads after b + 8 cycles, which the ``kills`` run checks.

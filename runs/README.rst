@@ -49,6 +49,9 @@ place_3                        timing repair  +31.2     0         +28.6      0.0
 `route_12 <route_12.rst>`_     sign-off       +47.9     0         +8.2       0         0    37,533 (7,413)
 `place_12 <place_12.rst>`_     global route   +37.4     0         +10.1      0         --   37,333 (--)
 `route_13 <route_13.rst>`_     sign-off       +59.7     0         +6.1       0         0    37,333 (7,310)
+`route_14 <route_14.rst>`_     sign-off       +50.9     0         +8.8       24        0    37,333 (7,412)
+`route_15 <route_15.rst>`_     sign-off       +44.3     0         +7.1       0         0    37,533 (7,416)
+`route_16 <route_16.rst>`_     sign-off       +56.8     0         +7.2       1         0    37,333 (7,364)
 =============================  =============  ========  ========  =========  ========  ===  ==============
 
 ``place_3`` is ``place_2``'s flow on later RTL, and decided nothing, so it
@@ -146,6 +149,15 @@ the three levels from a clean checkout (`the release run of release 2.2
 <release_8.rst>`_, `the hand-off views of the three layouts
 <handoff_8.rst>`_).
 
+``route_14``, ``route_15`` and ``route_16`` are the layouts of release 2.3,
+in which a kill stops its pair's reads on the next cycle: the 5:1 outline,
+the 3:1 outline and the variant, each with release 2.2's flow, plan and
+settings for its outline. Their recorded sign-offs passed in one ``make
+signoff SIGNOFF_FLAGS=--record`` run from a clean clone (`the record of
+route_14 <route_14.rst>`_, `the record of route_15 <route_15.rst>`_, `the
+record of route_16 <route_16.rst>`_), and their stock DRC markers are kept
+in drc_route_14.txt, drc_route_15.txt and drc_route_16.txt.
+
 Releases
 --------
 
@@ -203,6 +215,11 @@ signoff/NAME.toml --release`` in the release run, for each level.
      - ``route_11``, ``route_12``, ``route_13``
      - `release_8 <release_8.rst>`_; `handoff_8 <handoff_8.rst>`_
      - SIGNOFF PASS at the three levels, 31 passed each
+   * - 2.3
+     - bc8b624
+     - ``route_14``, ``route_15``, ``route_16``
+     - `release_9 <release_9.rst>`_; `handoff_9 <handoff_9.rst>`_
+     - SIGNOFF PASS at the three levels, 31 passed each
 
 Release 1.1 was first released as commit 4c512ee with the layout of
 ``route_6``, and released again as commit 07f72be with ``route_7``, which
@@ -236,3 +253,16 @@ and gave SIGNOFF PASS at each level in 78 minutes, 30 passed each, with
 clone. The block's own checks passed after each, the memory derate report
 among them. The ``--release`` runs, from a clean clone beside the locked
 limits, passed ``lock`` as well.
+
+
+Release 2.3 changes the RTL so that a kill stops its pair's reads on the
+next cycle, and lays out the three levels afresh (``route_14``,
+``route_15``, ``route_16``). From a clean clone of it beside the locked
+limits, ``make signoff SIGNOFF_FLAGS=--release`` built the starts and the
+three layouts and gave SIGNOFF PASS with the release bars at each level in
+43 minutes, 31 passed each, with the block's own checks passing after each.
+The final DEFs were those of the three recorded sign-offs byte for byte
+(`the release run of release 2.3 <release_9.rst>`_, `the hand-off views
+of release 2.3 <handoff_9.rst>`_). The equivalence runs of the surviving mutants on its RTL,
+which now prove mutant 109 equal as well, are in `mutant_equiv_3
+<mutant_equiv_3.rst>`_.
