@@ -8,15 +8,19 @@ macros (seven in the variant with two 256x256 prediction macros) and about
 instances of it. Its ports and protocols are specified in *bipred_eval
 interface*, and its plan in *bipred_eval specification*.
 
-Release 2.2 clocks ``clk`` at 833 ps and comes in three layouts. All have
-the same ports, constraints and ring registers. The 5:1 and 3:1 outlines
-are built from one RTL and synthesized netlist and differ in the die, the
-places of the macros and pins, and every figure measured on a layout. The
+Release 2.3 clocks ``clk`` at 833 ps and comes in three layouts. All have
+the same ports, constraints and ring registers. Its one RTL change from
+release 2.2 makes a kill stop its pair's reads on the next cycle
+(*bipred_eval specification*, section "Release 2.3: the kill's read stop"),
+so the three layouts were built afresh with release 2.2's flow, plans and
+settings. The 5:1 and 3:1 outlines are built from one RTL and synthesized
+netlist and differ in the die, the places of the macros and pins, and every
+figure measured on a layout. The
 variant takes the 5:1 outline's die and pins unchanged and holds the
 prediction slots in two 256x256 macros instead of four 64x256, so it has
 seven macros and a netlist of its own.
 
-.. list-table:: Layouts of release 2.2
+.. list-table:: Layouts of release 2.3
    :header-rows: 1
 
    * - layout
@@ -26,15 +30,15 @@ seven macros and a netlist of its own.
    * - 5:1
      - ``bipred_eval`` (signoff/bipred_eval.toml)
      - 408.618 x 96.66 um
-     - ``route_11``, release 2.0's layout
+     - ``route_14``, the 5:1 layout
    * - 3:1
      - ``bipred_eval_3x1`` (signoff/bipred_eval_3x1.toml)
      - 344.196 x 114.75 um
-     - ``route_12``, the 3:1 derivative's layout
+     - ``route_15``, the 3:1 layout
    * - two 256x256 prediction macros, 5:1
      - ``bipred_eval_256x256`` (signoff/bipred_eval_256x256.toml)
      - 408.618 x 96.66 um
-     - ``route_13``, the variant's layout
+     - ``route_16``, the variant's layout
 
 The sections up to "Estimates" hold for every layout. The figures of each
 layout are in a section of its own, and each figure names the run that it
@@ -456,9 +460,9 @@ other in both modes. The per-mode SDC keeps the exceptions for flat timing
 with the netlist and SPEF.
 
 Hold inside the block was timed with the block alone: sign-off reads it at
-FF as +5.85 ps on the 5:1 layout, +8.2 ps on the 3:1 layout and +6.1 ps on
+FF as +8.8 ps on the 5:1 layout, +7.1 ps on the 3:1 layout and +7.2 ps on
 the 256x256 variant (runs/signoff.csv, the recorded sign-offs of
-``route_11``, ``route_12`` and ``route_13``). Flat timing of the block in a
+``route_14``, ``route_15`` and ``route_16``). Flat timing of the block in a
 top, with the final netlist and SPEF under the top's clock driver and wires,
 was not run. It can read hold inside the block some picoseconds worse than
 the block alone, so a top that times the block flat must check hold on the
@@ -495,16 +499,17 @@ Some figures of the block rest on assumptions and are estimates:
 -------------------------
 
 The 5:1 outline is sign-off level ``bipred_eval`` and its layout is run
-``route_11``, release 2.0's layout, unchanged (runs/route_11.rst). ``make
-final OUTLINE=5x1`` builds it into build/5x1/final, and its final DEF has
-sha256 dea576d2... Every figure of this section comes from ``route_11``'s
-final DEF, netlist, SPEF and chain report, from a sign-off run on them, or
-from its records, as each table's source line says.
+``route_14`` (runs/route_14.rst), built with the flow, plan and settings of
+release 2.2's layout ``route_11``. ``make final OUTLINE=5x1`` builds it into
+build/5x1/final, and its final DEF has sha256 c69c78d1... Every figure of
+this section comes from ``route_14``'s final DEF, netlist, SPEF and chain
+report, from its recorded sign-off, or from its records, as each table's
+source line says.
 
 Outline
 ~~~~~~~
 
-.. list-table:: Outline, run ``route_11``
+.. list-table:: Outline, run ``route_14``
    :header-rows: 1
 
    * - item
@@ -517,14 +522,16 @@ Outline
      - 342 rows of 0.27 um, 7,487 sites of 0.054 um across the core, split
        at the macros
 
-Source: the DIEAREA and ROW statements of build/5x1/final/bipred_eval.def.
-The outline is the one fixed at RTL freeze (flow/outline.json,
+Source: the DIEAREA and ROW statements of build/5x1/final/bipred_eval.def,
+which are those of ``route_11``'s final DEF line for line, as ``make
+start_2_0`` rebuilds it into build/start_2_0/src/build/final (sha256
+dea576d2...). The outline is the one fixed at RTL freeze (flow/outline.json,
 *bipred_eval specification*, section "Floorplan").
 
 Pins
 ~~~~
 
-.. list-table:: Signal pins by interface, run ``route_11``
+.. list-table:: Signal pins by interface, run ``route_14``
    :header-rows: 1
 
    * - interface
@@ -582,7 +589,7 @@ Pins
      - 33
      - y 2.3 to 94.5
 
-.. list-table:: Pins by edge and layer, run ``route_11``
+.. list-table:: Pins by edge and layer, run ``route_14``
    :header-rows: 1
 
    * - edge
@@ -611,7 +618,9 @@ Pins
      - ``VDD``, ``VSS``
 
 Source: the PINS section of build/5x1/final/bipred_eval.def, which holds
-479 signal pins and two supply pins. The signal pins are those of
+479 signal pins and two supply pins and is that of ``route_11``'s final DEF
+byte for byte. Sign-off's ``frozen`` check holds the outline, ports, pins and
+pin order to release 1.3's layout. The signal pins are those of
 flow/pin_table.txt, unchanged. Every gap between neighbouring pins is a
 multiple of 0.096 um. The ``orig_`` pins are all 0.096 um apart, the
 ``cand_`` and ``res_`` pins mostly so, and the ``win_``, ring and scan pins
@@ -620,7 +629,7 @@ are spread wider.
 Supply pins
 ~~~~~~~~~~~
 
-.. list-table:: Supply pin shapes, run ``route_11``
+.. list-table:: Supply pin shapes, run ``route_14``
    :header-rows: 1
 
    * - net
@@ -656,7 +665,7 @@ each net.
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Insertion delay and skew, run ``route_11``
+.. list-table:: Insertion delay and skew, run ``route_14``
    :header-rows: 1
 
    * - clock
@@ -671,66 +680,66 @@ Clock insertion delay
      - SS
      - registers
      - 8,146
-     - 297.9
-     - 308.9
-     - 317.2
-     - 19.3
+     - 296.1
+     - 305.6
+     - 313.6
+     - 17.5
    * - ``clk``
      - SS
      - macros
      - 9
-     - 208.6
-     - 243.3
-     - 275.5
-     - 66.9
+     - 211.0
+     - 245.6
+     - 280.0
+     - 69.0
    * - ``clk``
      - SS
      - all
      - 8,155
-     - 208.6
-     - 308.9
-     - 317.2
-     - 108.6
+     - 211.0
+     - 305.6
+     - 313.6
+     - 102.7
    * - ``ring_clk``
      - SS
      - registers
      - 324
-     - 197.6
-     - 204.8
-     - 215.4
-     - 17.8
+     - 187.1
+     - 192.9
+     - 202.5
+     - 15.4
    * - ``clk``
      - FF
      - registers
      - 8,146
-     - 176.9
-     - 185.3
-     - 192.2
-     - 15.3
+     - 175.5
+     - 182.6
+     - 189.5
+     - 14.0
    * - ``clk``
      - FF
      - macros
      - 9
-     - 120.1
-     - 144.3
-     - 167.7
-     - 47.6
+     - 122.5
+     - 146.6
+     - 171.7
+     - 49.2
    * - ``clk``
      - FF
      - all
      - 8,155
-     - 120.1
-     - 185.2
-     - 192.2
-     - 72.1
+     - 122.5
+     - 182.6
+     - 189.5
+     - 67.0
    * - ``ring_clk``
      - FF
      - registers
      - 324
-     - 110.9
-     - 118.3
-     - 129.2
-     - 18.4
+     - 104.0
+     - 110.7
+     - 120.7
+     - 16.7
 
 Source: ``make clock_report OUTLINE=5x1
 CHECK_DEF=build/5x1/final/bipred_eval.def
@@ -738,15 +747,16 @@ CHECK_SPEF=build/5x1/final/bipred_eval.spef``, build/5x1/checks/clock_report_ss.
 and clock_report_ff.log.
 
 The memories clock ahead of the registers, as planned. At FF they clock
-17.6 to 65.2 ps ahead of the registers' mean, 41.0 ps on average. On the
-router's SPEF the mean register arrival of ``clk`` lies 3.4 ps (SS) and
-3.1 ps (FF) below sign-off's own extraction, and that of ``ring_clk``
-2.1 ps (SS) and 0.7 ps (FF) above it (see "Clock arrivals at sign-off").
+10.9 to 60.1 ps ahead of the registers' mean, 36.0 ps on average, ``u_orig``
+the least. On the router's SPEF the mean register arrival of ``clk`` lies
+2.1 ps (SS) and 2.3 ps (FF) below sign-off's own extraction, and that of
+``ring_clk`` 0.6 ps (SS) and 0.2 ps (FF) above it (see "Clock arrivals at
+sign-off").
 
 Clock arrivals at sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Mean register clock arrival, sign-off of ``route_11``
+.. list-table:: Mean register clock arrival, recorded sign-off of ``route_14``
    :header-rows: 1
 
    * - clock
@@ -754,24 +764,26 @@ Clock arrivals at sign-off
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 312.3
-     - 233.2
-     - 188.4
+     - 307.7
+     - 229.1
+     - 184.9
    * - ``ring_clk``
-     - 202.7
-     - 148.3
-     - 117.6
+     - 192.3
+     - 140.2
+     - 110.5
 
-Source: ``signoff run signoff/bipred_eval.toml --only slack,clocks -j 4
---out build/signoff/bipred_eval``, its clocks check. The figures are the same in
-both modes. The same check gives a register clock skew of 19.8 ps and a
-clock slew of at most 24.4 ps at TT, and puts every port register within
-11.6 ps of its clock's mean arrival (``ring_clk`` at TT).
+Source: the clocks check of ``signoff run signoff/bipred_eval.toml -j 5
+--record --out build/signoff/bipred_eval``, as ``make signoff
+SIGNOFF_FLAGS=--record`` runs it (runs/route_14.rst). The figures are the
+same in both modes. The same check gives a register clock skew of 20.0 ps
+and a clock slew of at most 22.8 ps at TT, and puts every port register
+within 10.7 ps of its clock's mean arrival (``clk`` in shift at SS; 9.2 ps in
+func).
 
 Port slacks
 ~~~~~~~~~~~
 
-.. list-table:: Worst port slack in func, sign-off of ``route_11``
+.. list-table:: Worst port slack in func, recorded sign-off of ``route_14``
    :header-rows: 1
 
    * - ports
@@ -780,30 +792,30 @@ Port slacks
      - output setup, SS
      - output hold, FF
    * - north links
-     - 99.6 ps (``win_valid``)
-     - 13.0 ps (``cand_data[63]``)
-     - 130.0 ps (``orig_ready``)
-     - 47.5 ps (``orig_ready``)
+     - 64.0 ps (``orig_valid``)
+     - 14.0 ps (``orig_data[77]``)
+     - 121.0 ps (``win_ready``)
+     - 49.4 ps (``orig_ready``)
    * - ``res_*``
-     - 82.5 ps (``res_ready``)
-     - 38.8 ps (``res_ready``)
-     - 152.9 ps (``res_data[19]``)
-     - 48.1 ps (``res_data[48]``)
+     - 73.9 ps (``res_ready``)
+     - 24.5 ps (``res_ready``)
+     - 148.1 ps (``res_data[36]``)
+     - 44.5 ps (``res_data[35]``)
    * - ring
-     - 5,198.2 ps (``ring_in[6]``)
-     - 11.9 ps (``ring_in[1]``)
-     - 5,442.5 ps (``ring_out[1]``)
-     - 82.0 ps (``ring_out[4]``)
+     - 5,203.3 ps (``ring_in[5]``)
+     - 13.3 ps (``ring_in[1]``)
+     - 5,457.5 ps (``ring_out[0]``)
+     - 82.3 ps (``ring_out[1]``)
    * - scan
-     - 130.6 ps (``scan_in[12]``)
-     - 9.4 ps (``scan_in[15]``)
-     - 131.2 ps (``scan_out[8]``)
-     - 50.5 ps (``scan_out[1]``)
+     - 155.3 ps (``scan_in[10]``)
+     - 10.7 ps (``scan_in[15]``)
+     - 138.1 ps (``scan_out[0]``)
+     - 63.9 ps (``scan_out[1]``)
 
-Source: ``python3 scripts/port_slacks.py build/signoff/bipred_eval`` after
-the sign-off run above.
+Source: ``python3 scripts/port_slacks.py build/signoff/bipred_eval`` on the
+recorded run's folder.
 
-.. list-table:: Worst port slack in shift, sign-off of ``route_11``
+.. list-table:: Worst port slack in shift, recorded sign-off of ``route_14``
    :header-rows: 1
 
    * - ports
@@ -812,73 +824,73 @@ the sign-off run above.
      - output setup, SS
      - output hold, FF
    * - north links
-     - 2,541.6 ps (``win_valid``)
-     - 13.0 ps (``cand_data[63]``)
-     - 2,572.0 ps (``orig_ready``)
-     - 47.5 ps (``orig_ready``)
+     - 2,506.0 ps (``orig_valid``)
+     - 14.0 ps (``orig_data[77]``)
+     - 2,563.0 ps (``win_ready``)
+     - 49.4 ps (``orig_ready``)
    * - ``res_*``
-     - 2,574.5 ps (``res_ready``)
-     - 38.8 ps (``res_ready``)
-     - 2,644.9 ps (``res_data[19]``)
-     - 48.1 ps (``res_data[48]``)
+     - 2,565.9 ps (``res_ready``)
+     - 24.5 ps (``res_ready``)
+     - 2,640.1 ps (``res_data[36]``)
+     - 44.5 ps (``res_data[35]``)
    * - ring
-     - 2,348.2 ps (``ring_in[6]``)
-     - 11.9 ps (``ring_in[1]``)
-     - 2,592.5 ps (``ring_out[1]``)
-     - 82.0 ps (``ring_out[4]``)
+     - 2,353.3 ps (``ring_in[5]``)
+     - 13.3 ps (``ring_in[1]``)
+     - 2,607.5 ps (``ring_out[0]``)
+     - 82.3 ps (``ring_out[1]``)
    * - scan
-     - 1,297.1 ps (``scan_en``)
-     - 9.4 ps (``scan_in[15]``)
-     - 2,573.2 ps (``scan_out[8]``)
-     - 50.5 ps (``scan_out[1]``)
+     - 1,541.0 ps (``scan_en``)
+     - 10.7 ps (``scan_in[15]``)
+     - 2,580.1 ps (``scan_out[0]``)
+     - 63.9 ps (``scan_out[1]``)
 
 Source: ``python3 scripts/port_slacks.py build/signoff/bipred_eval --mode
-shift`` after the same run.
+shift`` on the same folder.
 
 Hold in shift is that of func, because the same paths end at the same
 registers. Apart from ``scan_en``, every scan port keeps at least
-2,572.6 ps of setup slack in shift. The resets meet their bound with
-770.2 ps to spare in func (``rst_n``, 833 ps) and 937.2 ps in shift
+2,580.1 ps of setup slack in shift. The resets meet their bound with
+762.3 ps to spare in func (``rst_n``, 833 ps) and 929.3 ps in shift
 (1,000 ps), at SS, as the sign-off run's timing/func/SS/sta.tsv and
 timing/shift/SS/sta.tsv give them.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-.. list-table:: Power and static IR drop at TT, recorded sign-off of ``route_11``
+.. list-table:: Power and static IR drop at TT, recorded sign-off of ``route_14``
    :header-rows: 1
 
    * - figure
      - limit
-     - ``route_11``
+     - ``route_14``
    * - static IR drop on ``VDD``
      - 3% (21 mV)
-     - 2.09% (14.6 mV)
+     - 2.08% (14.6 mV)
    * - static IR drop on ``VSS``
      - 3% (21 mV)
-     - 1.50% (10.5 mV)
+     - 1.52% (10.6 mV)
    * - power over the workload run
      -
-     - 61.89 mW
+     - 62.28 mW
    * - of which memories, from their views and assumed
      -
      - 42.02 mW
    * - of which standard cells
      -
-     - 19.87 mW
+     - 20.26 mW
    * - supply current
      -
-     - 88.4 mA
+     - 89.0 mA
 
-Source: the recorded sign-off of ``route_11`` (``signoff run
-signoff/bipred_eval.toml --record -j 8``, runs/route_11.rst). The memories'
+Source: the recorded sign-off of ``route_14`` (runs/route_14.rst) and
+``python3 scripts/power_record.py build/signoff/bipred_eval``. The memories'
 42.02 mW include the 31 mW assumed in the limits, so 11.02 mW come from
 their views.
 
 Scan chains
 ~~~~~~~~~~~
 
-.. list-table:: Scan chain lengths, run ``route_11``
+.. list-table:: Scan chain lengths, run ``route_14``
    :header-rows: 1
 
    * - chains
@@ -904,7 +916,7 @@ build/5x1/final/scan_chains.txt``). The chains hold 8,470 flops.
 Scan enable
 ~~~~~~~~~~~
 
-.. list-table:: ``scan_en`` at the scan enables in shift at SS, run ``route_11``
+.. list-table:: ``scan_en`` at the scan enables in shift at SS, run ``route_14``
    :header-rows: 1
 
    * - scan enables
@@ -914,24 +926,24 @@ Scan enable
      - slack
    * - scan flops of ``clk``
      - 8,146
-     - 3,637.7 ps
-     - 5,071.5 ps
-     - 1,433.8 ps
+     - 3,506.0 ps
+     - 5,068.1 ps
+     - 1,562.1 ps
    * - clock gates of ``clk``
      - 29
-     - 3,638.0 ps
-     - 4,924.1 ps
-     - 1,286.2 ps
+     - 3,416.3 ps
+     - 4,920.2 ps
+     - 1,503.9 ps
    * - scan flops of ``ring_clk``
      - 324
-     - 3,173.7 ps
-     - 4,992.4 ps
-     - 1,818.7 ps
+     - 2,730.7 ps
+     - 4,959.9 ps
+     - 2,229.1 ps
    * - clock gate of ``ring_clk``
      - 1
-     - 2,773.6 ps
-     - 4,789.8 ps
-     - 2,016.3 ps
+     - 2,401.2 ps
+     - 4,779.4 ps
+     - 2,378.2 ps
 
 Source: ``make scan_enable_report OUTLINE=5x1 CLOCK_TREE=1
 CHECK_DEF=build/5x1/final/bipred_eval.def
@@ -940,16 +952,16 @@ build/5x1/checks/scan_enable_report.log. With ``CLOCK_TREE=1`` the report
 times the propagated clock trees and counts the port's delay from the mean
 register arrival, as sign-off does.
 
-Sign-off's shift timing gives ``scan_en`` a worst setup slack of 1,297.1 ps
+Sign-off's shift timing gives ``scan_en`` a worst setup slack of 1,541.0 ps
 at SS (see "Port slacks"), at the same end as the report, the clock gate of
-``u_orig``, which clocks on the early memory branch. A top that delivers
-``scan_en`` up to 1,286 ps after its 2,000 ps budget therefore still meets
+``u_pred_2``, which clocks on an early memory branch. A top that delivers
+``scan_en`` up to 1,503 ps after its 2,000 ps budget therefore still meets
 the shift period at SS.
 
 Hand-off view comparison
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Views against sign-off, hand-off views of ``route_11``
+.. list-table:: Views against sign-off, hand-off views of ``route_14``
    :header-rows: 1
 
    * - view
@@ -963,87 +975,88 @@ Hand-off view comparison
      - func
      - SS
      - setup
-     - 54.018
-     - 54.040
-     - -0.022
+     - 50.807
+     - 50.899
+     - -0.092
    * - Liberty
      - func
      - TT
      - setup
-     - 159.928
-     - 159.712
-     - +0.216
+     - 153.734
+     - 153.697
+     - +0.037
    * - Liberty
      - func
      - FF
      - setup
-     - 204.781
-     - 205.702
-     - -0.921
+     - 202.572
+     - 203.423
+     - -0.851
    * - Liberty
      - func
      - SS
      - hold
-     - 18.417
-     - 18.369
-     - +0.048
+     - 20.889
+     - 20.926
+     - -0.037
    * - Liberty
      - func
      - TT
      - hold
-     - 13.015
-     - 12.990
-     - +0.025
+     - 14.625
+     - 14.614
+     - +0.011
    * - Liberty
      - func
      - FF
      - hold
-     - 5.803
-     - 5.850
-     - -0.047
+     - 8.765
+     - 8.806
+     - -0.041
    * - Liberty
      - shift
      - SS
      - setup
-     - 764.046
-     - 774.467
-     - -10.421
+     - 740.591
+     - 751.816
+     - -11.225
    * - SDC
      - func
      - SS
      - setup
-     - 54.018
-     - 54.040
-     - -0.022
+     - 50.807
+     - 50.899
+     - -0.092
    * - SDC
      - func
      - FF
      - hold
-     - 5.803
-     - 5.850
-     - -0.047
+     - 8.765
+     - 8.806
+     - -0.041
 
-Source: compare.txt of the hand-off views of ``route_11``, written by ``make
-handoff`` in the clone of the release commit (runs/handoff_6.rst). ``make
-handoff_level OUTLINE=5x1`` now writes it to build/5x1/handoff/compare.txt.
-No view shows a negative slack that
-sign-off does not. Hold in the Liberty and SDC views lies within 0.05 ps of
-sign-off in both modes. Setup in the functional Liberty view lies 0.216 ps
-above sign-off at TT and the SDC view 0.463 ps above it, and every other
-setup figure lies at or below sign-off's, so a top that takes the block's
-TT setup from the views should keep 0.5 ps of it in hand. The read-back
-times the ports alone against their budgets (+85.0 ps setup at SS, +8.9 ps
-hold at FF), so it lies above the block's worst slacks.
+Source: build/5x1/handoff/compare.txt, written by ``make handoff`` in a
+clean clone of the release commit bc8b624 after its ``make signoff
+SIGNOFF_FLAGS=--release`` (runs/handoff_9.rst), whose sign-off slacks are
+those of the recorded run.
+No view shows a negative slack that sign-off does not. Hold in the Liberty
+and SDC views lies within 0.05 ps of sign-off in both modes. Setup in the
+functional Liberty view lies 0.037 ps above sign-off at TT, and every other
+setup figure lies at or below sign-off's, so a top that takes the block's TT
+setup from the views should keep 0.04 ps of it in hand. The read-back times
+the ports alone against their budgets (+64.4 ps setup at SS, +10.6 ps hold
+at FF), so it lies above the block's worst slacks.
 
 3:1 outline (bipred_eval_3x1)
 -----------------------------
 
 The 3:1 outline is sign-off level ``bipred_eval_3x1`` (limits
-signoff/bipred_eval_3x1.limits.toml), and its layout is run ``route_12``
-(runs/route_12.rst), with the floorplan of *bipred_eval specification*,
-section "Release 2.1: the 3:1 derivative". ``make final OUTLINE=3x1`` builds
-it into build/3x1/final, and its final DEF has sha256 53b0993e... Every figure
-of this section comes from ``route_12``'s final DEF, netlist, SPEF and chain
+signoff/bipred_eval_3x1.limits.toml), and its layout is run ``route_15``
+(runs/route_15.rst), with the floorplan of *bipred_eval specification*,
+section "Release 2.1: the 3:1 derivative", and the flow and settings of
+release 2.2's ``route_12``. ``make final OUTLINE=3x1`` builds it into
+build/3x1/final, and its final DEF has sha256 2946c3dd... Every figure of
+this section comes from ``route_15``'s final DEF, netlist, SPEF and chain
 report, from its recorded sign-off, or from its records, as each table's
 source line says. The ports, their functions and budgets, the supplies'
 form, the clocks, resets, ring and scan rules are those of the sections
@@ -1051,15 +1064,15 @@ above.
 
 .. image:: layout_3x1.png
    :width: 400
-   :alt: routed layout of run route_12, the 3:1 outline, west to east: the ring band, window macros, interpolator, two columns of stacked prediction macros facing the evaluator band, original macro
+   :alt: routed layout of run route_15, the 3:1 outline, west to east: the ring band, window macros, interpolator, two columns of stacked prediction macros facing the evaluator band, original macro
 
-The picture is drawn from ``route_12``'s final DEF by ``make layout_picture
+The picture is drawn from ``route_15``'s final DEF by ``make layout_picture
 OUTLINE=3x1``.
 
 Outline
 ~~~~~~~
 
-.. list-table:: Outline, run ``route_12``
+.. list-table:: Outline, run ``route_15``
    :header-rows: 1
 
    * - item
@@ -1079,7 +1092,7 @@ the floorplan and the final DEF to it.
 Pins
 ~~~~
 
-.. list-table:: Signal pins by interface, run ``route_12``
+.. list-table:: Signal pins by interface, run ``route_15``
    :header-rows: 1
 
    * - interface
@@ -1134,13 +1147,13 @@ on the south edge and 53 on M4 on the west edge. Each interface keeps the
 layers, shapes, spacing and order along its edge of the 5:1 outline and is
 moved whole along its edge (flow/floorplan.py writes the table into
 build/3x1/flow/floorplan/pin_table.txt). Sign-off's ``frozen`` check holds
-the ports and the order along each edge to the 5:1 layout. The east edge
-carries no pin.
+the ports and the order along each edge to release 2.0's layout. The east
+edge carries no pin.
 
 Supply pins
 ~~~~~~~~~~~
 
-.. list-table:: Supply pin shapes, run ``route_12``
+.. list-table:: Supply pin shapes, run ``route_15``
    :header-rows: 1
 
    * - net
@@ -1173,10 +1186,14 @@ Source: the ``VDD`` and ``VSS`` pins in the PINS section of
 build/3x1/final/bipred_eval.def. The parent supplies the 16 M9 shapes of
 each net.
 
+The figures of the outline, pin and supply pin tables were measured again on
+``route_15``'s final DEF and are those of release 2.2's ``route_12``, and
+every pin lies where build/3x1/flow/floorplan/pin_table.txt places it.
+
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Insertion delay and skew, run ``route_12``
+.. list-table:: Insertion delay and skew, run ``route_15``
    :header-rows: 1
 
    * - clock
@@ -1191,61 +1208,61 @@ Clock insertion delay
      - SS
      - registers
      - 8,146
-     - 322.0
-     - 336.1
-     - 341.3
-     - 19.3
+     - 291.6
+     - 302.5
+     - 310.4
+     - 18.8
    * - ``clk``
      - SS
      - macros
      - 9
-     - 205.7
-     - 221.7
-     - 236.4
-     - 30.7
+     - 200.9
+     - 207.8
+     - 220.2
+     - 19.3
    * - ``ring_clk``
      - SS
      - registers
      - 324
-     - 229.6
-     - 231.1
-     - 233.7
-     - 4.1
+     - 216.1
+     - 222.1
+     - 228.7
+     - 12.7
    * - ``clk``
      - FF
      - registers
      - 8,146
-     - 189.8
-     - 203.4
-     - 209.5
-     - 19.7
+     - 167.8
+     - 184.9
+     - 194.9
+     - 27.2
    * - ``clk``
      - FF
      - macros
      - 9
-     - 113.7
-     - 126.6
-     - 138.9
-     - 25.3
+     - 111.3
+     - 119.8
+     - 131.6
+     - 20.3
    * - ``ring_clk``
      - FF
      - registers
      - 324
-     - 131.6
-     - 134.2
-     - 136.9
-     - 5.2
+     - 120.9
+     - 127.7
+     - 136.1
+     - 15.2
 
 Source: ``make clock_report OUTLINE=3x1
 CHECK_DEF=build/3x1/final/bipred_eval.def
 CHECK_SPEF=build/3x1/final/bipred_eval.spef``, build/3x1/checks/clock_report_ss.log
-and clock_report_ff.log. At FF the memories clock 64.5 to 89.7 ps ahead of
-the registers' mean, 76.8 ps on average.
+and clock_report_ff.log. At FF the memories clock 53.3 to 73.6 ps ahead of
+the registers' mean, 65.1 ps on average.
 
 Clock arrivals at sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Mean register clock arrival, recorded sign-off of ``route_12``
+.. list-table:: Mean register clock arrival, recorded sign-off of ``route_15``
    :header-rows: 1
 
    * - clock
@@ -1253,25 +1270,25 @@ Clock arrivals at sign-off
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 338.2
-     - 253.7
-     - 205.9
+     - 302.7
+     - 227.9
+     - 185.6
    * - ``ring_clk``
-     - 230.3
-     - 168.8
-     - 134.1
+     - 221.0
+     - 161.3
+     - 127.4
 
-Source: the clocks check of ``signoff run signoff/bipred_eval_3x1.toml
---record -j 8`` (runs/route_12.rst), the same in both modes. The same check
-gives a register clock skew of 20.6 ps and a clock slew of at most 23.4 ps
-at TT, and puts every port register within 14.9 ps of its clock's mean
-arrival (in shift; 8.5 ps in func). The top should take these means as the
-block's clock latency.
+Source: the clocks check of ``signoff run signoff/bipred_eval_3x1.toml -j 5
+--record`` (runs/route_15.rst), the same in both modes. The same check gives
+a register clock skew of 29.0 ps and a clock slew of at most 23.1 ps at TT,
+and puts every port register within 18.2 ps of its clock's mean arrival (in
+shift; 9.8 ps in func). The top should take these means as the block's
+clock latency.
 
 Port slacks
 ~~~~~~~~~~~
 
-.. list-table:: Worst port slack in func, recorded sign-off of ``route_12``
+.. list-table:: Worst port slack in func, recorded sign-off of ``route_15``
    :header-rows: 1
 
    * - ports
@@ -1280,30 +1297,30 @@ Port slacks
      - output setup, SS
      - output hold, FF
    * - north links
-     - 56.6 ps (``win_valid``)
-     - 10.2 ps (``orig_data[103]``)
-     - 188.8 ps (``orig_ready``)
-     - 48.2 ps (``cand_ready``)
+     - 61.3 ps (``orig_valid``)
+     - 8.4 ps (``win_data[0]``)
+     - 138.2 ps (``cand_ready``)
+     - 51.6 ps (``cand_ready``)
    * - ``res_*``
-     - 64.5 ps (``res_ready``)
-     - 16.1 ps (``res_ready``)
-     - 138.1 ps (``res_data[44]``)
-     - 53.9 ps (``res_data[54]``)
+     - 61.5 ps (``res_ready``)
+     - 19.1 ps (``res_ready``)
+     - 157.5 ps (``res_data[31]``)
+     - 50.0 ps (``res_data[63]``)
    * - ring
-     - 5,232.3 ps (``ring_in[6]``)
-     - 20.3 ps (``ring_in[6]``)
-     - 5,463.6 ps (``ring_out[5]``)
-     - 74.2 ps (``ring_out[7]``)
+     - 5,187.9 ps (``ring_in[5]``)
+     - 15.1 ps (``ring_in[7]``)
+     - 5,440.9 ps (``ring_out[0]``)
+     - 76.7 ps (``ring_out[7]``)
    * - scan
-     - 167.4 ps (``scan_in[8]``)
-     - 10.7 ps (``scan_in[3]``)
-     - 173.4 ps (``scan_out[11]``)
-     - 48.0 ps (``scan_out[0]``)
+     - 124.5 ps (``scan_in[7]``)
+     - 7.3 ps (``scan_in[4]``)
+     - 162.5 ps (``scan_out[12]``)
+     - 45.9 ps (``scan_out[0]``)
 
 Source: ``python3 scripts/port_slacks.py build/signoff/bipred_eval_3x1``
 on the recorded run's folder.
 
-.. list-table:: Worst port slack in shift, recorded sign-off of ``route_12``
+.. list-table:: Worst port slack in shift, recorded sign-off of ``route_15``
    :header-rows: 1
 
    * - ports
@@ -1312,66 +1329,68 @@ on the recorded run's folder.
      - output setup, SS
      - output hold, FF
    * - north links
-     - 2,498.6 ps (``win_valid``)
-     - 10.2 ps (``orig_data[103]``)
-     - 2,630.8 ps (``orig_ready``)
-     - 48.2 ps (``cand_ready``)
+     - 2,503.3 ps (``orig_valid``)
+     - 8.4 ps (``win_data[0]``)
+     - 2,580.2 ps (``cand_ready``)
+     - 51.6 ps (``cand_ready``)
    * - ``res_*``
-     - 2,556.5 ps (``res_ready``)
-     - 16.1 ps (``res_ready``)
-     - 2,630.1 ps (``res_data[44]``)
-     - 53.9 ps (``res_data[54]``)
+     - 2,553.5 ps (``res_ready``)
+     - 19.1 ps (``res_ready``)
+     - 2,649.5 ps (``res_data[31]``)
+     - 50.0 ps (``res_data[63]``)
    * - ring
-     - 2,382.3 ps (``ring_in[6]``)
-     - 20.3 ps (``ring_in[6]``)
-     - 2,613.6 ps (``ring_out[5]``)
-     - 74.2 ps (``ring_out[7]``)
+     - 2,337.9 ps (``ring_in[5]``)
+     - 15.1 ps (``ring_in[7]``)
+     - 2,590.9 ps (``ring_out[0]``)
+     - 76.7 ps (``ring_out[7]``)
    * - scan
-     - 2,064.3 ps (``scan_en``)
-     - 10.7 ps (``scan_in[3]``)
-     - 2,615.4 ps (``scan_out[11]``)
-     - 48.0 ps (``scan_out[0]``)
+     - 1,662.5 ps (``scan_en``)
+     - 7.3 ps (``scan_in[4]``)
+     - 2,604.5 ps (``scan_out[12]``)
+     - 45.9 ps (``scan_out[0]``)
 
 Source: ``python3 scripts/port_slacks.py build/signoff/bipred_eval_3x1
---mode shift``. The resets meet their bound at SS with 683.4 ps to spare in
-func (``rst_n``, 833 ps) and 850.4 ps in shift (1,000 ps), as the run's
+--mode shift``. The resets meet their bound at SS with 771.6 ps to spare in
+func (``rst_n``, 833 ps) and 938.6 ps in shift (1,000 ps), as the run's
 timing/func/SS/sta.tsv and timing/shift/SS/sta.tsv give them.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-.. list-table:: Power and static IR drop at TT, recorded sign-off of ``route_12``
+.. list-table:: Power and static IR drop at TT, recorded sign-off of ``route_15``
    :header-rows: 1
 
    * - figure
      - limit
-     - ``route_12``
+     - ``route_15``
    * - static IR drop on ``VDD``
      - 3% (21 mV)
-     - 2.17% (15.2 mV)
+     - 2.06% (14.4 mV)
    * - static IR drop on ``VSS``
      - 3% (21 mV)
-     - 2.06% (14.4 mV)
+     - 1.79% (12.5 mV)
    * - power over the workload run
      -
-     - 62.23 mW
+     - 62.11 mW
    * - of which memories, from their views and assumed
      -
-     - 42.21 mW
+     - 42.23 mW
    * - of which standard cells
      -
-     - 20.02 mW
+     - 19.88 mW
    * - supply current
      -
-     - 88.9 mA
+     - 88.7 mA
 
-Source: the recorded sign-off of ``route_12`` (runs/route_12.rst). The
-memories' 42.21 mW include the 31 mW assumed in the limits.
+Source: the recorded sign-off of ``route_15`` (runs/route_15.rst) and
+``python3 scripts/power_record.py build/signoff/bipred_eval_3x1 --netlist
+build/3x1/final/bipred_eval.v --limits signoff/bipred_eval_3x1.limits.toml``.
+The memories' 42.23 mW include the 31 mW assumed in the limits.
 
 Scan chains
 ~~~~~~~~~~~
 
-.. list-table:: Scan chain lengths, run ``route_12``
+.. list-table:: Scan chain lengths, run ``route_15``
    :header-rows: 1
 
    * - chains
@@ -1398,7 +1417,7 @@ of the derivative's own placement, which the chain report gives.
 Scan enable
 ~~~~~~~~~~~
 
-.. list-table:: ``scan_en`` at the scan enables in shift at SS, run ``route_12``
+.. list-table:: ``scan_en`` at the scan enables in shift at SS, run ``route_15``
    :header-rows: 1
 
    * - scan enables
@@ -1408,88 +1427,90 @@ Scan enable
      - slack
    * - scan flops of ``clk``
      - 8,146
-     - 2,890.4 ps
-     - 5,098.2 ps
-     - 2,207.8 ps
+     - 3,230.4 ps
+     - 5,065.4 ps
+     - 1,835.0 ps
    * - clock gates of ``clk``
      - 29
-     - 2,926.5 ps
-     - 4,971.4 ps
-     - 2,044.9 ps
+     - 3,228.3 ps
+     - 4,886.5 ps
+     - 1,658.2 ps
    * - scan flops of ``ring_clk``
      - 324
-     - 2,667.3 ps
-     - 4,992.9 ps
-     - 2,325.7 ps
+     - 2,902.9 ps
+     - 4,994.1 ps
+     - 2,091.2 ps
    * - clock gate of ``ring_clk``
      - 1
-     - 2,630.5 ps
-     - 4,820.4 ps
-     - 2,189.9 ps
+     - 2,525.6 ps
+     - 4,791.6 ps
+     - 2,266.0 ps
 
 Source: ``make scan_enable_report OUTLINE=3x1 CLOCK_TREE=1
 CHECK_DEF=build/3x1/final/bipred_eval.def
-CHECK_SPEF=build/3x1/final/bipred_eval.spef``. Sign-off gives 2,064.3 ps
-(see "Port slacks").
+CHECK_SPEF=build/3x1/final/bipred_eval.spef``. Sign-off gives 1,662.5 ps
+(see "Port slacks"), at the same end, the clock gate of ``u_win_l1_odd``.
 
 Hand-off view comparison
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Views against sign-off at SS, TT and FF, hand-off views of ``route_12``
+.. list-table:: Views against sign-off at SS, TT and FF, hand-off views of ``route_15``
    :header-rows: 1
 
    * - view
      - setup against sign-off
      - hold against sign-off
    * - Liberty, func
-     - 0.265 to 1.114 ps below
-     - 0.006 ps below to 0.033 ps above
+     - 0.892 ps below to 1.112 ps above
+     - 0.060 ps below to 0.020 ps above
    * - Liberty, shift
-     - 2.374 to 4.849 ps below
-     - 0.006 ps below to 0.033 ps above
+     - 6.787 to 13.511 ps below
+     - 0.060 ps below to 0.020 ps above
    * - SDC, func
-     - 0.265 to 0.734 ps below
-     - 0.006 ps below to 0.033 ps above
+     - 0.892 ps below to 1.220 ps above
+     - 0.060 ps below to 0.020 ps above
    * - SDC, shift
-     - 2.374 to 4.849 ps below
-     - 0.006 ps below to 0.033 ps above
+     - 6.787 to 13.511 ps below
+     - 0.060 ps below to 0.020 ps above
 
-Source: build/3x1/handoff/compare.txt, written by ``make handoff_level
-OUTLINE=3x1`` in the clone of the release commit (runs/handoff_7.rst). No
-view shows a negative slack that sign-off does not, and no setup figure of
-the views lies above sign-off's, so a top can take the views' setup as it
-stands.
+Source: build/3x1/handoff/compare.txt, written by ``make handoff`` in the
+clone of the release commit (runs/handoff_9.rst). No view shows a negative
+slack that sign-off does not. The functional views read setup above
+sign-off's at FF and TT, the Liberty view by 1.112 ps at FF and the SDC view
+by 1.220 ps at TT, so a top should take the functional views' setup 1.3 ps
+short. Hold in every view lies within 0.06 ps of sign-off's.
 
 Variant with two 256x256 prediction macros (bipred_eval_256x256)
 ----------------------------------------------------------------
 
 The variant is sign-off level ``bipred_eval_256x256`` (limits
-signoff/bipred_eval_256x256.limits.toml), and its layout is run ``route_13``
-(runs/route_13.rst), with the floorplan of *bipred_eval specification*,
-section "Release 2.2: two 256x256 prediction macros". ``make final
-OUTLINE=256x256`` builds it into build/256x256/final, and its final DEF has
-sha256 62d57671... It takes release 2.0's place unchanged: the die, core,
-rows, signal pins and supply pins are those of the 5:1 outline above
-(sections "Outline", "Pins" and "Supply pins" of the 5:1 outline), which
-sign-off's ``frozen`` check holds to ``route_11`` and a comparison of the two
-final DEFs' PINS sections confirms (all 481 pins equal). Every other figure
-of this section comes from ``route_13``'s final DEF, netlist, SPEF and chain
-report, from its recorded sign-off, or from its records, as each table's
-source line says. The ports, their functions and budgets, the supplies'
-form, the clocks, resets, ring and scan rules are those of the sections
-above.
+signoff/bipred_eval_256x256.limits.toml), and its layout is run ``route_16``
+(runs/route_16.rst), with the floorplan of *bipred_eval specification*,
+section "Release 2.2: two 256x256 prediction macros", and the flow and
+settings of release 2.2's ``route_13``. ``make final OUTLINE=256x256`` builds
+it into build/256x256/final, and its final DEF has sha256 cee71d20... It
+takes release 2.0's place unchanged: the die, core, rows, signal pins and
+supply pins are those of the 5:1 outline above (sections "Outline", "Pins"
+and "Supply pins" of the 5:1 outline), which sign-off's ``frozen`` check
+holds to ``route_11``. The PINS section of ``route_16``'s final DEF is that
+of ``route_14``'s and ``route_11``'s byte for byte (all 481 pins equal).
+Every other figure of this section comes from ``route_16``'s final DEF,
+netlist, SPEF and chain report, from its recorded sign-off, or from its
+records, as each table's source line says. The ports, their functions and
+budgets, the supplies' form, the clocks, resets, ring and scan rules are
+those of the sections above.
 
 .. image:: layout_256x256.png
    :width: 600
-   :alt: routed layout of run route_13, the variant in the 5:1 outline, west to east: the ring band, window macros, interpolator, u_pred_l0 and u_pred_l1 facing across the evaluator band, original macro
+   :alt: routed layout of run route_16, the variant in the 5:1 outline, west to east: the ring band, window macros, interpolator, u_pred_l0 and u_pred_l1 facing across the evaluator band, original macro
 
-The picture is drawn from ``route_13``'s final DEF by ``make layout_picture
+The picture is drawn from ``route_16``'s final DEF by ``make layout_picture
 OUTLINE=256x256``.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Insertion delay and skew, run ``route_13``
+.. list-table:: Insertion delay and skew, run ``route_16``
    :header-rows: 1
 
    * - clock
@@ -1504,61 +1525,61 @@ Clock insertion delay
      - SS
      - registers
      - 8,132
-     - 304.6
-     - 312.5
-     - 317.9
-     - 13.3
+     - 299.0
+     - 309.3
+     - 315.2
+     - 16.2
    * - ``clk``
      - SS
      - macros
      - 7
-     - 209.8
-     - 229.0
-     - 261.9
-     - 52.1
+     - 211.5
+     - 226.7
+     - 262.6
+     - 51.1
    * - ``ring_clk``
      - SS
      - registers
      - 324
-     - 211.5
-     - 215.3
-     - 219.5
-     - 8.0
+     - 189.2
+     - 197.1
+     - 209.0
+     - 19.8
    * - ``clk``
      - FF
      - registers
      - 8,132
-     - 178.6
-     - 192.5
-     - 198.8
-     - 20.2
+     - 174.6
+     - 187.3
+     - 193.9
+     - 19.3
    * - ``clk``
      - FF
      - macros
      - 7
-     - 119.9
-     - 135.1
-     - 158.6
-     - 38.8
+     - 123.2
+     - 134.6
+     - 157.2
+     - 33.9
    * - ``ring_clk``
      - FF
      - registers
      - 324
-     - 115.0
-     - 120.9
-     - 128.6
-     - 13.6
+     - 103.7
+     - 112.2
+     - 122.6
+     - 18.9
 
 Source: ``make clock_report OUTLINE=256x256
 CHECK_DEF=build/256x256/final/bipred_eval.def
 CHECK_SPEF=build/256x256/final/bipred_eval.spef``, build/256x256/checks/clock_report_ss.log
-and clock_report_ff.log. At FF the memories clock 33.9 to 72.6 ps ahead of
+and clock_report_ff.log. At FF the memories clock 30.1 to 64.1 ps ahead of
 the registers' mean, ``u_orig`` the least, on a branch of its own.
 
 Clock arrivals at sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Mean register clock arrival, recorded sign-off of ``route_13``
+.. list-table:: Mean register clock arrival, recorded sign-off of ``route_16``
    :header-rows: 1
 
    * - clock
@@ -1566,25 +1587,25 @@ Clock arrivals at sign-off
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 313.4
-     - 237.3
-     - 194.2
+     - 310.9
+     - 232.9
+     - 188.9
    * - ``ring_clk``
-     - 213.0
-     - 153.9
-     - 120.0
+     - 195.7
+     - 142.2
+     - 111.6
 
 Source: the clocks check of ``signoff run signoff/bipred_eval_256x256.toml
---record -j 8`` (runs/route_13.rst), the same in both modes. The same check
-gives a register clock skew of 22.5 ps and a clock slew of at most 27.9 ps
-at TT, and puts every port register within 15.3 ps of its clock's mean
-arrival (in shift at FF; 11.2 ps in func). The top should take these means
+-j 5 --record`` (runs/route_16.rst), the same in both modes. The same check
+gives a register clock skew of 19.9 ps and a clock slew of at most 24.0 ps
+at TT, and puts every port register within 12.6 ps of its clock's mean
+arrival (in shift at FF; 11.9 ps in func). The top should take these means
 as the block's clock latency.
 
 Port slacks
 ~~~~~~~~~~~
 
-.. list-table:: Worst port slack in func, recorded sign-off of ``route_13``
+.. list-table:: Worst port slack in func, recorded sign-off of ``route_16``
    :header-rows: 1
 
    * - ports
@@ -1593,65 +1614,67 @@ Port slacks
      - output setup, SS
      - output hold, FF
    * - north links
-     - 77.1 ps (``orig_valid``)
-     - 12.2 ps (``win_data[3]``)
-     - 143.7 ps (``orig_ready``)
-     - 49.6 ps (``orig_ready``)
+     - 80.9 ps (``orig_valid``)
+     - 8.4 ps (``cand_valid``)
+     - 145.2 ps (``win_ready``)
+     - 46.3 ps (``orig_ready``)
    * - ``res_*``
-     - 91.0 ps (``res_ready``)
-     - 23.1 ps (``res_ready``)
-     - 177.0 ps (``res_data[60]``)
-     - 48.6 ps (``res_data[48]``)
+     - 59.9 ps (``res_ready``)
+     - 20.8 ps (``res_ready``)
+     - 153.1 ps (``res_data[9]``)
+     - 45.3 ps (``res_data[48]``)
    * - ring
-     - 5,164.6 ps (``ring_in[7]``)
-     - 18.4 ps (``ring_in[3]``)
-     - 5,418.0 ps (``ring_out[7]``)
-     - 86.5 ps (``ring_out[6]``)
+     - 5,214.8 ps (``ring_in[6]``)
+     - 9.4 ps (``ring_in[6]``)
+     - 5,450.8 ps (``ring_out[1]``)
+     - 91.1 ps (``ring_out[3]``)
    * - scan
-     - 145.4 ps (``scan_in[12]``)
-     - 15.5 ps (``scan_in[15]``)
-     - 120.4 ps (``scan_out[9]``)
-     - 58.6 ps (``scan_out[0]``)
+     - 138.0 ps (``scan_in[13]``)
+     - 10.5 ps (``scan_in[15]``)
+     - 150.3 ps (``scan_out[8]``)
+     - 61.3 ps (``scan_out[0]``)
 
 Source: ``python3 scripts/port_slacks.py build/signoff/bipred_eval_256x256``
 on the recorded run's folder. In shift every port keeps over 2.3 ns of
-setup but ``scan_en``, 1,150.4 ps (``--mode shift``), with the hold slacks
+setup but ``scan_en``, 1,799.9 ps (``--mode shift``), with the hold slacks
 of func.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-.. list-table:: Power and static IR drop at TT, recorded sign-off of ``route_13``
+.. list-table:: Power and static IR drop at TT, recorded sign-off of ``route_16``
    :header-rows: 1
 
    * - figure
      - limit
-     - ``route_13``
+     - ``route_16``
    * - static IR drop on ``VDD``
      - 3% (21 mV)
-     - 2.13% (14.9 mV)
+     - 2.04% (14.3 mV)
    * - static IR drop on ``VSS``
      - 3% (21 mV)
-     - 2.10% (14.7 mV)
+     - 1.96% (13.7 mV)
    * - power over the workload run
      -
-     - 65.04 mW
+     - 65.89 mW
    * - of which memories, from their views and assumed
      -
      - 45.83 mW
    * - of which standard cells
      -
-     - 19.21 mW
+     - 20.06 mW
 
-Source: the recorded sign-off of ``route_13`` (runs/route_13.rst) and
-``python3 scripts/power_record.py build/signoff/bipred_eval_256x256``. The
-memories' 45.83 mW include the 35 mW assumed in the limits, 8 mW of it for
-each 256x256 macro (an estimate).
+Source: the recorded sign-off of ``route_16`` (runs/route_16.rst) and
+``python3 scripts/power_record.py build/signoff/bipred_eval_256x256 --netlist
+build/256x256/final/bipred_eval.v --limits
+signoff/bipred_eval_256x256.limits.toml``. The memories' 45.83 mW include
+the 35 mW assumed in the limits, 8 mW of it for each 256x256 macro (an
+estimate).
 
 Scan chains
 ~~~~~~~~~~~
 
-.. list-table:: Scan chain lengths, run ``route_13``
+.. list-table:: Scan chain lengths, run ``route_16``
    :header-rows: 1
 
    * - chains
@@ -1673,13 +1696,13 @@ Scan chains
 
 Source: build/256x256/final/scan_chains.txt (``python3
 scripts/scan_lengths.py build/256x256/final/scan_chains.txt``). The chains
-hold 8,456 flops, 14 fewer than release 2.0's, in the order of the
+hold 8,456 flops, 14 fewer than the 5:1 layout's, in the order of the
 variant's own placement, which the chain report gives.
 
 Scan enable
 ~~~~~~~~~~~
 
-.. list-table:: ``scan_en`` at the scan enables in shift at SS, run ``route_13``
+.. list-table:: ``scan_en`` at the scan enables in shift at SS, run ``route_16``
    :header-rows: 1
 
    * - scan enables
@@ -1689,82 +1712,84 @@ Scan enable
      - slack
    * - scan flops of ``clk``
      - 8,132
-     - 3,921.3 ps
-     - 5,075.4 ps
-     - 1,154.1 ps
+     - 3,198.4 ps
+     - 5,071.0 ps
+     - 1,872.6 ps
    * - clock gates of ``clk``
      - 27
-     - 3,822.3 ps
-     - 4,942.3 ps
-     - 1,120.1 ps
+     - 3,096.8 ps
+     - 4,884.4 ps
+     - 1,787.5 ps
    * - scan flops of ``ring_clk``
      - 324
-     - 3,281.0 ps
-     - 4,985.9 ps
-     - 1,704.9 ps
+     - 2,762.9 ps
+     - 4,955.7 ps
+     - 2,192.7 ps
    * - clock gate of ``ring_clk``
      - 1
-     - 2,990.5 ps
-     - 4,785.8 ps
-     - 1,795.3 ps
+     - 2,399.8 ps
+     - 4,780.9 ps
+     - 2,381.1 ps
 
 Source: ``make scan_enable_report OUTLINE=256x256 CLOCK_TREE=1
 CHECK_DEF=build/256x256/final/bipred_eval.def
-CHECK_SPEF=build/256x256/final/bipred_eval.spef``. Sign-off gives 1,150.4 ps
-(see "Port slacks").
+CHECK_SPEF=build/256x256/final/bipred_eval.spef``. Sign-off gives 1,799.9 ps
+(see "Port slacks"), at the same end, the clock gate of ``u_pred_l1``.
 
 Hand-off view comparison
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Views against sign-off at SS, TT and FF, hand-off views of ``route_13``
+.. list-table:: Views against sign-off at SS, TT and FF, hand-off views of ``route_16``
    :header-rows: 1
 
    * - view
      - setup against sign-off
      - hold against sign-off
    * - Liberty, func
-     - 1.495 ps below to 1.031 ps above
-     - 0.003 to 0.006 ps below
+     - 0.332 ps below to 2.172 ps above
+     - 0.004 to 0.030 ps above
    * - Liberty, shift
-     - 6.452 to 12.798 ps below
-     - 0.003 to 0.006 ps below
+     - 4.752 to 8.278 ps below
+     - 0.004 to 0.030 ps above
    * - SDC, func
-     - 1.385 ps below to 0.146 ps above
-     - 0.003 to 0.006 ps below
+     - 0.332 ps below to 0.965 ps above
+     - 0.004 to 0.030 ps above
    * - SDC, shift
-     - 6.452 to 12.798 ps below
-     - 0.003 to 0.006 ps below
+     - 4.752 to 8.278 ps below
+     - 0.004 to 0.030 ps above
 
-Source: build/256x256/handoff/compare.txt, written by ``make handoff_level
-OUTLINE=256x256`` on the recorded layout. No view shows a negative slack
-that sign-off does not. The functional Liberty view reads setup 1.0 ps above
-sign-off at FF, so a top should take that view's setup 1 ps short.
+Source: build/256x256/handoff/compare.txt, written by ``make handoff`` in
+the clone of the release commit (runs/handoff_9.rst). No view shows a
+negative slack that sign-off does not. The functional Liberty view reads
+setup 2.172 ps above sign-off at TT and the functional SDC view 0.965 ps, so
+a top should take the functional views' setup 2.2 ps short. Hold in every
+view lies up to 0.030 ps above sign-off's.
 
-Release 2.0 against its derivatives
------------------------------------
+The three layouts of release 2.3
+--------------------------------
 
-The three layouts of release 2.2 carry one function and one set of ports
-and constraints. The table sets the 3:1 derivative and the variant beside
-release 2.0's layout. Each column head names the run, and a row that sign-off
-does not measure names the script that did. The picture of
-``route_11`` is at the head of the README, and those of ``route_12`` and
-``route_13`` are in the sections of their layouts above.
+The three layouts of release 2.3 carry one function and one set of ports
+and constraints. The table sets them side by side. Each column head names
+the run, and a row that sign-off does not measure names the script that did.
+The picture of ``route_14`` (doc/layout.png) is at the head of the README,
+and those of ``route_15`` and ``route_16`` are in the sections of their
+layouts above.
 
 .. list-table::
    :header-rows: 1
 
    * - figure, sign-off at TT on the workload unless named
-     - release 2.0, 5:1 (``route_11``)
-     - derivative, 3:1 (``route_12``)
-     - variant, two 256x256 prediction macros (``route_13``)
+     - 5:1 (``route_14``)
+     - 3:1 (``route_15``)
+     - variant, two 256x256 prediction macros (``route_16``)
    * - outline and die
      - 408.618 x 96.66 um, 39,497 um2
      - 344.196 x 114.75 um, 39,496.5 um2
-     - 408.618 x 96.66 um, 39,497 um2 (release 2.0's)
-   * - starting utilization
+     - 408.618 x 96.66 um, 39,497 um2 (the 5:1 outline's)
+   * - starting utilization (scripts/check_outline.py)
      - 54.87%
      - 54.59%
-     - 52.96%
+     - 52.94%
    * - macros; macro area (prediction macros)
      - nine; 13,398 um2 (four fakeram7_64x256, 6,224 um2)
      - nine; 13,398 um2 (the same)
@@ -1779,40 +1804,45 @@ does not measure names the script that did. The picture of
        ``u_pred_l1`` upside down on the north edge facing across a 98.1 um
        evaluator band, ``u_orig``
    * - wire length (sign-off)
-     - 422,208 um
-     - 424,063 um
-     - 396,300 um
+     - 418,174 um
+     - 417,251 um
+     - 402,664 um
    * - kill register to the farthest prediction and original issue
        registers (Manhattan, scripts/wire_report.py)
-     - 200.1 um; 242.8 um
-     - 45.4 um; 85.8 um
-     - 62.0 um; 138.0 um
+     - 160.5 um; 161.1 um
+     - 24.1 um; 55.3 um
+     - 47.2 um; 131.0 um
    * - longest prediction read net; longest operand net from capture to
        ``bi_average`` (routed, scripts/wire_report.py)
-     - 17.9 um; 86.6 um
-     - 89.9 um; 72.8 um
-     - 93.9 um; 60.5 um
+     - 14.2 um; 116.6 um
+     - 86.4 um; 51.9 um
+     - 72.8 um; 75.7 um
    * - setup at SS, func; E7 loop at SS
-     - +54.0 ps; +63.6 ps
-     - +47.9 ps; +101.2 ps
-     - +59.7 ps; +79.8 ps
+     - +50.9 ps; +85.3 ps
+     - +44.3 ps; +76.3 ps
+     - +56.8 ps; +114.4 ps
+   * - kill register to the macros' read pins and clock gate enables at SS
+       (loop report)
+     - +134.3 ps
+     - +96.1 ps
+     - +124.9 ps
    * - hold at FF
-     - +5.85 ps
-     - +8.2 ps
-     - +6.1 ps
+     - +8.8 ps
+     - +7.1 ps
+     - +7.2 ps
    * - SLVT share of the block; of the E7 loop
-     - 21.6%; 16.4%
-     - 21.8%; 14.6%
-     - 16.5%; 5.6%
+     - 15.5%; 11.7%
+     - 8.6%; 4.6%
+     - 24.1%; 15.0%
    * - placed cells; registers
-     - 47,870; 8,470
-     - 48,313; 8,470
-     - 47,167; 8,456
+     - 48,040; 8,470
+     - 47,206; 8,470
+     - 47,496; 8,456
    * - power_mw; energy per CU (power x 1,320 cycles x 833 ps)
-     - 61.89; 68.0 nJ
-     - 62.23; 68.4 nJ
-     - 65.04; 71.5 nJ
+     - 62.28; 68.5 nJ
+     - 62.11; 68.3 nJ
+     - 65.89; 72.4 nJ
    * - static IR drop, VDD / VSS
-     - 2.09% / 1.50%
-     - 2.17% / 2.06%
-     - 2.13% / 2.10%
+     - 2.08% / 1.52%
+     - 2.06% / 1.79%
+     - 2.04% / 1.96%

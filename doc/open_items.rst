@@ -1,10 +1,12 @@
 bipred_eval known weaknesses and open items
 ===========================================
 
-Release 2.2 of ``bipred_eval`` (commit 3c5670d) is signed off at its three
+Release 2.3 of ``bipred_eval`` (commit bc8b624) is signed off at its three
 levels, and this document holds what stays open or weak in it, for the
-engineer who takes over the block. Each item gives its cause, the run record
-or document that shows it and the release whose work found it.
+engineer who takes over the block. Its layouts are ``route_14`` (5:1
+outline), ``route_15`` (3:1 outline) and ``route_16`` (variant). Each item
+gives its cause, the run record or document that shows it and the release
+whose work found it.
 
 Timing
 ------
@@ -17,73 +19,85 @@ Timing
      - cause
      - record
      - release
-   * - Hold at FF is +5.85 ps on the 5:1 layout, 1.25 ps less than release
-       1.3's, +8.2 ps on the 3:1 layout and +6.1 ps on the variant, whose
-       worst end is a scan path in ``ring_sync``. All three repair with the
-       same 10 ps margin.
+   * - Hold at FF is +8.8 ps on the 5:1 layout, +7.1 ps on the 3:1 layout
+       and +7.2 ps on the variant. Each worst end is a scan path, into an L0
+       operand register on the 5:1 layout, into the original link buffer on
+       the 3:1 layout and in the ring node on the variant. All three repair
+       with the same 10 ps margin.
      - Each hold repair pads only the ends under its margin, so more ends
        sit near it than on release 1.0's ``route_5``, and sign-off times
        the extracted layout.
-     - runs/route_11.rst, runs/route_12.rst and runs/route_13.rst
+     - runs/route_14.rst, runs/route_15.rst and runs/route_16.rst
 
        doc/specification.rst, "Hold repair margin"
      - 2.0, 2.1 (3:1), 2.2 (variant)
    * - The 10 ps margin rests on the drift measured up to release 1.2. The
        0.1% point of the register inputs' drift from the repair's estimate
        to sign-off was 10.2 ps on ``route_7``, 0.2 ps beyond the margin,
-       and 10.0 ps on ``eco_1``. No record gives the drift of ``route_11``,
-       ``route_12`` or ``route_13`` (``make hold_drift``).
+       and 10.0 ps on ``eco_1``. No record gives the drift of ``route_14``,
+       ``route_15`` or ``route_16`` (``make hold_drift``), whose hold at FF
+       lies 1.2 to 2.9 ps under the margin.
      - Drift grows with the length of a path. The ends that drift by more
        than 10 ps had 33 to 59 ps at the repair, and the ends within 20 ps
        at the repair drift by at most 5.0 ps (``route_7``) and 5.8 ps
        (``eco_1``).
      - doc/specification.rst, "Hold repair margin"
+
+       runs/route_14.rst, runs/route_15.rst and runs/route_16.rst, each in
+       "Not checked"
      - 1.1
    * - Hold inside the block was timed with the block alone. No flat timing
-       of the block in a top was run, so the FF margins of +5.85, +8.2 and
-       +6.1 ps are the block's alone. A top that times the block flat must
+       of the block in a top was run, so the FF margins of +8.8, +7.1 and
+       +7.2 ps are the block's alone. A top that times the block flat must
        check hold on the block's internal paths at FF.
      - Flat timing with the final netlist and SPEF under the top's clock
        driver and wires can read internal hold some picoseconds worse than
        the block alone.
      - doc/integration.rst, "Hand-off views"
      - 2.2
-   * - Some hand-off views read setup above sign-off. On the 5:1 layout the
-       functional Liberty view reads 0.2 ps above at TT (0.216 ps) and the
-       SDC view 0.5 ps (0.463 ps). On the variant the functional Liberty
-       view reads 1.0 ps above at FF (1.031 ps) and the SDC view 0.146 ps.
-       Hold in the 5:1 views lies up to 0.048 ps above sign-off (SS). No
-       view was read in a tool other than the one that wrote it.
-     - The records give no cause. The integration notes give the margin
-       that a top keeps (0.5 ps at TT on the 5:1 layout, 1 ps at FF on the
-       variant).
-     - runs/handoff_6.rst and runs/handoff_8.rst, runs/handoff_4.rst and
-       runs/handoff_5.rst (one tool)
+   * - Some hand-off views read setup above sign-off. On the 3:1 layout the
+       functional Liberty view reads 1.1 ps above at FF (1.112 ps) and the
+       SDC view 1.2 ps above at TT (1.220 ps). On the variant the functional
+       Liberty view reads 2.2 ps above at TT (2.172 ps) and the SDC view
+       1.0 ps (0.965 ps). On the 5:1 layout only the functional Liberty view
+       reads above, by 0.037 ps at TT. At SS every view reads setup at or
+       below sign-off. Hold in the views lies up to 0.030 ps above sign-off,
+       and on the variant above it at every corner. No view was read in a
+       tool other than the one that wrote it.
+     - The records give no cause. The integration notes give the margin that
+       a top keeps on each layout.
+     - runs/handoff_9.rst, runs/handoff_4.rst and runs/handoff_5.rst (one
+       tool)
 
-       doc/integration.rst, "5:1 outline (bipred_eval)" and "Variant with
-       two 256x256 prediction macros (bipred_eval_256x256)"
-     - 2.0, 2.2 (variant), 1.2 (one tool)
+       doc/integration.rst, "5:1 outline (bipred_eval)", "3:1 outline
+       (bipred_eval_3x1)" and "Variant with two 256x256 prediction macros
+       (bipred_eval_256x256)"
+     - 2.0, 2.2 (variant), 2.3 (3:1), 1.2 (one tool)
    * - The scan enable tree is slower than in release 1.3. In sign-off's
-       shift timing ``scan_en`` leaves 1,297.1 ps of the 5 ns shift period
-       at SS on the 5:1 layout, 2,064.3 ps on the 3:1 layout and 1,150.4 ps
+       shift timing ``scan_en`` leaves 1,541.0 ps of the 5 ns shift period
+       at SS on the 5:1 layout, 1,662.5 ps on the 3:1 layout and 1,799.9 ps
        on the variant, against 2,367.5 ps in release 1.3. Until release 2.1
        ``make scan_enable_report`` timed ideal clocks and quoted 1,461.6 ps
        for ``route_11``. It now times the tree (``CLOCK_TREE=1``).
      - The layout no longer repairs ``scan_en``'s setup, which its
        constraints cut from release 2.0 on. ``scan_en`` switches only in
        shift, where sign-off's shift timing times it.
-     - runs/route_11.rst, runs/route_12.rst and runs/route_13.rst
+     - runs/route_14.rst, runs/route_15.rst and runs/route_16.rst
 
        doc/specification.rst, "Release 2.0"
      - 2.0
-   * - The E7 loop's margin (+63.6 ps on ``route_11``, +101.2 ps on
-       ``route_12``, +79.8 ps on ``route_13``) rests on the synthesized
+   * - The E7 loop's margin (+85.3 ps on ``route_14``, +76.3 ps on
+       ``route_15``, +114.4 ps on ``route_16``) rests on the synthesized
        netlist. With the same ``cost_accumulate`` RTL it had +16.3 ps at
        placement in the trial and +96.5 ps once the filter paths were gone.
+       The loop now includes the kill's path to the macros' read pins and
+       clock gate enables, whose slack is +134.3, +96.1 and +124.9 ps.
        ``make signoff`` fails below +25 ps.
      - Dropping the carry-save form of the loop rests on one synthesis
        result.
      - doc/design_review.rst, row V4
+
+       runs/route_14.rst, runs/route_15.rst and runs/route_16.rst
      - 2.0
    * - Setup at SS is set by the timing repair after the clock tree and
        moves by up to 17 ps between runs that differ only slightly. On the
@@ -109,16 +123,16 @@ Verification
      - cause
      - record
      - release
-   * - The variant's ``pred_store`` is proved equal to release 2.0's only in
-       the cycles after a capture since the last reset (``make
+   * - The variant's ``pred_store`` is proved equal to the 5:1 design's only
+       in the cycles after a capture since the last reset (``make
        pred_store_proof``). Between a reset and the next capture the two
        hold different stale operands, and that the top never uses the
        operands then rests on the ``core_reset`` comparison and on
        reasoning, not on proof. The proof also holds ``scan_en`` at 0 and
        assumes the slot lists that ``pair_issue`` asserts.
-     - The operand registers load during reset, and release 2.0's mux picks
-       a macro by the last read list while the variant has one macro per
-       list. A proof from the first capture on failed at step 9.
+     - The operand registers load during reset, and the 5:1 design's mux
+       picks a macro by the last read list while the variant has one macro
+       per list. A proof from the first capture on failed at step 9.
      - runs/variant_verification_1.rst, "Unit proof"
      - 2.2
    * - The port-transfer comparison (``make transfer_compare``) covers only
@@ -129,29 +143,31 @@ Verification
 
        doc/specification.rst, "Verification of the variant"
      - 2.2
-   * - Three mutants of the sign-off draw of the 2.0 RTL survive. Mutant 30
-       writes the pairwise-average entry outside its step, mutant 98 loads
-       the CU-end base register without its start condition, and mutant 109
-       runs the tag counter 0, 1, 0, 1. Mutant 98 is proved equal to the RTL
-       on the control core by ``make mutant_equiv``. The invariants that 30
-       and 109 rest on are assertions of ``cu_control`` and ``pair_issue``,
-       checked in every bench run and proved on their modules by ``make
-       assert_proof``, and that the two change no output rests on these
-       proofs and the specification's reasoning. All three are listed in
-       tb/pending. Mutants 0 and 20, which kept an L0 slot from its
-       release, are caught by the slot fill of the ``ring_regs`` run, which
-       checks the cycle of a result beat.
+   * - Three mutants of the sign-off draw survive, the same three as in
+       release 2.2. Mutant 30 writes the pairwise-average entry outside its
+       step, mutant 98 loads the CU-end base register without its start
+       condition, and mutant 109 runs the tag counter 0, 1, 0, 1. Mutants 98
+       and 109 are proved equal to release 2.3's RTL on the control core by
+       ``make mutant_equiv`` (jobs m98 and m108). The invariant that mutant
+       30 rests on is the assertion ``average_step_busy`` of ``cu_control``,
+       checked in every bench run and proved on its module by ``make
+       assert_proof``, and that the mutant changes no output rests on this
+       proof and the specification's reasoning. All three are listed in
+       tb/pending.
+       Mutants 0 and 20, which kept an L0 slot from its release, are caught
+       by the slot fill of the ``ring_regs`` run, which checks the cycle of a
+       result beat.
      - None of the three changes a port output, and the equivalence checker
-       gives no answer for 30 and 109 (see `Tools' limits`_).
-     - runs/mutants_2.rst and runs/mutant_equiv_2.rst
+       gives no answer for 30 (see `Tools' limits`_).
+     - runs/mutants_2.rst, runs/mutant_equiv_3.rst and runs/route_14.rst
 
        doc/specification.rst, "Memories"
      - 2.0
    * - The variant's mutant draw leaves mutants 31, 98 and 109, the same
        changes as release 2.0's 30, 98 and 109, in files that the variant
        does not change. They are listed in tb/pending with their traces.
-       Mutant 98's equivalence job was not run again on the variant, whose
-       control core is the same.
+       The equivalence jobs were not run on the variant, whose control core
+       is the same, so 98 and 109 rest on jobs m98 and m108 of the 5:1 RTL.
      - None changes a port output. The twelve bench runs on the mutated
        build show no port difference in any cycle.
      - runs/variant_verification_1.rst, "Mutant draw"
@@ -170,22 +186,14 @@ Verification
        in functional mode. A mutant that holds a gate's test enable at 1
        keeps the gate open and changes no output. One survived the draw of
        release 1.1 (the scan enable of a SATD gate) and one that of release
-       1.3 (``satd_4x4``'s column clock gate). None survived the draws of
-       release 2.0 and the variant, and no better test was made.
+       1.3 (``satd_4x4``'s column clock gate). None survived the draws from
+       release 2.0 on, and no better test was made.
      - The bench sees only the ports, and such a check would have to look
        inside the block in both RTL and netlist runs.
      - runs/signoff_5.rst and runs/signoff_7.rst
 
        doc/specification.rst, "Memories"
      - 1.1
-   * - The derivative's recorded sign-off (``route_12``) ran the bench of
-       release 2.0, before the slot fill check, so its mutant figures (27 of
-       30, 18 of 20) predate that check. The release run of release 2.1 ran
-       the new bench on both levels.
-     - The recorded sign-off ran in a clone of commit 17fc36b, which
-       predates the slot fill check.
-     - runs/route_12.rst and runs/release_7.rst
-     - 2.1
    * - The memory derate report (``make memory_read_report``) has its
        planted fault in the variant's configuration alone
        (``memory_derate_dropped``, signoff/bipred_eval_256x256.toml), so on
@@ -218,29 +226,61 @@ Layout
      - cause
      - record
      - release
-   * - The variant's placement does not follow the plan's places:
-       ``interp_pack`` and part of the vertical filters stand in the
-       evaluator band, and ``result_out`` in its west half. The L0 read nets
-       cross the band (longest 93.9 um against 17.9 um in release 2.0).
-       Timing is met with these places, and the read paths keep over 500 ps
-       at SS.
+   * - The variant's placement does not follow the plan's places.
+       ``interp_pack`` (median x 298.5 um) and all six vertical filters stand
+       in the evaluator band. ``cost_accumulate``, ``rank_three`` and
+       ``result_out`` stand west of the band, beside and below ``u_pred_l0``
+       (median x 178.9 to 192.1 um, at most 1% of their cells in the band),
+       where the 5:1 layout has the E7 loop, and the result link buffer is
+       spread along the south rows from below ``u_pred_l0`` to the result
+       pins. The L0 read nets cross the band (longest 72.8 um against 14.2 um
+       on the 5:1 layout). Timing is met with these places, and the read
+       paths keep over 570 ps at SS.
      - No region holds these units, since a region keeps the repair and
        hold buffers at the macro pins out. The placer draws ``interp_pack``
-       into the band beside both macros' write pins.
-     - runs/route_13.rst and runs/place_12.rst
+       into the band beside both macros' write pins. Why the E7 loop left
+       the band, where it stood on ``route_13``, was not traced.
+     - runs/route_16.rst, with scripts/unit_places.py and
+       scripts/wire_report.py on its final DEF
+
+       runs/place_12.rst
 
        doc/specification.rst, "Floorplan of the variant"
-     - 2.2
-   * - On the 3:1 layout the longest prediction read net runs 89.9 um
-       (17.9 um in the 5:1 layout), and ``bi_average`` and ``satd_4x4``
-       stand by the original intake rather than in the evaluator band. Both
-       layouts meet timing with these places.
+     - 2.2, 2.3 (E7 loop)
+   * - On the 3:1 layout the prediction read nets run up to 86.4 um (median
+       56.3 um), against 14.2 um at most on the 5:1 layout, and
+       ``cost_accumulate`` stands mostly west of the evaluator band, in the
+       rows between ``u_pred_0`` and ``u_pred_1`` (median x 201.0 um, 21% of
+       its cells in the band). Timing is met with these places, and the
+       prediction read paths keep at least 517 ps at SS.
      - The upper prediction macros' read pins lie at the north edge and
        their capture registers near the band's middle. No placement region
        holds the evaluator, because a region keeps the repair and hold
        buffers at the macro pins out.
-     - runs/route_12.rst
+     - runs/route_15.rst, with scripts/unit_places.py and
+       scripts/wire_report.py on its final DEF
+
+       doc/specification.rst, "Floorplan of the derivative"
      - 2.1
+   * - The variant's share of SLVT cells rose from 16.5% on ``route_13`` to
+       24.1% on ``route_16`` (11,458 of 47,496 cells), within the 32% limit,
+       and that of its E7 loop from 5.6% to 15.0%. On the 5:1 and 3:1
+       layouts the share fell, to 15.5% and 8.6%. The placement's repair
+       already left 18.6% of the variant's cells SLVT, against 7.2% on the
+       5:1 placement, and the repairs after the tree and at global route
+       added the rest.
+     - Not traced.
+     - runs/route_16.rst
+     - 2.3
+   * - Synthesis of release 2.3's RTL gives 42,603 cells for the 5:1 and
+       3:1 layouts, 651 fewer than release 2.2's netlist, although the
+       change adds a select in front of each macro's address and chip
+       enable. The variant's netlist has 55 fewer than before (42,733). The
+       laid-out cell area of the 5:1 layout is 22 um2 larger than
+       ``route_11``'s (7,412 against 7,390 um2).
+     - Not traced.
+     - runs/route_14.rst and runs/route_16.rst
+     - 2.3
    * - The layout is built with six threads, and at another thread count it
        comes out slightly different. The 5:1 and 3:1 layouts read one
        synthesized netlist, so a synthesis at another count rebuilds both.
@@ -294,15 +334,15 @@ Memories
      - The fakeram macros have a typical view only.
      - doc/integration.rst, "Estimates"
 
-       runs/route_11.rst, runs/route_12.rst and runs/route_13.rst
+       runs/route_14.rst, runs/route_15.rst and runs/route_16.rst
      - 1.0
    * - The power of each 256x256 macro is an assumed 8 mW, an estimate, on
-       which the variant's 65.04 mW and 71.5 nJ per CU rest.
+       which the variant's 65.89 mW and 72.4 nJ per CU rest.
      - The requirements give no power for the 256x256 macro. The figure is
        the 4 mW of the 256x128 macro scaled by width.
      - doc/specification.rst, "Memory power"
 
-       runs/route_13.rst
+       runs/route_16.rst
      - 2.2
    * - With their clocks gated, the behavioural memory models keep their
        read data through idle cycles instead of making it unknown, so a
@@ -377,21 +417,23 @@ Tools' limits
      - release
    * - The DRC deck runs on 82 of the 5:1 die's 410 windows, 84 of the 3:1
        die's 420 and 82 of the variant's 410, so the stock markers kept in
-       runs/drc_route_11.txt, runs/drc_route_12.txt and
-       runs/drc_route_13.txt are those of the windows drawn.
+       runs/drc_route_14.txt, runs/drc_route_15.txt and
+       runs/drc_route_16.txt are those of the windows drawn.
      - The sign-off command draws these windows.
-     - runs/route_11.rst, runs/route_12.rst and runs/route_13.rst, each in
+     - runs/route_14.rst, runs/route_15.rst and runs/route_16.rst, each in
        "Stock DRC markers"
      - 1.0
    * - Sign-off's RTL comparison passes, but some compare points rest on 64
-       random runs of 20,000 cycles rather than on proof: 371 of 27,453 on
-       ``route_11``, 372 of 27,453 on ``route_12`` and 363 of 26,883 on
-       ``route_13``, against 5 in release 1.3. The recorded sign-off of
-       ``route_11`` left 849. On ``route_11`` the points left are 354 bits
-       of the filters' half-sum registers and 17 of ``u_satd_4x4``. ``make
-       equiv`` proves ``route_11``'s final netlist equal to the 2.0 RTL,
-       which covers these registers through the outputs and memory pins
-       that they reach, not one by one.
+       random runs of 20,000 cycles rather than on proof: 356 of 27,453 on
+       ``route_14`` and on ``route_15`` and 351 of 26,883 on ``route_16``,
+       against 5 in release 1.3. On the 5:1 and 3:1 layouts the points left
+       are 354 bits of the filters' half-sum registers and 2 of
+       ``u_satd_4x4``, and on the variant 346 and 5. ``make equiv`` proved
+       ``route_11``'s final netlist equal to the 2.0 RTL, which covers these
+       registers through the outputs and memory pins that they reach, not
+       one by one. For release 2.3 continuous integration's ``make equiv``
+       proves each placed netlist in the same way, and sign-off's ``equiv``
+       holds each final netlist to its synthesized one.
      - The check's prover needs about 4.5 minutes on release 2.0, and the
        default time-out stopped it. With ``patience = 4`` it finishes, but
        its conflict bound does not decide these points (``patience = 8``
@@ -400,20 +442,20 @@ Tools' limits
        was not tried.
      - runs/rtl_points_1.rst, "Cause"
 
-       runs/route_12.rst and runs/route_13.rst
+       runs/route_14.rst, runs/route_15.rst and runs/route_16.rst
      - 2.0
-   * - The equivalence checker gives no answer for mutants 30 and 109 (jobs
-       m30 and m108 of ``make mutant_equiv``), so the target still ends
-       FAIL. In the run of release 2.2 m30 was undecided after 1,082 s and
-       m108 after 1,063 s. What the two mutants rest on instead is under
-       `Verification`_.
-     - The checker's search ends without an answer. For m108 its open
-       diagnosis reports that a difference rests on an open bit of the
-       reference.
-     - runs/mutant_equiv_2.rst, "Equivalence run"
+   * - The equivalence checker gives no answer for mutant 30 (job m30 of
+       ``make mutant_equiv``), so the target still ends FAIL. On release
+       2.3's RTL m30 was undecided after 994 s. Job m108, undecided on
+       release 2.2's RTL, proves mutant 109 equal on release 2.3's in 390 s
+       with the same hints, and why it now closes was not traced. What
+       mutant 30 rests on instead is under `Verification`_.
+     - The checker's search ends without an answer.
+     - runs/mutant_equiv_3.rst
 
-       runs/mutant_equiv_1.rst and runs/mutants_2.rst
-     - 1.1 (m108), 2.1 (m30)
+       runs/mutant_equiv_2.rst, runs/mutant_equiv_1.rst and
+       runs/mutants_2.rst
+     - 2.1
    * - ``make rtl_equiv`` proves the synthesized netlist of release 1.1
        against release 1.0's RTL. On the netlists of releases 1.2 to 2.1 it
        fails by design, at the changed registers.

@@ -2105,7 +2105,7 @@ those of release 2.2's layouts, and the figures of the new ones are:
    * - power at TT on the workload; energy per CU (1,320 cycles)
      - 62.28 mW; 68.5 nJ
      - 62.11 mW; 68.3 nJ
-     - 65.89 mW; 72.5 nJ
+     - 65.89 mW; 72.4 nJ
    * - static IR drop, VDD / VSS
      - 2.08% / 1.52%
      - 2.06% / 1.79%
@@ -2122,3 +2122,11 @@ kill's nearest end is the enable of ``u_orig``'s clock gate (section
 "Timing budget"). The workload still gives 1,320 cycles per CU, the read
 issue reaches the accumulator in seven cycles, and a kill at block b ends
 its pair's reads after b + 8 cycles, which the ``kills`` run checks.
+
+The placer put some units elsewhere than on release 2.2's layouts, with the
+same plans. In the variant ``cost_accumulate``, ``rank_three`` and
+``result_out`` stand west of the evaluator band, beside and below
+``u_pred_l0``, where section "Floorplan of the variant" has them in the
+band, and on the 3:1 layout ``cost_accumulate`` stands mostly west of the
+band. Timing is met with these places (*bipred_eval known weaknesses and
+open items*, section "Layout").

@@ -137,3 +137,8 @@ Not checked
   layout. Hold at FF is +8.8 ps with the 10 ps repair margin.
 * Memory timing and power rest on typical-only views with a 10% derate and
   the limits' assumed power: estimates.
+* The memory clock branches lead the registers' mean arrival at FF by 10.9
+  to 60.1 ps on the router's extraction (17.6 to 65.2 ps on ``route_11``),
+  ``u_orig`` by the least, against the 75 ps that the tree's estimate aims
+  at (doc/integration.rst, "Clock insertion delay"). Timing into and out of
+  the memories is met, and the cause of the smaller lead was not traced.

@@ -84,6 +84,17 @@ The worst setup end is a vertical filter's half sum, and hold at FF ends on
 a scan path into the original link buffer. Release 2.2's compare points are
 those of its release run with ``patience = 4`` (runs/release_8.rst).
 
+Unit places
+-----------
+
+``scripts/unit_places.py`` and ``scripts/wire_report.py`` on the final DEF
+give prediction read nets of up to 86.4 um (median 56.3 um; 89.9 um at most
+on ``route_12``), the longest operand net 51.9 um, and the kill register at
+most 24.1 um from the prediction issue registers and 55.3 um from the
+original's. ``cost_accumulate`` stands mostly west of the evaluator band, in
+the rows between ``u_pred_0`` and ``u_pred_1`` (median x 201.0 um, 21% of its
+cells in the band). The prediction read paths keep at least 517 ps at SS.
+
 Stock DRC markers
 -----------------
 
@@ -117,3 +128,7 @@ Not checked
 * The hold repair's drift was not measured on this layout. Hold at FF is
   +7.1 ps with the 10 ps repair margin.
 * Memory timing and power are estimates (typical-only views, assumed power).
+* Register clock skew at sign-off rose to 29.0 ps from 20.6 ps on
+  ``route_12`` (doc/integration.rst, "Clock arrivals at sign-off"), above
+  the tree's 20 ps bound, while every sign-off clock check passed. The cause
+  was not traced.

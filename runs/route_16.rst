@@ -68,7 +68,7 @@ SLVT share of the block                          16.5% (7,763 cells)          24
 standard cell area                               7,310 um2                    7,364 um2
 port registers from the mean arrival, worst      15.3 ps                      11.9 ps
 power at TT on the workload                      65.04 mW                     65.89 mW
-energy per CU (power x 1,320 cycles x period)    71.5 nJ                      72.5 nJ
+energy per CU (power x 1,320 cycles x period)    71.5 nJ                      72.4 nJ
 static IR drop at TT, VDD / VSS                  2.13% / 2.10%                2.04% / 1.96%
 ``scan_en`` setup in shift at SS (sign-off)      1,150.4 ps                   1,799.9 ps
 RTL compare points left to random runs           363 of 26,883                351 of 26,883
@@ -86,6 +86,20 @@ further. Power counts 8 mW for each
 half sum, and hold at FF ends on a scan path in the ring node. Release
 2.2's compare points are those of its release run with ``patience = 4``
 (runs/release_8.rst).
+
+Unit places
+-----------
+
+``scripts/unit_places.py`` and ``scripts/wire_report.py`` on the final DEF
+put ``interp_pack`` (median x 298.5 um) and all six vertical filters in the
+evaluator band, and ``cost_accumulate``, ``rank_three`` and ``result_out``
+west of it, beside and below ``u_pred_l0`` (median x 178.9 to 192.1 um, at
+most 1% of their cells in the band), where ``route_13`` had them in the
+band. The longest L0 read net is 72.8 um (93.9 um on ``route_13``), the
+longest operand net 75.7 um, and the kill register stands at most 47.2 um
+from the prediction issue registers and 131.0 um from the original's. The
+read paths keep over 570 ps at SS. Why the E7 loop left the band was not
+traced.
 
 Stock DRC markers
 -----------------
