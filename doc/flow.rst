@@ -377,8 +377,8 @@ one netlist. A sign-off step passes only if its last verdict line reads
 ``SIGNOFF PASS``, ``SIGNOFF PARTIAL`` or ``SIGNOFF OPEN``. On the placed
 layouts ``make loop_report`` runs with ideal clocks and no slack target, so
 there it fails only on a negative slack or on the block's SLVT share. In
-the release run of commit 3c5670d, continuous integration's command passed
-its 28 steps in 14.8 minutes (runs/release_8.rst).
+release 2.3, continuous integration's command passed its 30 steps in 5.9
+minutes on a clean clone (runs/release_9.rst).
 
 The documents are checked by scripts/check_docs.py (step ``doc_check``).
 It reads README.rst, every document in doc/, runs/README.rst and

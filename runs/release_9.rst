@@ -103,7 +103,22 @@ two of them equal to the RTL on the control core, mutant 98 as before and
 mutant 109, the tag counter, which was undecided on release 2.2's RTL, and
 leaves mutant 30 undecided (runs/mutant_equiv_3.rst).
 
+Open items of release 2.2 closed
+--------------------------------
+
+* The derivative's recorded sign-off ran a bench that predated the slot
+  fill check. ``route_15``'s recorded sign-off ran the current bench, with
+  the slot fill and the kill timing case, and caught 29 of 30 mutants and
+  18 of 20 in control logic (runs/route_15.rst).
+* Job m108 of ``make mutant_equiv`` gave no answer for mutant 109. On
+  release 2.3's RTL it proves the mutant equal (runs/mutant_equiv_3.rst).
+
 Continuous integration
 ----------------------
 
-CI_RESULT
+Continuous integration's command (``bash .ci/run`` with an empty HOME and
+CI set, on a clean clone of commit dac64a3, which changes only documents
+and records after the release commit) passed its 30 steps in 5.9 minutes,
+among them the function sign-off of both designs with the kill timing case,
+the proofs, the port-transfer comparison, and each layout through global
+placement with its equivalence proof and early sign-off.
