@@ -2054,17 +2054,12 @@ slack at SS.
 Release 2.3: the kill's read stop
 ---------------------------------
 
-Release 2.3 repairs the kill's timing at the read issue. Up to release 2.2
-a kill registered at E7 made the issue registers load the following pair's
-first read in the next cycle, so in that cycle every macro still read the
-killed pair's next block, and a pair stopped at block b held the read issue
-for b + 9 cycles. The requirement is that a kill stops its pair's reads on
-the next cycle, so the kill register now selects the macros' address and
-chip enable in that cycle (section "Evaluation pipeline"), in
-``pred_store``, in the variant's ``pred_store`` and in ``orig_store``. A
-stopped pair holds the read issue for b + 8 cycles, and each stopped pair
-saves one cycle, up to 24 in a CU. The ranked results do not change. The
-change reaches all three levels, so each is laid out afresh with the flow,
+In release 2.3 a kill stops its pair's reads on the next cycle, as the
+requirement asks: in the cycle after the compare the kill selects the
+macros' address and chip enable (section "Evaluation pipeline"), in
+``pred_store``, in the variant's ``pred_store`` and in ``orig_store``, so a
+pair stopped at block b holds the read issue for b + 8 cycles. The ranked
+results are those of release 2.2. The change reaches all three levels, so each is laid out afresh with the flow,
 plans and settings of release 2.2, and the ``frozen`` checks keep their
 starts: release 1.3's layout for ``bipred_eval``, and release 2.0's
 (``route_11``) for ``bipred_eval_3x1`` and ``bipred_eval_256x256``. The
