@@ -1838,7 +1838,7 @@ layouts above.
      - 48,040; 8,470
      - 47,206; 8,470
      - 47,496; 8,456
-   * - power_mw; energy per CU (power x 1,320 cycles x 833 ps)
+   * - power in mW; energy per CU (power x 1,320 cycles x 833 ps)
      - 62.28; 68.5 nJ
      - 62.11; 68.3 nJ
      - 65.89; 72.4 nJ
